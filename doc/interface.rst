@@ -162,7 +162,7 @@ Output
 Register port
 -------------
 
-The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until it sees ``reg_ack`` high. It then drops ``reg_req``, and ``reg_ack`` falls one or more ``reg_clk`` cycles later. The master may raise ``reg_req`` again once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. A transfer takes about 6 ``reg_clk`` cycles. Addresses select one 32-bit register or memory word. Unused bits read as zero. A write to a read-only or unmapped address is acknowledged and ignored, and the unmapped case sets ``ERR.unmapped``.
+The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until it sees ``reg_ack`` high. It then drops ``reg_req``, and ``reg_ack`` falls one or more ``reg_clk`` cycles later. The master may raise ``reg_req`` again once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. A transfer takes about 6 ``reg_clk`` cycles. Addresses select one 32-bit register or memory word. Unused bits read as zero. A write to a read-only or unmapped address is acknowledged and ignored. Any access to an unmapped address sets ``ERR.unmapped``, and a read of one returns zero.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -268,6 +268,8 @@ Where requests meet
      - pending until the next frame-start event
    * - ``CTRL.swap`` while a swap is pending
      - no further effect
+   * - swap still pending when the engine reaches stopped
+     - the active map changes then
    * - ``CTRL.run`` cleared while running
      - stopping, then stopped (``plan.rst``)
    * - ``CTRL.run`` set while stopping
@@ -282,6 +284,8 @@ Where requests meet
      - takes effect at the next frame-start event
    * - register access while ``rst_n`` is asserted
      - not acknowledged until the core is out of reset, then performed once on the reset core
+   * - transfer completed by the core just before ``rst_n`` is asserted
+     - may still be acknowledged during the first two ``reg_clk`` cycles of the reset, because the acknowledge is in the synchronizer. A write acknowledged so is lost to the reset like any earlier write
    * - register access while ``reg_rst_n`` is asserted
      - ignored, ``reg_ack`` low
    * - transfer cut by ``reg_rst_n`` after its request reached the core

@@ -215,7 +215,7 @@ After ``rst_n`` the engine is stopped and ``sb_ready`` is low, because every mem
 Map swap
 ~~~~~~~~
 
-One merge map is active and the other is standby. The register port writes only the standby map. A swap request (``CTRL.swap``) while stopped takes effect at once. While running it is pending (``STATUS.swap_pending``) until the next frame-start event, which flips the map select before the frame-start sample issues its first map read. Each sample carries its map select through both of its reads, so samples of the old frame still in the merge stage finish with the old map. The pending bit clears once no sample still reads the old map. Standby writes while a swap is pending are refused and set ``ERR.standby_refused``.
+One merge map is active and the other is standby. The register port writes only the standby map. A swap request (``CTRL.swap``) while stopped takes effect at once. While running it is pending (``STATUS.swap_pending``) until the next frame-start event, which flips the map select before the frame-start sample issues its first map read. Each sample carries its map select through both of its reads, so samples of the old frame still in the merge stage finish with the old map. The pending bit clears once no sample still reads the old map. A swap still pending when the engine reaches stopped takes effect then. Standby writes while a swap is pending are refused and set ``ERR.standby_refused``.
 
 Clocks, resets and modes
 ------------------------
