@@ -1,0 +1,22 @@
+# Commands of the tools behind each step, included by the top-level Makefile
+
+# Synthesis
+SYN_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYN_EFFORT ?= high
+SYN_RUN = gatesyn --run-record $(SYN_DIR)/synth.run.json tools/synth.tcl
+
+# Place and route: $(call LAYOUT_RUN,SCRIPT,LOG,RECORD)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+# The run record's end checks judge timing, which fails by design before the clock tree, so the
+# stage scripts make their own checks and stop on them.
+LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Gate netlist of a saved layout: $(call NETLIST_RUN,DATABASE,VERILOG,LOG)
+NETLIST_RUN = DATABASE=$(1) VERILOG=$(2) laypnr -exit -no_init -no_splash -log $(3) tools/write_netlist.tcl
+
+# Equivalence to the RTL: $(call EQUIV_RUN,WORK,NETLIST)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(SYN_DIR)/stages $(RTL)
+
+# Simulation
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
