@@ -20,3 +20,7 @@ EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(SYN_DIR)/stages $(RTL)
 
 # Simulation
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+# Every tool of the flow must be installed
+check-tools:
+	@for tool in gatesyn laypnr eqcheck poppy signoff; do command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; done
