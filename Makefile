@@ -1,0 +1,120 @@
+# sfb from RTL to layout, and its checks
+
+DESIGN := sfb
+THREADS ?= 8
+BUILD := build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_MBIST := constraints/mbist.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+SYN_TOP := sfb
+SYN_PARAMETERS := DCT_LANES=8
+SYN_MACROS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SYN_SDC := $(SDC)
+SYN_DIR := $(BUILD)/syn
+SYN_NETLIST := $(SYN_DIR)/sfb_synth.v
+NETLIST ?= $(SYN_NETLIST)
+
+OUT_DIR := $(BUILD)/layout
+LAYOUT_STAGES := floorplan grid place cts route finish
+STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl)
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+
+EQUIV_DIR := $(BUILD)/eqcheck
+SIGNOFF_CONFIG := signoff/sfb.toml
+BENCH_CHECKS := lock,design,bench
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+export PDK_ROOT FLOW_HOME DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
+export SYN_RTL = $(RTL)
+
+.PHONY: all syn floorplan grid place cts route finish gds eqcheck bench signoff-early check-floorplan ci signoff clean FORCE
+
+all: finish
+
+# A stamp is rewritten only when the contents of its inputs or its settings change, so that a
+# stage reruns on a real change and never on a touched file alone.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@for file in $(2); do test -f $$file || { echo "missing input $$file" >&2; exit 1; }; done
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+# Synthesis
+syn: $(SYN_NETLIST)
+
+$(SYN_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(RTL) $(SDC_FILES) tools/synth.tcl,$(SYN_VERSION) $(SYN_TOP) $(SYN_PARAMETERS) $(SYN_EFFORT) $(SYN_MACROS) $(SYN_SDC))
+
+$(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
+	rm -rf $(SYN_DIR)/stages
+	$(SYN_RUN) > $(SYN_DIR)/synth.log 2>&1 || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(SYN_DIR)/synth.log || true
+	@cat $(SYN_DIR)/cell_count.txt
+
+# Layout stages, each from the database of the one before
+# $(call layout_stage,STAGE,INPUT)
+define layout_stage
+$(1): $(OUT_DIR)/$(1).odb
+
+$(OUT_DIR)/$(1).inputs.sha256: $(2) FORCE
+	$$(call content_stamp,$$@,$(2) flow/$(1).tcl $(FLOW_SHARED) $(SDC_FILES),$(LAYOUT_VERSION) $(SYN_PARAMETERS))
+
+$(OUT_DIR)/$(1).odb: $(OUT_DIR)/$(1).inputs.sha256 $(2)
+	$$(call LAYOUT_RUN,flow/$(1).tcl,$(OUT_DIR)/$(1).log,$(OUT_DIR)/$(1).run.json) > /dev/null || { tail -30 $(OUT_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,grid,$(OUT_DIR)/floorplan.odb))
+$(eval $(call layout_stage,place,$(OUT_DIR)/grid.odb))
+$(eval $(call layout_stage,cts,$(OUT_DIR)/place.odb))
+$(eval $(call layout_stage,route,$(OUT_DIR)/cts.odb))
+$(eval $(call layout_stage,finish,$(OUT_DIR)/route.odb))
+
+gds: finish
+
+# Checks
+$(OUT_DIR)/place.v: $(OUT_DIR)/place.odb
+	$(call NETLIST_RUN,$<,$@,$(OUT_DIR)/place_netlist.log) > /dev/null
+
+eqcheck: $(OUT_DIR)/place.v $(SYN_NETLIST)
+	$(call EQUIV_RUN,$(EQUIV_DIR)/place,$<)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
+
+signoff-early: $(OUT_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(OUT_DIR)/place.def
+
+check-floorplan: $(OUT_DIR)/place.odb
+	python3 scripts/check_floorplan.py $(OUT_DIR)/place.def
+
+CI_STEPS := bench place eqcheck signoff-early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff
+
+FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,76 @@
+{
+  "top": "sfb",
+  "files": [
+    "rtl/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sfb_tb",
+    "files": [
+      "tb/sfb_tb_pkg.sv",
+      "tb/sfb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=peak",
+      "+test=latency",
+      "+test=full_load",
+      "+test=frames",
+      "+test=swap",
+      "+test=input_errors",
+      "+test=stop",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_traffic",
+      "+test=mbist",
+      "+test=mbist_traffic"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sfb_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

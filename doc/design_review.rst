@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan of ``sfb`` was reviewed before design work by reading the requirements and the plan only, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification (``plan.rst``, ``interface.rst``) and the bench run or layout run that covers it. Bench runs are named by their plusargs (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Full load with beams in order and the frame buffer banked by frame parity: pass 0 of beam 0 reads its bank every cycle while beam 1 must write the same single-port bank. The engine has no spare cycle, so yielding leaves output gaps and waiting overflows the skid buffer.
+     - serious
+     - Bank by beam[0] at {frame parity, beam[2:1], subband}. Pass-0 reads win, an 8-entry write queue absorbs the writes, ``sb_ready`` falls when it is full.
+     - ``test=order`` (in order and shuffled, no output gap, ``sb_ready`` low time printed), ``test=peak``
+   * - R2
+     - The source streams from reset while maps, coefficients and history are undefined, so the first blocks pass a random map and the first nine output blocks of each beam are wrong. Leaving BIST does the same.
+     - serious
+     - The engine starts stopped with ``sb_ready`` low. Starting needs ``CTRL.run``, clears the block state and runs the 256-cycle history clear. Leaving BIST leaves the engine stopped.
+     - ``test=startup`` (reset with traffic, load, start, exact first block), ``test=mbist``
+   * - R3
+     - A swap taken at the acceptance of the frame-start sample while samples of the old frame sit in the skid buffer: they read the new map, or the carrier from one map and the gain from the other, and aliasing no longer cancels. A standby write after the swap request can change the map before it goes live.
+     - serious
+     - The select flips at the frame-start event, ahead of that sample's first map read, and travels with each sample through both reads. ``STATUS.swap_pending`` is set while pending, and standby writes are refused with a sticky error.
+     - ``test=swap`` (skid buffer full, standby write swept around the frame start)
+   * - R4
+     - One lost subband leaves a block that never completes, so its slot is never freed and ``sb_ready`` stays low two frames later. With completion by count, a repeated subband completes the block with stale data.
+     - serious
+     - Per-beam order check, drops counted, incomplete blocks closed at the next frame start and run as zero blocks.
+     - ``test=errors`` (each input error, exact output from the second frame after)
+   * - R5
+     - A core reset just after the core raises its acknowledge clears the read data, so ``reg_ack`` returns zero or the access runs twice. A ``reg_rst_n`` just before the core's write edge makes the core write zero to address 0.
+     - serious
+     - Crossing holding registers without reset, copy on the synchronized request edge, each reset crosses as a synchronized level, the register side withholds ``reg_ack`` and reissues a transfer that a core reset cut. Both resets at least 120 ns.
+     - ``test=resets`` (each reset alone and both, swept over every cycle of a read and a write, first access after each reset)
+   * - R6
+     - At full load the macros are enabled every cycle, so a plain ``mbist_mode`` change always falls next to an access, against the datasheet's ``A_BIST_EN`` rule. In shift the collar flops toggle the macro enables. Neither timing nor the macro model sees it.
+     - serious
+     - Sequenced entry and exit through the BIST controller, ``A_BIST_CLK`` on the ``A_CLK`` net, ``test_mode`` forces ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low. An assertion of the rule in every wrapper.
+     - ``test=bist_switch`` (``mbist_mode`` switched in random cycles under load), wrapper assertions in every run
+   * - R7
+     - Slow-corner SRAM input hold of 0.93 to 1.07 ns against 0.37 ns of clock to Q. With a 0.3 to 0.5 ns clock lead, 700 to 1,260 pins need 1,000 to 2,000 delay cells that neither the area nor the floorplan allowed for.
+     - serious
+     - SRAM clock pins lead the register sinks by about 0.8 ns at the slow corner, and delay cells repair what remains at the macro pins.
+     - not run yet: needs the clock tree (hold at both corners on every SRAM input, lead and hold-cell count in ``runs/``)
+   * - m1
+     - A 128-word tap layout holding {h[32p+j], h[32(p+4)+j]} gives lane 0 the wrong tap in half the blocks, since which half a lane needs flips with the block number.
+     - minor
+     - 256 tap words at {block age, j}, lane 1's tap four ages on.
+     - every run that checks output exactly
+   * - m2
+     - Two dependent map reads limit the merge stage to one sample every two cycles, which the interface did not say.
+     - minor
+     - Stated in ``interface.rst``, with pacing by ``sb_ready``.
+     - ``test=regs`` burst of one sample a cycle, no loss
+   * - m3
+     - North and south taps at one x are opposite nets, so one full-height strap cannot serve both, and all of a tap's 20 to 33 mA turns into Metal5 beside it (about 6 mA/um against 1.4 allowed on a 10 um strap).
+     - minor
+     - TopMetal1 strap pairs with each tap on its own net's strap, tap regions sized from the first IR run.
+     - not run yet: per-tap current and per-segment density from the project's own script after routing
+   * - m4
+     - The ``sb_*`` path has about 1.8 ns, not 2.1, and a port register may sit 0.3 to 0.5 ns off the mean clock arrival.
+     - minor
+     - Link registers at the pins, within 0.1 ns of the mean arrival.
+     - not run yet: port-register arrivals after the clock tree
+   * - m5
+     - A 16x16 multiply takes about 6 ns at the slow corner against about 5.9 ns of register-to-register budget.
+     - minor
+     - Every multiplier split into a partial-product register and the accumulate.
+     - placed timing at the slow corner (``runs/``)
+   * - S1
+     - A dropped block's slot is freed before its zero block runs. A frame cut after one sample, a frame at full rate and a third frame that sends beam 7 first leave beam 7 owing three blocks with two slots, so a zero block is lost or blocks swap order.
+     - serious
+     - A zero block keeps its slot until it has finished pass 0, and a frame-start sample waits until every beam's slot of its parity is free.
+     - ``test=frames`` (short frames in a row, beam 7 first)
+   * - S2
+     - A frame start carried by a dropped sample (disabled beam, or subband not 0) never issues a map read, so the swap stays pending for ever and the frame boundary may be lost.
+     - serious
+     - The frame-start event is taken from every accepted sample before its own checks, and performs the swap there.
+     - ``test=errors``, ``test=frames``
+   * - S3
+     - The crossing's holding registers cleared by their own domain's reset can change while the other domain copies them, so the core writes a mixture or ``reg_ack`` returns cleared read data.
+     - serious
+     - Holding registers have no functional reset and load only while no transfer is in progress.
+     - ``test=resets``
+   * - S4
+     - Clearing ``CTRL.run`` has no defined effect on blocks in progress, so old results can land in the history after a restart's clear sweep, or the output ends mid-block.
+     - serious
+     - Stopping drains started blocks and discards the rest, ``STATUS.stopped`` rises once every pipeline is empty, and start, coefficient access and the immediate swap depend on it.
+     - ``test=stop``
+   * - S5
+     - A beam enabled again while the others run replays its old history for up to 224 output samples.
+     - serious
+     - Enables change at a frame start, disabled beams run a silent zero block every frame, and a beam becomes active only after eight consecutive zero blocks.
+     - ``test=enable``
+   * - S6
+     - Found while specifying: after a swap, a standby write can reach the macro that the last old-select sample has yet to read for its gain, which changes that sample.
+     - minor
+     - ``STATUS.swap_pending`` clears only once no sample still reads the old map, so such writes are refused.
+     - ``test=swap``
