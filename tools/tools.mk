@@ -7,9 +7,8 @@ SYN_RUN = gatesyn --run-record $(SYN_DIR)/synth.run.json tools/synth.tcl
 
 # Place and route: $(call LAYOUT_RUN,SCRIPT,LOG,RECORD)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
-# The run record's end checks judge timing, which fails by design before the clock tree, so the
-# stage scripts make their own checks and stop on them.
-LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+# Each stage's hook names the end checks that its run record judges.
+LAYOUT_RUN = LAYOUT_HOOKS=tools/hooks laypnr -exit -no_init -no_splash -threads $(THREADS) --run-record $(3) -log $(2) $(1)
 
 # Gate netlist of a saved layout: $(call NETLIST_RUN,DATABASE,VERILOG,LOG)
 NETLIST_RUN = DATABASE=$(1) VERILOG=$(2) laypnr -exit -no_init -no_splash -log $(3) tools/write_netlist.tcl
