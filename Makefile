@@ -5,6 +5,7 @@ THREADS ?= 8
 BUILD := build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc
@@ -21,9 +22,9 @@ SYN_NETLIST := $(SYN_DIR)/sfb_synth.v
 NETLIST ?= $(SYN_NETLIST)
 
 OUT_DIR := $(BUILD)/layout
-LAYOUT_STAGES := floorplan grid place cts route finish
+LAYOUT_STAGES := floorplan grid place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl)
-FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/image.tcl,$(sort $(wildcard flow/*.tcl)))
 
 EQUIV_DIR := $(BUILD)/eqcheck
 SIGNOFF_CONFIG := signoff/sfb.toml
@@ -33,12 +34,12 @@ BENCH_CHECKS := lock,design,bench
 
 include tools/tools.mk
 
-export PDK_ROOT FLOW_HOME DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
+export PDK_ROOT FLOW_HOME PYTHON_EXE DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: all syn floorplan grid place cts route finish gds eqcheck bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: all syn floorplan grid place cts route eco final gds image eqcheck bench signoff-early check-floorplan ci signoff clean FORCE
 
-all: finish
+all: gds
 
 # A stamp is rewritten only when the contents of its inputs or its settings change, so that a
 # stage reruns on a real change and never on a touched file alone.
@@ -79,9 +80,16 @@ $(eval $(call layout_stage,grid,$(OUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,place,$(OUT_DIR)/grid.odb))
 $(eval $(call layout_stage,cts,$(OUT_DIR)/place.odb))
 $(eval $(call layout_stage,route,$(OUT_DIR)/cts.odb))
-$(eval $(call layout_stage,finish,$(OUT_DIR)/route.odb))
+$(eval $(call layout_stage,eco,$(OUT_DIR)/route.odb))
+$(eval $(call layout_stage,final,$(OUT_DIR)/eco.odb))
 
-gds: finish
+gds: $(OUT_DIR)/sfb.gds
+
+$(OUT_DIR)/sfb.gds: $(OUT_DIR)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(OUT_DIR)/final.def --out $@
+
+image: $(OUT_DIR)/final.odb
+	STAGE=final OUT_DIR=$(OUT_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl
 
 # Checks
 $(OUT_DIR)/place.v: $(OUT_DIR)/place.odb
@@ -109,8 +117,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The project's own checks run after the command, whatever its verdict, and either failure fails the target.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; scripts/signoff_checks; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
 
 clean:
 	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff

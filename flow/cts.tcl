@@ -56,7 +56,8 @@ clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cluster_size
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM lead at the slow corner: the register tree starts later, one buffer at a time, until the lead is reached.
+# SRAM lead: the register tree starts later, one buffer at a time, until the lead holds at both corners.
+# The SRAM branch is mostly wire, so a buffer buys about 0.12 ns at the slow corner and 0.05 ns at the fast one.
 proc sram_lead {scene} {
   set sum 0.0
   foreach iterm $::sram_clock_pins {
@@ -82,6 +83,9 @@ while {($lead < $sram_lead - $sram_lead_tolerance || $fast_lead < $sram_fast_lea
   set fast_lead [sram_lead func_fast]
   puts [format "Clock tree: SRAM lead %.3f ns and %.3f ns after %d buffer(s)" $lead $fast_lead $lead_buffers]
 }
+if {$lead < $sram_lead - $sram_lead_tolerance || $fast_lead < $sram_fast_lead} {
+  puts "Clock tree: the SRAM lead misses its target after $lead_buffers buffers"
+}
 
 # Tree figures before repair
 set tree_figures [list sram_lead_slow_ns $lead sram_lead_fast_ns $fast_lead lead_buffers $lead_buffers]
@@ -93,13 +97,15 @@ foreach clock {clk reg_clk} {
 }
 foreach {name value} $tree_figures {
   puts [format "Clock tree: %-28s %.3f" $name $value]
+  if {[string match *_port_offset_* $name] && abs($value) > $port_skew_limit} {
+    puts "Clock tree: $name is over the $port_skew_limit ns that the link registers are allowed"
+  }
 }
 
 # Timing repair behind the trees, in every mode at both corners
 read_modes 1
 source_hook cts_repair
 estimate_parasitics -placement
-set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin
 set hold_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

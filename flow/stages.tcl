@@ -1,4 +1,4 @@
-# Corners, modes, hooks and figures shared by the stages from the clock tree on
+# Corners, modes, measurements and figures shared by the stages from the clock tree on
 
 set fast_corner fast_1p32V_m40C
 set sram_fast_corner fast_1p32V_m55C
@@ -8,6 +8,7 @@ set corners {slow fast}
 # Settings of the later stages
 set hold_margin 0.03
 set sram_hold_margin 0.1
+set sdc_hold_uncertainty 0.05
 set setup_margin 0.05
 # Sign-off extracts with 11% more resistance and capacitance at the slow corner, so repairs keep 15% under the
 # slow library's 2.507 ns limit on slew.
@@ -90,7 +91,7 @@ proc sram_margins {} {
     if {[llength $pins] != 2 * [llength [sram_cells]]} {
       error "found [llength $pins] SRAM clock pins for [llength [sram_cells]] SRAMs"
     }
-    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin - $::hold_margin}] $pins
+    set_clock_uncertainty -hold [expr {$::sdc_hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $pins
   }
   set_mode func
 }
