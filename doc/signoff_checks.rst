@@ -1,0 +1,140 @@
+Own sign-off checks
+===================
+
+The sign-off command judges most of the block, but it does not flush the scan chains, look for unknowns after reset, judge current density in the grid, measure the clock lead of the SRAMs or look above TopMetal1. Five scripts in ``scripts/`` cover these. ``scripts/signoff_checks`` runs all five after the sign-off command, with the inputs below, and ends with a line such as ``5 passed, 0 failed``. Each script prints ``FIGURE name value`` lines and exits with 0 only when its check passes. A missing input, a line it cannot read, a crash or a check with nothing to measure makes it fail. Every input path can be given on the command line (``--help`` lists the options).
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - checks
+     - inputs by default
+   * - ``scan_shift_sim``
+     - a pattern reaches ``scan_out[i]`` after exactly the length of chain i, for all eight chains
+     - ``build/layout/final.def``, ``build/layout/scan_chains.txt``
+   * - ``xprop_reset``
+     - no control output is unknown after both resets, in the RTL and the synthesized netlist
+     - ``rtl/*.sv``, ``build/syn/sfb_synth.v``
+   * - ``grid_current.py``
+     - current density of every grid segment and every tap, and the drop of each rail, at 1.25 times the workload's power
+     - ``build/signoff/sfb/ir/``, ``build/layout/final.def``
+   * - ``clock_report``
+     - utilization, insertion delay and skew, SRAM clock lead, clock arrival at the link's port registers, clock slew where an SDC limits it
+     - ``build/layout/final.def``, ``build/signoff/sfb/parasitics/``, ``constraints/``
+   * - ``check_topmetal2.py``
+     - no shape above TopMetal1, and rule TM2.bR on TopMetal2
+     - ``build/layout/sfb.gds``
+
+Scan shift
+----------
+
+``scan_shift_sim`` writes the Verilog netlist of the final DEF and checks it against the chain list that ``flow/scan_stitch.tcl`` writes at placement (one flop a line as ``chain position clock instance``). Chains 0 to 6 must be on ``clk`` and chain 7 on ``reg_clk``, every listed flop must be in the netlist and every scan flop of the netlist in exactly one chain.
+
+The testbench (``scripts/scan_shift_tb.sv``) holds ``test_mode`` and ``scan_en`` high and both resets released, and runs both clocks at 40 ns in phase. Every flop starts unknown. Each chain gets its own pseudo-random pattern, as long as the longest chain plus 128 bits, presented after each falling edge. ``scan_out`` is sampled at the falling edges. For each chain we then try every lag and require that exactly one lag reproduces the pattern on every sampled bit, and that this lag is the chain's length. The figures are ``scan_flops`` and ``scan_chain_N_shift_cycles``.
+
+The kit's cell models switch Q with no delay. A flop behind a deeper branch of the clock tree could then take its neighbour's new value in the same edge and make a chain look shorter. The script therefore simulates with a copy of the kit's cell models in the build folder in which every flop's outputs have a delay of 0.1 ns. The SRAMs use the kit's behavioural models. The run does not check capture, the scan-enable timing or the chains at speed.
+
+Unknowns after reset
+--------------------
+
+``xprop_reset`` runs ``scripts/xprop_reset_tb.sv`` in four states on the RTL and on the synthesized netlist (with the kit's cell and SRAM models). Every register and memory starts unknown. Both resets go from unknown to asserted at time 0, before the first clock edge, and are released after the minimum of 120 ns. The block then stays idle for 400 ``clk`` cycles with every input at its idle level and the clocks at 7.272 ns and 40 ns. From 40 ns after the resets are asserted, ``sb_ready``, ``out_valid``, ``mbist_done`` and ``mbist_fail`` are sampled at every falling ``clk`` edge and ``reg_ack`` at every falling ``reg_clk`` edge. Each must be exactly 0 or 1 (four-state equality), and since nothing is requested they must also be low. ``out_beam`` is checked whenever ``out_valid`` is high.
+
+The run covers the reset and idle state only. An unknown that appears later, after a register access or a start, is left to the bench and to the sign-off's gate simulation.
+
+Grid current
+------------
+
+``grid_current.py`` reads the current and voltage files of the sign-off run's drop analysis (``ir/VDD.current.csv``, ``ir/VSS.current.csv`` and the two voltage files, in amperes and volts). The current file has one row for each resistor of the solver's grid, from one node (layer, x, y) to another. The solver does not give the width of a wire, so the script reads the supply shapes of the DEF through OpenROAD (``scripts/grid_geometry.tcl``) and places each resistor on them:
+
+* A resistor within one layer takes the width across its direction of the widest shape that holds both ends. Resistors that lie only on the pins of cells and macros are reported separately from the grid (``Metal1 pins``).
+* A resistor between two layers belongs to the via array nearest its ends. The solver joins an array to nodes that can lie a few um outside it and splits it into parts, so each part is given an equal share of the array's cuts, and the busiest part sets the current per cut.
+* The current of a tap is the current that leaves the solver's nodes inside the TopMetal1 pin, divided by the pin's width.
+
+Every current is multiplied by 1.25 and held to 70% of the layer's ``DCCURRENTDENSITY`` in the technology LEF, which gives these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - DC limit
+     - limit at 70%
+   * - Metal1
+     - 1 mA/um
+     - 0.70 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.40 mA/um
+   * - TopMetal1 (straps and taps)
+     - 15 mA/um
+     - 10.5 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+
+The drop of each rail is the largest difference between a terminal's voltage and the rail's level (1.20 V for VDD at the typical corner, 0 V for VSS), times 1.25, and must stay within 2% of the supply. This is the same bar as the sign-off's ``ir_drop_pct`` of 1.6% at the workload's power, so it only gives the figure at 1.25 times. The tap currents of VDD and VSS must also agree within 2%, because every instance draws the same current from both. The script writes ``taps.csv`` (one row a tap) and ``layers.csv`` (the worst resistor of each layer and rail) to ``build/checks/grid_current/`` and prints both tables.
+
+The check is as good as the solver's model. It is a static average current at one workload, and it says nothing about the wiring inside the SRAMs or about AC and peak limits.
+
+Clock report
+------------
+
+``clock_report`` runs ``scripts/clock_report.tcl`` in OpenROAD once for each corner, on the final DEF with the corner's SPEF from the sign-off run. The slow corner reads the slow Liberty of the cells and SRAMs (``slow_1p08V_125C``). The fast corner reads ``fast_1p32V_m40C`` of the cells and ``fast_1p32V_m55C`` of the SRAMs, which is the kit's only fast view of them. The functional SDC is read with the tree built and every clock propagated. Arrivals are the late arrivals of the rising edge at the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+   * - ``core_utilization_pct``
+     - cells and macros, fill and decap aside, over the core
+     - none
+   * - ``clock_CLOCK_insertion_CORNER_ns``, ``clock_CLOCK_skew_CORNER_ns``
+     - mean arrival, and the spread from the earliest to the latest, over the rising-edge registers of the clock (clock gates and SRAMs aside)
+     - none
+   * - ``sram_clock_lead_CORNER_ns``
+     - mean arrival at the registers of ``clk`` less the mean arrival at the 15 SRAM ``A_CLK`` pins
+     - at least 0.6 ns at slow (target 0.8 ns) and 0.4 ns at fast
+   * - ``port_register_offset_CORNER_ns``
+     - largest distance of a port register's arrival from the mean of the ``clk`` registers
+     - 0.1 ns
+   * - ``clock_slew_CORNER_MODE_ns``
+     - worst slew at any pin of the clock network, in every mode
+     - the SDC's ``set_max_transition -clock_path``, when one is set
+
+The SRAMs are clocked early for the hold of their inputs (design review R7). A lead below 0.6 ns would leave more hold repair at the macro pins than the floorplan allows for. A slow-corner lead more than 0.2 ns from 0.8 ns is printed as a note and not failed, because a larger lead only takes time from the SRAM inputs' setup, which the sign-off's timing judges. The port registers are the capture flops of the ``sb_*`` inputs (traced from the pins through buffers and delay cells), the flop behind ``sb_ready`` and the flops behind ``out_*``. No SDC sets a clock-path transition now, so the slew part is not run. ``--estimate`` takes placement estimates instead of the SPEF, for a layout that is not routed yet.
+
+Nothing above TopMetal1
+-----------------------
+
+``check_topmetal2.py`` runs in KLayout's Python on the final GDS. It takes the layer numbers from the kit's ``sg13g2.lyp`` and fails on any shape, in any datatype, on TopVia2 (133), TopMetal2 (134) or Passiv (9). It also needs shapes on TopMetal1 (126/0), so that an empty or wrong file cannot pass. Rule TM2.bR is measured on the merged TopMetal2 drawing all the same: two lines must be at least 5 um apart where one of them is wider than 5 um and they run side by side for more than 50 um. The kit's deck runs this rule only among its recommended rules. The figures are ``shapes_above_topmetal1`` and ``tm2_br_violations``.
+
+Bad inputs
+----------
+
+``scripts/signoff_checks --bad`` runs each script on an input that it must fail on, and passes only when each fails for the expected reason. The inputs are small files in ``tests/cases/bad/``, apart from the clock report's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - seen failing with
+   * - ``scan_shift_sim``
+     - ``scan_shift/netlist.v``: eight chains of two flops, but chain 3 lists three flops and its last flop takes its scan input from the first
+     - ``chain 3: the pattern arrives after 2 cycles, expected 3``
+   * - ``xprop_reset``
+     - ``xprop_reset/sfb.sv``: an ``sfb`` whose ``mbist_done`` flop has no reset
+     - ``mbist_done is x`` from the first sample on, 411 unknown samples of 1719
+   * - ``grid_current.py``
+     - ``grid_current/``: one tap feeding 200 mA into a 10 um strap, a 33-cut TopVia1 array and a 3 um Metal5 strap
+     - TopMetal1 and the tap at 25 mA/um, TopVia1 at 7.6 mA a cut, Metal5 at 41.7 mA/um
+   * - ``clock_report``
+     - ``build/layout/place.def`` with ``--estimate``: the placed layout, before the clock tree
+     - all 47 port registers 4.4 to 6.7 ns from the mean at slow and 2.4 to 4.5 ns at fast
+   * - ``check_topmetal2.py``
+     - ``topmetal2/make_gds.py`` writes a TopMetal1 strap and a 6 um and a 2 um TopMetal2 line 4 um apart over 100 um
+     - two shapes on TopMetal2, and TM2.bR broken at one place
