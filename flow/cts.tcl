@@ -35,7 +35,7 @@ foreach iterm $sram_clock_pins {
 }
 
 # Register trees at the slow corner
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew -max_sink_slew $sink_slew
 
 # SRAM branch: a buffer at the clock pin drives a tree of its own to every SRAM clock pin
 set port_net [$clock_port getNet]
@@ -52,7 +52,7 @@ set sram_root [odb::dbInst_create $block [$db findMaster $sram_root_buffer] sram
 [$sram_root findITerm X] connect $sram_net
 $sram_root setLocation [dbu $port_x] [dbu [expr {$port_y + $row_height}]]
 $sram_root setPlacementStatus PLACED
-clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cluster_size
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cluster_size -max_sink_slew $sink_slew
 detailed_placement
 estimate_parasitics -placement
 
@@ -106,6 +106,7 @@ foreach {name value} $tree_figures {
 read_modes 1
 source_hook cts_repair
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 set hold_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

@@ -33,6 +33,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Buffers of the asynchronous inputs stay through the later repairs, which otherwise take out the one
+# behind mbist_mode, since its path has a maximum delay and no clocked budget
+foreach port {mbist_mode rst_n reg_rst_n} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[regexp {^sg13g2_buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [[$iterm getInst] getName]
+    }
+  }
+}
+
 # Repair of slew, load and fanout, then legal places
 global_connect
 estimate_parasitics -placement

@@ -15,6 +15,8 @@ set setup_margin 0.05
 set flow_slew_limit 2.13
 set cluster_size 8
 set tree_skew 0.15
+# Clock-pin slew at the slow corner; sign-off allows 150 ps at the typical corner, about 0.8 times the slow one
+set sink_slew 0.15
 set sram_root_buffer sg13g2_buf_8
 set lead_buffer sg13g2_buf_4
 set sram_lead 0.8
