@@ -35,7 +35,10 @@
       "tb/sfb_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/coefficients",
+      "tests/cases/golden"
+    ],
     "plusargs": [
       "+test=peak",
       "+test=latency",
