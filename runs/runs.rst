@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that decided something. WNS and hold are the worst over modes and corners at the stage named, in ns. Overflow is the global router's, in tracks. The records beside this file give cause, fix and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``01_first_synthesis``
+     - 96556c5
+     - synthesis
+     - +0.15 (estimate)
+     - 0
+     -
+     -
+     -
+     - 378,505
+   * - ``02_placement``
+     - 96556c5
+     - detailed placement
+     - -0.258
+     - -0.479
+     -
+     -
+     -
+     - 458,031
+   * - ``03_clock_tree``
+     - 24d83b5
+     - clock tree, repaired
+     - +1.087
+     - 0
+     - +0.033
+     -
+     -
+     - 469,037
+   * - ``04_routing``
+     - 24d83b5
+     - detailed route
+     - +0.702
+     - 0
+     - +0.103
+     - 1,531
+     - 0
+     - 471,196
+   * - ``05_first_signoff``
+     - 24d83b5
+     - whole sign-off, FAIL
+     - +0.319
+     - 0
+     - +0.093
+     - 1,531
+     - 0
+     - 471,207
+   * - ``05_first_signoff`` (fixes)
+     - 8af51e7
+     - slack, clocks, electrical pass
+     - +0.316
+     - 0
+     - +0.014
+     - 1,704
+     - 0
+     - about 471,000
+
+The flow's own stage figures use the platform's nominal extraction and estimated parasitics before routing. The sign-off rows use the command's own extraction at the slow and fast corners with 5% derates.
