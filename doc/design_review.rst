@@ -16,12 +16,12 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - Full load with beams in order and the frame buffer banked by frame parity: pass 0 of beam 0 reads its bank every cycle while beam 1 must write the same single-port bank. The engine has no spare cycle, so yielding leaves output gaps and waiting overflows the skid buffer.
      - serious
      - Bank by beam[0] at {frame parity, beam[2:1], subband}. Pass-0 reads win, an 8-entry write queue absorbs the writes, ``sb_ready`` falls when it is full.
-     - ``test=order`` (in order and shuffled, no output gap, ``sb_ready`` low time printed), ``test=peak``
+     - ``test=full_load`` (in order, shuffled and interleaved, no output gap, ``sb_ready`` low time printed), ``test=peak``
    * - R2
      - The source streams from reset while maps, coefficients and history are undefined, so the first blocks pass a random map and the first nine output blocks of each beam are wrong. Leaving BIST does the same.
      - serious
      - The engine starts stopped with ``sb_ready`` low. Starting needs ``CTRL.run``, clears the block state and runs the 256-cycle history clear. Leaving BIST leaves the engine stopped.
-     - ``test=startup`` (reset with traffic, load, start, exact first block), ``test=mbist``
+     - ``test=reset_traffic`` (reset with traffic, load, start, exact first blocks), ``test=mbist``
    * - R3
      - A swap taken at the acceptance of the frame-start sample while samples of the old frame sit in the skid buffer: they read the new map, or the carrier from one map and the gain from the other, and aliasing no longer cancels. A standby write after the swap request can change the map before it goes live.
      - serious
@@ -31,7 +31,7 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - One lost subband leaves a block that never completes, so its slot is never freed and ``sb_ready`` stays low two frames later. With completion by count, a repeated subband completes the block with stale data.
      - serious
      - Per-beam order check, drops counted, incomplete blocks closed at the next frame start and run as zero blocks.
-     - ``test=errors`` (each input error, exact output from the second frame after)
+     - ``test=input_errors`` (each input error, exact output in the clean frames after)
    * - R5
      - A core reset just after the core raises its acknowledge clears the read data, so ``reg_ack`` returns zero or the access runs twice. A ``reg_rst_n`` just before the core's write edge makes the core write zero to address 0.
      - serious
@@ -41,7 +41,7 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - At full load the macros are enabled every cycle, so a plain ``mbist_mode`` change always falls next to an access, against the datasheet's ``A_BIST_EN`` rule. In shift the collar flops toggle the macro enables. Neither timing nor the macro model sees it.
      - serious
      - Sequenced entry and exit through the BIST controller, ``A_BIST_CLK`` on the ``A_CLK`` net, ``test_mode`` forces ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low. An assertion of the rule in every wrapper.
-     - ``test=bist_switch`` (``mbist_mode`` switched in random cycles under load), wrapper assertions in every run
+     - ``test=mbist_traffic`` (``mbist_mode`` raised and dropped in random cycles under load), wrapper assertions in every run
    * - R7
      - Slow-corner SRAM input hold of 0.93 to 1.07 ns against 0.37 ns of clock to Q. With a 0.3 to 0.5 ns clock lead, 700 to 1,260 pins need 1,000 to 2,000 delay cells that neither the area nor the floorplan allowed for.
      - serious
@@ -56,7 +56,7 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - Two dependent map reads limit the merge stage to one sample every two cycles, which the interface did not say.
      - minor
      - Stated in ``interface.rst``, with pacing by ``sb_ready``.
-     - ``test=regs`` burst of one sample a cycle, no loss
+     - ``test=registers`` (burst of one sample a cycle, counted without loss)
    * - m3
      - North and south taps at one x are opposite nets, so one full-height strap cannot serve both, and all of a tap's 20 to 33 mA turns into Metal5 beside it (about 6 mA/um against 1.4 allowed on a 10 um strap).
      - minor
@@ -76,12 +76,12 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - A dropped block's slot is freed before its zero block runs. A frame cut after one sample, a frame at full rate and a third frame that sends beam 7 first leave beam 7 owing three blocks with two slots, so a zero block is lost or blocks swap order.
      - serious
      - A zero block keeps its slot until it has finished pass 0, and a frame-start sample waits until every beam's slot of its parity is free.
-     - ``test=frames`` (short frames in a row, beam 7 first)
+     - ``test=frames`` (frame cut after one sample, full-rate frame, beam 7 first, six short frames)
    * - S2
      - A frame start carried by a dropped sample (disabled beam, or subband not 0) never issues a map read, so the swap stays pending for ever and the frame boundary may be lost.
      - serious
      - The frame-start event is taken from every accepted sample before its own checks, and performs the swap there.
-     - ``test=errors``, ``test=frames``
+     - ``test=input_errors``, ``test=frames``
    * - S3
      - The crossing's holding registers cleared by their own domain's reset can change while the other domain copies them, so the core writes a mixture or ``reg_ack`` returns cleared read data.
      - serious
@@ -96,7 +96,7 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - A beam enabled again while the others run replays its old history for up to 224 output samples.
      - serious
      - Enables change at a frame start, disabled beams run a silent zero block every frame, and a beam becomes active only after eight consecutive zero blocks.
-     - ``test=enable``
+     - ``test=frames`` (beams 3 and 5 disabled and enabled again, active only after eight zero blocks)
    * - S6
      - Found while specifying: after a swap, a standby write can reach the macro that the last old-select sample has yet to read for its gain, which changes that sample.
      - minor
