@@ -79,14 +79,14 @@ The kit's SRAMs have all their signal pins on one long edge, on Metal2 within 0.
      - 282.24 to 1726.08
      - north, lower band
 
-The four rows take 4 x 118.78 = 475.12 um of the core height and the spine gap takes 11.34 um (three rows). The remaining 624.86 um is shared between the bands as 340 to 300, which gives 291.06 um to the lower band (rounded down to whole rows) and 333.80 um to the upper band. R1 then moves down 2.18 um onto the row grid, so the upper band is 331.62 um between the macro edges. Macros in a row stand exactly 20 um apart.
+The four rows take 4 x 118.78 = 475.12 um of the core height and the spine gap takes 11.34 um (three rows). The remaining 624.86 um is shared between the bands as 340 to 300, which gives 291.06 um to the lower band (rounded down to whole rows) and 333.80 um to the upper band. R1 then moves down 2.18 um onto the row grid, so the upper band is 331.62 um between the macro edges. Macros stand exactly 40 um apart in R1 and R2 and 20 um apart in R3 and R4, so that the signals between the bands can cross the spine between them (``runs/04_routing.rst``).
 
-R1 and R2 start at least 60 um in from the west edge of the core, and R3 and R4 end at least 50 um short of the east edge. These two gaps are the channels that cross the spine: the register path in the west and the history write-back in the east. Each channel must also hold one whole pair of TopMetal1 straps, because the short rows in it would otherwise reach only one of the two supplies. The first pair reaches 11 um past W/36 and the last pair starts 11 um before 35W/36, so with the 10 um halo both channels are 60.96 um wide on this die.
+R1 and R2 start at least 100 um in from the west edge of the core, and R3 and R4 end at least 50 um short of the east edge. These two gaps are the channels that cross the spine: the register path in the west and the history write-back in the east. Each channel must also hold one whole pair of TopMetal1 straps, because the short rows in it would otherwise reach only one of the two supplies. The first pair reaches 11 um past W/36 and the last pair starts 11 um before 35W/36, so with the 10 um halo both channels are 60.96 um wide on this die.
 
 Keep-outs
 ---------
 
-Rows are cut 10 um around every macro, so no cell can stand in a halo, in the 20 um gaps within a row or in the spine gap. The two channels beside the spine carry soft placement blockages over the height of the row next to them (R2 in the west, R3 in the east). Global placement keeps logic out of them and the legalizer may still use them, which keeps the router's way across the spine free without losing the rows.
+Rows are cut 10 um around every macro, so no cell can stand in a halo, in the 40 um gaps within a row or in the spine gap. The two channels beside the spine carry soft placement blockages over the height of the row next to them (R2 in the west, R3 in the east). Global placement keeps logic out of them and the legalizer may still use them, which keeps the router's way across the spine free without losing the rows.
 
 Pins
 ----
@@ -144,7 +144,7 @@ Supply enters only at ten TopMetal1 pins, five a rail, on the north and south ed
 
 The rails reach TopMetal1 through stacked vias at every crossing. The band straps of Metal5 lie in the middle of a row and not over a rail, because a Metal5 strap of the other net over a rail would block every stacked via of that rail along the whole row. The SRAM grid puts VDD straps at 5, 35, 65 and 95 um above the lower edge of each macro. That crosses both parts of its Metal4 VDD supply in either orientation. ``VDD!`` covers 0 to 38.8 um of the LEF outline and ``VDDARRAY!`` 45.5 to 118.8 um, so in MX they lie at 80.0 to 118.8 um and 0 to 73.3 um. The VSS straps at 20, 50, 80 and 110 um cross ``VSS!``, which runs the full height. Each crossing is a via of 6 x 6 Via4 cuts, 3,552 in all, and every supply pin shape of every macro has at least one. TopMetal2 is not used.
 
-The grid stage checks both nets with ``check_power_grid`` and writes the vias that could not be made to ``grid_failed_vias.rpt``. The 71 on this die are all at the ends of Metal5 band straps in the 20 um gaps between macros or at the east end of R1 and R2, where a TopMetal1 strap overlaps the Metal5 by less than a via. Those pieces carry no current.
+The grid stage checks both nets with ``check_power_grid`` and writes the vias that could not be made to ``grid_failed_vias.rpt``. The 71 on this die are all at the ends of Metal5 band straps in the gaps between macros or at the east end of R1 and R2, where a TopMetal1 strap overlaps the Metal5 by less than a via. Those pieces carry no current.
 
 The wider straps and TopVia1 arrays at the taps and the via arrays at the SRAM pins are sized from the first IR-drop run, against the limits in the specification.
 

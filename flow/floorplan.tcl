@@ -57,7 +57,7 @@ set row_widths {}
 set placed_count 0
 foreach {row orient wrappers} $macro_rows {
   set insts {}
-  set width [expr {$macro_spacing * ([llength $wrappers] - 1)}]
+  set width [expr {[dict get $macro_spacing $row] * ([llength $wrappers] - 1)}]
   foreach wrapper $wrappers {
     set inst [find_macro $wrapper]
     lappend insts $inst
@@ -180,7 +180,7 @@ foreach {row orient wrappers} $macro_rows {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set x1 [expr {$x + [microns [[$inst getMaster] getWidth]]}]
     dict set macro_boxes $row [list [dict get $row_west $row] $y $x1 [expr {$y + $macro_height}]]
-    set x [expr {$x1 + $macro_spacing}]
+    set x [expr {$x1 + [dict get $macro_spacing $row]}]
   }
 }
 

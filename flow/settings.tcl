@@ -33,8 +33,9 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 # Die width is a multiple of 36 sites, so the taps at W/6 and the strap pairs at W/36 sit on the site grid.
 set die_width_step 17.28
-set macro_spacing 20
-set north_rows_west_inset 60
+# The spine rows stand further apart, since the traffic between the bands crosses between their macros
+set macro_spacing {R1 40 R2 40 R3 20 R4 20}
+set north_rows_west_inset 100
 set south_rows_east_inset 50
 # Three rows
 set spine_gap 11.34

@@ -18,8 +18,8 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = {"grid": (1.0, 1.0), "place": (1.0, 5.0)}
 CORE_ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
-MACRO_SPACING = 20.0
-NORTH_ROWS_WEST_INSET = 60.0
+MACRO_SPACING = {"R1": 40.0, "R2": 40.0, "R3": 20.0, "R4": 20.0}
+NORTH_ROWS_WEST_INSET = 100.0
 SOUTH_ROWS_EAST_INSET = 50.0
 MACRO_ROWS = [
     ("R1", "N", "south", ["u_frame_ram0", "u_map_ram0", "u_mod_ram0"]),
@@ -228,7 +228,6 @@ def check_settings(settings, report):
     expected = {
         "target_utilization": UTILIZATION_PCT,
         "core_aspect": CORE_ASPECT,
-        "macro_spacing": MACRO_SPACING,
         "north_rows_west_inset": NORTH_ROWS_WEST_INSET,
         "south_rows_east_inset": SOUTH_ROWS_EAST_INSET,
         "scan_chains_clk": len(CLK_CHAINS),
@@ -241,6 +240,13 @@ def check_settings(settings, report):
                 wrong.append(f"{name} is {settings[name]}, not {value:g}")
         except (KeyError, ValueError):
             wrong.append(f"{name} is not set to a number")
+    spacing = settings.get("macro_spacing", [])
+    try:
+        spacing = {row: float(value) for row, value in zip(spacing[0::2], spacing[1::2])}
+    except ValueError:
+        spacing = {}
+    if spacing != MACRO_SPACING:
+        wrong.append(f"macro_spacing is {settings.get('macro_spacing')}")
     if settings.get("scan_cell") != SCAN_CELL:
         wrong.append(f"scan_cell is {settings.get('scan_cell')}")
     if settings.get("north_taps") != NORTH_TAPS or settings.get("south_taps") != SOUTH_TAPS:
@@ -324,7 +330,7 @@ def check_floorplan(design, lef, settings, stage, report):
             boxes.append(macro_box(component, lef, dbu))
         for left, right in zip(boxes, boxes[1:]):
             gap = (right[0] - left[2]) / dbu
-            if abs(gap - MACRO_SPACING) > 0.006:
+            if abs(gap - MACRO_SPACING[row]) > 0.006:
                 faults.append(f"{row} has a gap of {gap:.3f} um")
         if len({box[1] for box in boxes}) != 1:
             faults.append(f"{row} is not on one line")
@@ -345,7 +351,7 @@ def check_floorplan(design, lef, settings, stage, report):
         if (core[2] - row_boxes[row][2]) / dbu < SOUTH_ROWS_EAST_INSET - 0.001:
             faults.append(f"{row} ends less than {SOUTH_ROWS_EAST_INSET:g} um from the east edge")
     report.result("macros", not faults, "; ".join(faults[:6]) or
-                  "four rows north to south, R0 and MX only, pins facing their bands, 20 um apart, on the grid")
+                  "four rows north to south, R0 and MX only, pins facing their bands, 40 um apart in R1 and R2 and 20 um in R3 and R4, on the grid")
 
     # Keep-outs
     halo = float(settings.get("macro_halo", 0)) * dbu
