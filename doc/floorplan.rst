@@ -58,13 +58,13 @@ The kit's SRAMs have all their signal pins on one long edge, on Metal2 within 0.
      - R0
      - frame buffer 0, merge map 0, modulation 0
      - 1001.70 to 1120.48
-     - 71.04 to 1548.96
+     - 110.40 to 1628.32
      - south, upper band
    * - R2
      - MX
      - frame buffer 1, merge map 1, modulation 1
      - 551.30 to 670.08
-     - 71.04 to 1548.96
+     - 110.40 to 1628.32
      - north, upper band
    * - R3
      - R0
@@ -81,7 +81,7 @@ The kit's SRAMs have all their signal pins on one long edge, on Metal2 within 0.
 
 The four rows take 4 x 118.78 = 475.12 um of the core height and the spine gap takes 11.34 um (three rows). The remaining 624.86 um is shared between the bands as 340 to 300, which gives 291.06 um to the lower band (rounded down to whole rows) and 333.80 um to the upper band. R1 then moves down 2.18 um onto the row grid, so the upper band is 331.62 um between the macro edges. Macros stand exactly 40 um apart in R1 and R2 and 20 um apart in R3 and R4, so that the signals between the bands can cross the spine between them (``runs/04_routing.rst``).
 
-R1 and R2 start at least 100 um in from the west edge of the core, and R3 and R4 end at least 50 um short of the east edge. These two gaps are the channels that cross the spine: the register path in the west and the history write-back in the east. Each channel must also hold one whole pair of TopMetal1 straps, because the short rows in it would otherwise reach only one of the two supplies. The first pair reaches 11 um past W/36 and the last pair starts 11 um before 35W/36, so with the 10 um halo both channels are 60.96 um wide on this die.
+R1 and R2 start at least 100 um in from the west edge of the core, and R3 and R4 end at least 50 um short of the east edge. These two gaps are the channels that cross the spine: the register path in the west and the history write-back in the east. Each channel must also hold one whole pair of TopMetal1 straps, because the short rows in it would otherwise reach only one of the two supplies. The first pair reaches 11 um past W/36 and the last pair starts 11 um before 35W/36, so with the 10 um halo the east channel is 60.96 um wide on this die. The west channel is 100.32 um wide, because the input link, the merge stage and the register port send most of the traffic between the bands through it.
 
 Keep-outs
 ---------
