@@ -28,7 +28,7 @@ FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/image.tcl,$(sort $(wildcard fl
 
 EQUIV_DIR := $(BUILD)/eqcheck
 SIGNOFF_CONFIG := signoff/sfb.toml
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := all
 
@@ -99,7 +99,7 @@ eqcheck: $(OUT_DIR)/place.v $(SYN_NETLIST)
 	$(call EQUIV_RUN,$(EQUIV_DIR)/place,$<)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 signoff-early: $(OUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(OUT_DIR)/place.def
