@@ -37,7 +37,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: all syn floorplan grid place cts route eco final gds image eqcheck bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: all syn floorplan grid place cts route eco final gds image views handoff eqcheck bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -87,6 +87,20 @@ gds: $(OUT_DIR)/sfb.gds
 
 $(OUT_DIR)/sfb.gds: $(OUT_DIR)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(OUT_DIR)/final.def --out $@
+
+# Hand-off views, each corner's Liberty from a session that loads that corner alone
+views: $(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib
+
+$(OUT_DIR)/views/sfb_%.lib: $(OUT_DIR)/final.odb flow/views.tcl
+	CORNER=$* $(call LAYOUT_VIEWS_RUN,flow/views.tcl,$(OUT_DIR)/views_$*.log) > /dev/null || { tail -20 $(OUT_DIR)/views_$*.log; exit 1; }
+
+# The set for the chip: GDS, LEF, Liberty, netlist, parasitics, constraints, and per-tap currents from sign-off
+handoff: gds views
+	mkdir -p $(BUILD)/handoff
+	cp $(OUT_DIR)/sfb.gds $(OUT_DIR)/views/sfb.lef $(OUT_DIR)/views/sfb.v $(OUT_DIR)/views/sfb.sdc $(BUILD)/handoff/
+	cp $(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib $(OUT_DIR)/views/sfb_slow.spef $(OUT_DIR)/views/sfb_fast.spef $(BUILD)/handoff/
+	test -f $(BUILD)/checks/grid_current/taps.csv || { echo "no per-tap currents: run make signoff first" >&2; exit 1; }
+	cp $(BUILD)/checks/grid_current/taps.csv $(BUILD)/handoff/sfb_tap_currents.csv
 
 image: $(OUT_DIR)/final.odb
 	STAGE=final OUT_DIR=$(OUT_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl
