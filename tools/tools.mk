@@ -10,6 +10,9 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 # Each stage's hook names the end checks that its run record judges.
 LAYOUT_RUN = LAYOUT_HOOKS=tools/hooks laypnr -exit -no_init -no_splash -threads $(THREADS) --run-record $(3) -log $(2) $(1)
 
+# A session that writes views: $(call LAYOUT_VIEWS_RUN,SCRIPT,LOG)
+LAYOUT_VIEWS_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
 # Gate netlist of a saved layout: $(call NETLIST_RUN,DATABASE,VERILOG,LOG)
 NETLIST_RUN = DATABASE=$(1) VERILOG=$(2) laypnr -exit -no_init -no_splash -log $(3) tools/write_netlist.tcl
 
