@@ -1,0 +1,65 @@
+Integration notes
+=================
+
+This page is for the chip team that places ``sfb`` twice on the payload processor. The function and the register map are in ``plan.rst`` and ``interface.rst``, and the floorplan and grid are derived in ``floorplan.rst``.
+
+Hand-off set
+------------
+
+``make handoff`` rebuilds the set from a clean checkout into ``build/handoff/``. It needs a ``make signoff`` run first, because the per-tap currents come from the sign-off run's grid analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``sfb.gds``
+     - the block with the kit's cells and SRAMs merged
+   * - ``sfb.lef``
+     - abstract, pins on Metal2 and Metal3, supply pins on TopMetal1, every used layer blocked over the die
+   * - ``sfb_slow.lib``, ``sfb_fast.lib``
+     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written from a session with that corner alone, with ideal input drive
+   * - ``sfb.v``
+     - final gate netlist without filler and antenna cells
+   * - ``sfb_slow.spef``, ``sfb_fast.spef``
+     - parasitics extracted from the final layout
+   * - ``sfb.sdc``
+     - functional-mode constraints as used for the final timing
+   * - ``sfb_tap_currents.csv``
+     - current of every supply tap at the peak workload and at 1.25 times it
+
+Physical
+--------
+
+The die is 1797.12 x 1134.00 um. Signals use Metal1 to Metal5, and the block's grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip, and the block has no shape on it. The chip must route nothing over the block on Metal5 or below.
+
+Supply enters only at ten TopMetal1 pins, five a rail, at x = W/6 to 5W/6 on the north and south edges: north VDD, VSS, VDD, VSS, VDD and south VSS, VDD, VSS, VDD, VSS. Each pin sits on its own net's strap of a strap pair, 6 um either side of its x. The chip's TopMetal2 straps should land on these pins only.
+
+The subband input pins are on the west edge, the output pins on the east edge, and the register port, clocks, resets and test pins on the south edge.
+
+Clocks and resets
+-----------------
+
+``clk`` must arrive at the ``clk`` pin with the insertion delay of the block's own tree in mind: 2.2 ns at the slow corner and 1.0 ns at the fast corner from the pin to the registers, with the SRAM clock pins about 0.9 ns earlier at the slow corner. Port budgets assume the chip's flops sit across the die: ``sb_*`` 4.73 ns of the 7.272 ns period on each side, ``out_*`` 3.27 ns, and the register port 16 ns of its 40 ns. ``reg_clk`` is asynchronous to ``clk``.
+
+Each reset must be held for at least 120 ns. The two resets may be asserted in any order, and either may be asserted while the other domain runs (``plan.rst``, Resets).
+
+Start-up
+--------
+
+After reset the engine is stopped with ``sb_ready`` low. Software loads the standby merge map, swaps it in, loads the modulation words and taps (``tests/cases/coefficients`` holds the tables from ``model/gen_coefficients.py``), enables beams and sets ``CTRL.run``. ``sb_ready`` rises 256 cycles later, when the history clear has finished.
+
+Signal levels
+-------------
+
+The model's figures (``model/README.rst``) set two rules for the payload software:
+
+* A carrier should stay about three quarters of a subband inside the outer edges of its merged subbands. At that guard the error against the ideal gained signal is about -61 dB, and at half a subband about -47 dB.
+* The DCT-IV is orthonormal, so a narrowband carrier's subband samples peak at about 5.7 times its amplitude. Such a carrier can reach about -15 dBFS at the output before the 16-bit subband samples saturate.
+
+The prototype rebuilds white noise at about 62 dB SNR through an analysis bank of the same prototype. A better perfect-reconstruction prototype would change the tap table only.
+
+Test
+----
+
+Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 on ``clk`` (481 or 482 flops) and chain 7 on ``reg_clk`` (94 flops), shifted at 25 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` keeps every SRAM disabled. The memory BIST runs while ``mbist_mode`` is high and reports on ``mbist_done`` and ``mbist_fail``. The BIST takes about 2,500 cycles.
