@@ -106,7 +106,7 @@ foreach {name value} $tree_figures {
 read_modes 1
 source_hook cts_repair
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
 set hold_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

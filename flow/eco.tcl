@@ -21,7 +21,7 @@ proc misses {} {
   return [dict create \
     setup [expr {$setup < $::setup_margin}] \
     hold [expr {$hold < $::hold_margin}] \
-    limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}] \
+    limits [limit_violations] \
     router [router_violations $::out_dir/eco_drc.rpt] \
     setup_wns $setup hold_wns $hold]
 }
@@ -57,7 +57,7 @@ while {$round < $eco_rounds} {
   set before [cell_states]
   global_route -start_incremental
   if {[dict get $found limits]} {
-    repair_design
+    repair_design_all_nets
   }
   if {[dict get $found setup]} {
     repair_timing -setup -setup_margin $setup_margin

@@ -35,7 +35,7 @@ foreach net [$block getNets] {
 }
 write_figures final [list router_violations $violations wire_length_um [microns $wire_length] \
   antenna_violations [ant::antenna_violation_count] \
-  limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]]
+  limit_violations [limit_violations]]
 
 # Views
 write_db $out_dir/final.odb

@@ -25,7 +25,7 @@ set first_overflow [route_overflow $out_dir/route_congestion.rpt]
 estimate_parasitics -global_routing
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
 set hold_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

@@ -248,3 +248,41 @@ proc write_figures {stage {extra {}}} {
   }
   close $file
 }
+
+# scan_en and test_mode are constant in every mode, so the timer gives their trees no slew and the repairs leave
+# them alone, while sign-off holds every net to the slew limit. Repairs and limit counts therefore free them for a
+# moment, and then put back each mode's values.
+set test_input_values {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1} mbist {scan_en 0 test_mode 0}}
+
+proc free_test_inputs {} {
+  foreach mode $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  set_scene func_slow
+}
+
+proc hold_test_inputs {} {
+  foreach mode $::modes {
+    set_mode $mode
+    dict for {port value} [dict get $::test_input_values $mode] {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  set_mode func
+  set_scene func_slow
+}
+
+proc repair_design_all_nets {} {
+  free_test_inputs
+  repair_design
+  hold_test_inputs
+}
+
+proc limit_violations {} {
+  free_test_inputs
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  hold_test_inputs
+  return $count
+}
