@@ -110,6 +110,7 @@ module sfb_tb;
   bit frame_start_settling = 1'b0;
   int accepted_since_frame_start = 0;
   int ready_high_run = 0;
+  longint ready_high_cycle = 0;
 
   // Tables and merge maps
   int coefficient [SUBBANDS][SUBBANDS];
@@ -138,6 +139,7 @@ module sfb_tb;
   engine_t engine = ENGINE_STOPPED;
   bit restart_requested = 1'b0;
   longint start_request_cycle = 0;
+  longint start_write_cycle = 0;
   longint stopping_grace_cycle = 0;
   bit release_source_at_start = 1'b0;
   logic [7:0] beam_enable = '0;
@@ -350,6 +352,9 @@ module sfb_tb;
   endfunction
 
   function automatic void track_input_link();
+    if (sb_ready === 1'b1)
+      ready_high_cycle = cycle;
+
     if (link_window) begin
       link_window_cycles++;
       if (sb_ready !== 1'b1)
@@ -751,10 +756,12 @@ module sfb_tb;
         ENGINE_STARTING: begin
           if (cycle - start_request_cycle > 300)
             fail($sformatf("sb_ready rose %0d cycles after CTRL.run", cycle - start_request_cycle));
+          check_clear_time();
           model_start_now();
         end
         ENGINE_STOPPING:
           if (restart_requested) begin
+            check_clear_time();
             model_stopped();
             model_start_now();
           end else if (cycle > stopping_grace_cycle) begin
@@ -762,6 +769,14 @@ module sfb_tb;
           end
         default: ;
       endcase
+  endfunction
+
+  // The history clear takes 256 cycles from the CTRL.run write, which the
+  // core cannot perform before the request of its transfer.
+  function automatic void check_clear_time();
+    if (cycle - start_write_cycle < 256)
+      fail($sformatf("sb_ready rose %0d cycles after the CTRL.run request, before the history clear can end",
+                     cycle - start_write_cycle));
   endfunction
 
   // ---------------------------------------------------------------------
@@ -867,6 +882,8 @@ module sfb_tb;
     reg_transfer(1'b1, address, data, ignored, acked);
     if (!acked)
       fail($sformatf("write of %08h to %04h was not acknowledged", data, address));
+    else if (ignored !== 32'h0)
+      fail($sformatf("write of %08h to %04h: reg_rdata is %08h during its acknowledge, expected 0", data, address, ignored));
   endtask
 
   task automatic reg_read_word(input logic [15:0] address, output logic [31:0] data);
@@ -928,6 +945,7 @@ module sfb_tb;
         if (run) begin
           engine = ENGINE_STARTING;
           start_request_cycle = cycle;
+          start_write_cycle = transfer_request_cycle;
         end
       end
       ENGINE_STARTING, ENGINE_RUNNING: begin
@@ -942,8 +960,10 @@ module sfb_tb;
         end
       end
       ENGINE_STOPPING:
-        if (run)
+        if (run) begin
           restart_requested = 1'b1;
+          start_write_cycle = transfer_request_cycle;
+        end
       default: ;
     endcase
     release_frames();
@@ -1178,14 +1198,20 @@ module sfb_tb;
     write_ctrl(1'b0, 1'b1);
   endtask
 
+  // Odd modulation words are written half 1 first, so that the outputs show
+  // a write of half 0 that reaches into half 1.
   task automatic load_tables();
     logic [31:0] data;
     int word;
+    int half;
     /*verilator unroll_disable*/
     for (int memory = 0; memory < 2; memory++)
       for (int index = 0; index < MODULATION_WORDS; index++) begin
-        reg_write_word(modulation_address(memory, index, 0), modulation_word[memory][index][31:0]);
-        reg_write_word(modulation_address(memory, index, 1), modulation_word[memory][index][63:32]);
+        half = index % 2;
+        reg_write_word(modulation_address(memory, index, half),
+                       modulation_word[memory][index][32 * half +: 32]);
+        reg_write_word(modulation_address(memory, index, 1 - half),
+                       modulation_word[memory][index][32 * (1 - half) +: 32]);
       end
     /*verilator unroll_disable*/
     for (int index = 0; index < TAP_WORDS; index++)
@@ -1202,10 +1228,16 @@ module sfb_tb;
     tables_valid = 1'b1;
   endtask
 
-  task automatic start_engine(input logic [7:0] enable);
+  // STATUS shows the clear, which holds for 256 cycles after CTRL.run, so a
+  // read acknowledged before then must see it.
+  task automatic wait_started();
+    logic [31:0] status;
     int waited;
-    write_beam_enable(enable);
-    write_ctrl(1'b1, 1'b0);
+    reg_read_word(ADDR_STATUS, status);
+    if (transfer_ack_cycle - start_write_cycle >= 256)
+      fail("bench: STATUS was read too late to see the clear");
+    else if (!status[STATUS_CLEARING] || status[STATUS_STOPPED])
+      fail($sformatf("STATUS %08h while the history is cleared", status));
     waited = 0;
     while (engine != ENGINE_RUNNING && waited < 5000) begin
       @(negedge clk);
@@ -1213,6 +1245,12 @@ module sfb_tb;
     end
     if (engine != ENGINE_RUNNING)
       fail("sb_ready does not rise after CTRL.run");
+  endtask
+
+  task automatic start_engine(input logic [7:0] enable);
+    write_beam_enable(enable);
+    write_ctrl(1'b1, 1'b0);
+    wait_started();
   endtask
 
   task automatic stop_engine();
@@ -1923,6 +1961,7 @@ module sfb_tb;
   endtask
 
   task automatic run_reset_traffic();
+    int reset_delays [3] = '{25, 60, 130};
     int waited;
 
     read_project_tables();
@@ -1961,6 +2000,42 @@ module sfb_tb;
     check_reset_state("after a core reset in traffic");
     wait_cycles(800);
     stream_stop = 1'b1;
+    wait_cycles(1);
+    source_queue.delete();
+    source_no_hold = 1'b0;
+
+    // Core resets in pass 0, in pass 1 and in the outputs of a lone block,
+    // each followed by a reload, a start and two frames checked exactly
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      sync_map_select();
+      load_map(8'h42);
+      load_tables();
+      start_engine(8'h42);
+      queue_frame(8'h42, ORDER_SEQUENTIAL, 0, 0, BEAMS, 0);
+      queue_frame(8'h42, ORDER_PERMUTED, 0, 0, BEAMS, 0);
+      queue_sample(1'b1, 1, 0, 0, 0);
+      /*verilator unroll_disable*/
+      for (int k = 1; k < SUBBANDS - 1; k++)
+        queue_sample(1'b0, 1, k, 0, 0);
+      wait_source_empty(20000);
+      wait_cycles(1400);
+      queue_sample(1'b0, 1, SUBBANDS - 1, 0, 500 + i);
+      wait_marker(500 + i, 2000);
+      wait_cycles(reset_delays[i]);
+      pulse_core_reset();
+    end
+
+    sync_map_select();
+    load_map(8'h42);
+    load_tables();
+    start_engine(8'h42);
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 3; f++)
+      queue_frame(8'h42, ORDER_INTERLEAVED, 0, 0, BEAMS, 0);
+    drain("after the resets in a lone block");
+    check_counters("after the resets in a lone block");
+    check_running_state("after the resets in a lone block");
   endtask
 
   // -----------------------------------------------------------------------
@@ -2593,6 +2668,108 @@ module sfb_tb;
     drain("after a restart while stopping");
     check_counters("after a restart while stopping");
     check_running_state("after a restart while stopping");
+
+    stop_near_block();
+  endtask
+
+  // CTRL.run is cleared so that sb_ready falls 3 to 48 cycles after the last
+  // subband of a lone block is taken, each offset at least once. Offsets 1
+  // and 2 can't be told from the cycle that sb_ready drops after every
+  // sample. The request of the write is placed ten reg_clk cycles ahead and
+  // the subband released against it, with the delay to sb_ready learnt from
+  // the trials before.
+  task automatic stop_near_block();
+    localparam int LAST_OFFSET = 48;
+    bit [LAST_OFFSET:0] covered;
+    int emitted_at [LAST_OFFSET + 1];
+    int lag;
+    int target;
+    int beam;
+    int trials;
+    int marker;
+    longint request_at;
+    longint taken;
+    longint offset;
+    longint emitted_before;
+    string emitted_list;
+    int switches;
+
+    stop_engine();
+    covered = '0;
+    covered[2:0] = '1;
+    lag = 10;
+    trials = 0;
+    /*verilator unroll_disable*/
+    while (covered != '1 && trials < 4 * LAST_OFFSET) begin
+      write_ctrl(1'b1, 1'b0);
+      wait_started();
+
+      target = 1;
+      while (covered[target])
+        target++;
+      beam = trials % BEAMS;
+      marker = 400 + trials;
+      queue_sample(1'b1, beam, 0, 0, 0);
+      /*verilator unroll_disable*/
+      for (int k = 1; k < SUBBANDS - 1; k++)
+        queue_sample(1'b0, beam, k, 0, 0);
+      wait_source_empty(2000);
+
+      @(negedge reg_clk);
+      request_at = longint'($floor((($realtime + 10.0 * reg_period_ns) / (clk_period_ns / 2.0) + 1.0) / 2.0));
+      queue_sample(1'b0, beam, SUBBANDS - 1, request_at + lag - target, marker);
+      repeat (9) @(negedge reg_clk);
+      emitted_before = blocks_emitted[beam];
+      write_ctrl(1'b0, 1'b0);
+      if (transfer_request_cycle != request_at)
+        fail($sformatf("bench: CTRL request in cycle %0d, expected %0d", transfer_request_cycle, request_at));
+      wait_stopped("stop near a lone block");
+      lag = ready_high_cycle + 1 - request_at;
+
+      if (marker_cycle.exists(marker)) begin
+        taken = marker_cycle[marker];
+        offset = ready_high_cycle + 1 - taken;
+        if (offset >= 1 && offset <= LAST_OFFSET) begin
+          if (!covered[offset])
+            emitted_at[offset] = int'(blocks_emitted[beam] - emitted_before);
+          covered[offset] = 1'b1;
+        end
+      end else begin
+        // The source withdraws a subband that was not taken
+        source_queue.delete();
+      end
+      trials++;
+    end
+
+    // A later stop never discards a block that an earlier one let through
+    emitted_list = "";
+    switches = 0;
+    /*verilator unroll_disable*/
+    for (int o = 3; o <= LAST_OFFSET; o++)
+      if (!covered[o]) begin
+        fail($sformatf("bench: no stop landed %0d cycles after a lone block", o));
+      end else begin
+        emitted_list = {emitted_list, $sformatf("%0d", emitted_at[o])};
+        if (o > 3 && emitted_at[o] != emitted_at[o - 1])
+          switches++;
+        if (o > 3 && emitted_at[o] < emitted_at[o - 1])
+          fail($sformatf("a block was emitted with the stop %0d cycles after its last subband and discarded at %0d",
+                         o - 1, o));
+      end
+    $display("stop near a lone block: %0d trials, blocks emitted at offsets 3 to %0d: %s", trials, LAST_OFFSET,
+             emitted_list);
+    if (switches != 1)
+      fail("bench: the stops did not reach both sides of the block start");
+
+    write_ctrl(1'b1, 1'b0);
+    wait_started();
+    clear_counters();
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 2; f++)
+      queue_frame(8'hFF, ORDER_SEQUENTIAL, 0, 0, BEAMS, 0);
+    drain("after the stops near a lone block");
+    check_counters("after the stops near a lone block");
+    check_running_state("after the stops near a lone block");
   endtask
 
   // -----------------------------------------------------------------------
@@ -2680,6 +2857,25 @@ module sfb_tb;
     check_err("frames");
     if (!beam_active[3] || !beam_active[5])
       fail("bench: beams 3 and 5 did not become active again");
+
+    // The other six beams disabled for two frames only still need eight zero blocks
+    write_beam_enable(8'h28);
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 2; f++) begin
+      queue_frame(8'hFF, ORDER_SEQUENTIAL, 0, 0, BEAMS, 0);
+      wait_frames(frames_since_start + 1, 20000);
+    end
+    write_beam_enable(8'hFF);
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 8; f++) begin
+      queue_frame(8'hFF, ORDER_PERMUTED, 0, 0, BEAMS, 0);
+      wait_frames(frames_since_start + 1, 20000);
+      check_running_state($sformatf("frame %0d after a short disable", f + 1));
+    end
+    drain("beams enabled after a short disable");
+    check_counters("short disable");
+    if (active_mask() != 8'hFF)
+      fail("bench: the beams did not all become active after a short disable");
   endtask
 
   // -----------------------------------------------------------------------
@@ -2714,6 +2910,19 @@ module sfb_tb;
     reg_write_word(ADDR_MBIST_INJECT, 32'hFFFF_FFFF);
     reg_expect(ADDR_MBIST_INJECT, 32'h0000_001F, 32'hFFFF_FFFF, "MBIST_INJECT written with ones");
     reg_write_word(ADDR_MBIST_INJECT, 32'h0000_0000);
+
+    // Each half of a modulation word is written alone, in either order
+    /*verilator unroll_disable*/
+    for (int memory = 0; memory < 2; memory++)
+      for (int word = 1; word < 5; word++) begin
+        modulation_value = random32();
+        reg_write_word(modulation_address(memory, word, word % 2), modulation_value);
+        reg_write_word(modulation_address(memory, word, 1 - word % 2), ~modulation_value);
+        reg_expect(modulation_address(memory, word, word % 2), modulation_value, 32'hFFFF_FFFF,
+                   "modulation half written first");
+        reg_expect(modulation_address(memory, word, 1 - word % 2), ~modulation_value, 32'hFFFF_FFFF,
+                   "modulation half written second");
+      end
 
     // Read-only registers ignore writes without an error
     reg_write_word(ADDR_ID, 32'h0);
