@@ -162,7 +162,7 @@ Output
 Register port
 -------------
 
-The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until it sees ``reg_ack`` high. It then drops ``reg_req``, and ``reg_ack`` falls one or more ``reg_clk`` cycles later. The master may raise ``reg_req`` again once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. A transfer takes about 6 ``reg_clk`` cycles. Addresses select one 32-bit register or memory word. Unused bits read as zero. A write to a read-only or unmapped address is acknowledged and ignored. Any access to an unmapped address sets ``ERR.unmapped``, and a read of one returns zero.
+The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until it sees ``reg_ack`` high. It then drops ``reg_req``, and ``reg_ack`` falls one or more ``reg_clk`` cycles later. The master may raise ``reg_req`` again once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high, and is zero during the acknowledge of a write. A transfer takes about 6 ``reg_clk`` cycles. Addresses select one 32-bit register or memory word. Unused bits read as zero. A write to a read-only or unmapped address is acknowledged and ignored. Any access to an unmapped address sets ``ERR.unmapped``, and a read of one returns zero.
 
 .. list-table:: Registers
    :header-rows: 1
