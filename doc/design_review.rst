@@ -102,3 +102,8 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - minor
      - ``STATUS.swap_pending`` clears only once no sample still reads the old map, so such writes are refused.
      - ``test=swap``
+   * - L1
+     - Found at the first routed layouts: with 20 um between macros and a 60 um west channel, global routing over-used about 1,700 tracks where the traffic between the bands crosses the spine, beside R2's pins and in the west channel.
+     - minor
+     - Macros in R1 and R2 stand 40 um apart and the west channel is 100 um wide. R3 and R4 keep 20 um, so the die and the 53% utilization are unchanged. 264 to 328 tracks of overflow remain, and detailed routing ends clean.
+     - ``runs/04_routing.rst``
