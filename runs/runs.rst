@@ -70,4 +70,16 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 0
      - about 471,000
 
+   * - ``06_signoff_pass``
+     - c127ebe
+     - whole sign-off, PASS
+     - +0.429
+     - 0
+     - +0.102
+     - 264
+     - 0
+     - 476,803
+
+``signoff.csv`` holds the figures of the ``06_signoff_pass`` run, written by the sign-off command's ``--record``.
+
 The flow's own stage figures use the platform's nominal extraction and estimated parasitics before routing. The sign-off rows use the command's own extraction at the slow and fast corners with 5% derates.
