@@ -59,3 +59,15 @@ The project's own checks (``scripts/signoff_checks``) then passed on the same la
      - 22.7% of the DC limit, taps at most 5.5%, largest tap 8.27 mA
 
 Not checked: the density rules of the kit (sign-off's drc runs them only on request), and timing inside the SRAMs. The four surviving mutants are two lost resets whose stale values are overwritten before they reach an output, the reset synchronizer's bypass (timing only) and the one-cycle exit from clearing, which no port can see. The two control survivors are the drain hold of stopping and a map read whose data nothing uses.
+
+From a clean checkout
+---------------------
+
+``make signoff handoff`` in a fresh clone of commit f4313cf, with an empty home folder, rebuilt synthesis and every layout stage to the GDS, then ran the sign-off command and the project's own checks, and collected the hand-off set:
+
+.. code-block:: text
+
+   SIGNOFF PASS sfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   5 passed, 0 failed
+
+That run also passed ``record`` against ``runs/signoff.csv``, so the clean rebuild gave the same figures within 2%. The hand-off set (GDS, LEF, Liberty and parasitics for both corners, netlist, constraints and per-tap currents) came from it.
