@@ -26,7 +26,7 @@ LAYOUT_STAGES := floorplan grid place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl)
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/image.tcl,$(sort $(wildcard flow/*.tcl)))
 
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 SIGNOFF_CONFIG := signoff/sfb.toml
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
@@ -37,7 +37,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: all syn floorplan grid place cts route eco final gds image views handoff eqcheck bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: all syn floorplan grid place cts route eco final gds image views handoff equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -109,7 +109,7 @@ image: $(OUT_DIR)/final.odb
 $(OUT_DIR)/place.v: $(OUT_DIR)/place.odb
 	$(call NETLIST_RUN,$<,$@,$(OUT_DIR)/place_netlist.log) > /dev/null
 
-eqcheck: $(OUT_DIR)/place.v $(SYN_NETLIST)
+equivalence: $(OUT_DIR)/place.v $(SYN_NETLIST)
 	$(call EQUIV_RUN,$(EQUIV_DIR)/place,$<)
 
 bench:
@@ -121,7 +121,7 @@ signoff-early: $(OUT_DIR)/place.odb
 check-floorplan: $(OUT_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(OUT_DIR)/place.def
 
-CI_STEPS := bench place eqcheck signoff-early check-floorplan
+CI_STEPS := bench place equivalence signoff-early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -46,7 +46,7 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - Slow-corner SRAM input hold of 0.93 to 1.07 ns against 0.37 ns of clock to Q. With a 0.3 to 0.5 ns clock lead, 700 to 1,260 pins need 1,000 to 2,000 delay cells that neither the area nor the floorplan allowed for.
      - serious
      - SRAM clock pins lead the register sinks by about 0.8 ns at the slow corner, and delay cells repair what remains at the macro pins.
-     - not run yet: needs the clock tree (hold at both corners on every SRAM input, lead and hold-cell count in ``runs/``)
+     - ``runs/03_clock_tree.rst`` and ``runs/06_signoff_pass.rst``: lead 0.95 ns slow and 0.42 ns fast, 18 hold cells after the tree, hold met at both corners
    * - m1
      - A 128-word tap layout holding {h[32p+j], h[32(p+4)+j]} gives lane 0 the wrong tap in half the blocks, since which half a lane needs flips with the block number.
      - minor
@@ -61,17 +61,17 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - North and south taps at one x are opposite nets, so one full-height strap cannot serve both, and all of a tap's 20 to 33 mA turns into Metal5 beside it (about 6 mA/um against 1.4 allowed on a 10 um strap).
      - minor
      - TopMetal1 strap pairs with each tap on its own net's strap, tap regions sized from the first IR run.
-     - not run yet: per-tap current and per-segment density from the project's own script after routing
+     - ``scripts/grid_current.py`` on the sign-off run (``runs/06_signoff_pass.rst``): largest tap 8.27 mA at 1.25 times peak, worst segment 22.7% of the DC limit
    * - m4
      - The ``sb_*`` path has about 1.8 ns, not 2.1, and a port register may sit 0.3 to 0.5 ns off the mean clock arrival.
      - minor
      - Link registers at the pins, within 0.1 ns of the mean arrival.
-     - not run yet: port-register arrivals after the clock tree
+     - ``scripts/clock_report`` after routing: 0.063 ns slow, 0.024 ns fast
    * - m5
      - A 16x16 multiply takes about 6 ns at the slow corner against about 5.9 ns of register-to-register budget.
      - minor
      - Every multiplier split into a partial-product register and the accumulate.
-     - placed timing at the slow corner (``runs/``)
+     - placed timing at the slow corner (``runs/02_placement.rst``), sign-off slack
    * - S1
      - A dropped block's slot is freed before its zero block runs. A frame cut after one sample, a frame at full rate and a third frame that sends beam 7 first leave beam 7 owing three blocks with two slots, so a zero block is lost or blocks swap order.
      - serious
