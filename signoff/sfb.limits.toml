@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 31,000 cells; the ceiling is twice that
-cells = 62000
+# planned size, about 31,000 cells
+cells = 31000
 
 [limits]
 # 2% of the supply at 1.25 times the peak workload's power
@@ -82,6 +82,11 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 160
+
+# outline: a 1.6:1 die at 53% starting utilization, about 1814 x 1134 um
+[[goal]]
+figure = "die_area_um2"
+max = 2060000
 
 [power]
 workload = "test=peak"
