@@ -91,9 +91,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Core from the target utilization and aspect ratio
+# Core from the target utilization, about as wide for its height as the die
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $target_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
+set core_width [expr {sqrt($core_area * $die_aspect)}]
 
 set south_port_count 0
 foreach bterm [$block getBTerms] {
@@ -112,11 +112,20 @@ if {$core_width < $least_core_width} {
   set core_width $least_core_width
 }
 
-set die_width [expr {ceil(($core_width + 2 * $core_margin_x) / $die_width_step) * $die_width_step}]
-set core_width [expr {$die_width - 2 * $core_margin_x}]
-set row_count [expr {round($core_width / $core_aspect / $row_height)}]
+# Whole rows and whole sites. The die's height follows the rows, and its width is 1.6 times that on the 36-site
+# step, so the x margins take up what the core's own rounding leaves.
+set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
+set row_count [expr {round($core_width / $die_aspect / $row_height)}]
 set core_height [expr {$row_count * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+set die_width [expr {round($die_aspect * $die_height / $die_width_step) * $die_width_step}]
+while {$die_width - $core_width < 2 * $core_margin_x - 1e-6} {
+  set die_width [expr {$die_width + $die_width_step}]
+}
+set core_margin_x [expr {($die_width - $core_width) / 2.0}]
+if {abs($die_width / $die_height / $die_aspect - 1.0) > $die_aspect_tolerance} {
+  error [format "die %.2f x %.2f um is %.3f:1, not %.1f:1" $die_width $die_height [expr {$die_width / $die_height}] $die_aspect]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -211,6 +220,7 @@ foreach {name value} [list \
   die_height_um $die_height \
   least_core_width_um $least_core_width \
   core_aspect [expr {$core_width / $core_height}] \
+  die_aspect [expr {$die_width / $die_height}] \
   utilization_pct $utilization \
   upper_band_um $upper_band \
   lower_band_um $lower_band] {

@@ -28,7 +28,8 @@ set dont_use_cells {
 
 # Floorplan
 set target_utilization 53
-set core_aspect 1.6
+set die_aspect 1.6
+set die_aspect_tolerance 0.005
 set core_margin_x 10.08
 set core_margin_y 11.34
 # Die width is a multiple of 36 sites, so the taps at W/6 and the strap pairs at W/36 sit on the site grid.

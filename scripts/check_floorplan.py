@@ -16,8 +16,9 @@ from collections import defaultdict
 # Targets from the specification (sections Floorplan, Power grid, and Scan and clock gating)
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = {"grid": (1.0, 1.0), "place": (1.0, 5.0)}
-CORE_ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
+# The outline is the die's: 1.6:1 within 0.5%, long side east-west
+DIE_ASPECT = 1.6
+ASPECT_TOLERANCE = 0.005
 MACRO_SPACING = {"R1": 40.0, "R2": 40.0, "R3": 20.0, "R4": 20.0}
 NORTH_ROWS_WEST_INSET = 100.0
 SOUTH_ROWS_EAST_INSET = 50.0
@@ -227,7 +228,7 @@ class Report:
 def check_settings(settings, report):
     expected = {
         "target_utilization": UTILIZATION_PCT,
-        "core_aspect": CORE_ASPECT,
+        "die_aspect": DIE_ASPECT,
         "north_rows_west_inset": NORTH_ROWS_WEST_INSET,
         "south_rows_east_inset": SOUTH_ROWS_EAST_INSET,
         "scan_chains_clk": len(CLK_CHAINS),
@@ -268,9 +269,11 @@ def check_floorplan(design, lef, settings, stage, report):
     core = [min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[0] + row[3] * row[5] for row in rows), max(row[1] for row in rows) + row_height]
     core_width, core_height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
-    aspect = core_width / core_height
-    report.result("core aspect", abs(aspect - CORE_ASPECT) <= ASPECT_TOLERANCE and core_width > core_height,
-                  f"{core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1, long side east-west")
+    die_width, die_height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
+    aspect = die_width / die_height
+    report.result("die aspect", abs(aspect / DIE_ASPECT - 1.0) <= ASPECT_TOLERANCE and die_width > die_height,
+                  f"die {die_width:.2f} x {die_height:.2f} um, {aspect:.4f}:1, target {DIE_ASPECT:g}:1 "
+                  f"within {100 * ASPECT_TOLERANCE:g}%, long side east-west; core {core_width:.2f} x {core_height:.2f} um")
 
     # Utilization
     components = design["components"]
