@@ -34,7 +34,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $band_strap_width -pitch $band_st
   -offset [expr {1.5 * $row_height}] -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -spacing $top_strap_spacing \
   -pitch $pair_pitch -offset $top_offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A stack as wide as the strap would close 21 Metal2 and Metal4 tracks at every rail it meets, which is 40% of the
+# vertical tracks in the bands. Four cuts carry the few microamperes of each rail crossing.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_cuts
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid

@@ -56,7 +56,9 @@ set rail_width 0.44
 set top_strap_width 10.0
 set top_strap_spacing 2.0
 set band_strap_width 2.27
-set band_strap_pitch [expr {6 * $row_height}]
+set band_strap_pitch [expr {12 * $row_height}]
+# Cuts along a rail in each stack from Metal1 up to TopMetal1
+set rail_stack_cuts 4
 set macro_strap_width 3.0
 set macro_strap_pitch 30.0
 set macro_strap_offset 5.0
