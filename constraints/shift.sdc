@@ -3,9 +3,10 @@
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 
-# Shift holds test_mode and scan_en high, so the reset synchronizers are bypassed and every flop takes its scan input.
+# test_mode is static for the whole test, so it is held high: the reset synchronizers are bypassed and the SRAMs
+# are kept off. scan_en stays a timed input, so the shift cycles (scan_en high) and the capture cycle (scan_en low)
+# are both timed at 25 MHz, and its tree to every SE and SCE pin meets the shift budget.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] crossings.sdc]

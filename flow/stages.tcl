@@ -249,15 +249,15 @@ proc write_figures {stage {extra {}}} {
   close $file
 }
 
-# scan_en and test_mode are constant in every mode, so the timer gives their trees no slew and the repairs leave
-# them alone, while sign-off holds every net to the slew limit. Repairs and limit counts therefore free them for a
-# moment, and then put back each mode's values.
-set test_input_values {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1} mbist {scan_en 0 test_mode 0}}
+# test_mode is constant in every mode, so the timer gives its tree no slew and the repairs leave it alone, while
+# sign-off holds every net to the slew limit. Repairs and limit counts therefore free it for a moment, and then put
+# back each mode's value. scan_en needs no such step, since shift times it as an input.
+set test_input_values {func {scan_en 0 test_mode 0} shift {test_mode 1} mbist {scan_en 0 test_mode 0}}
 
 proc free_test_inputs {} {
   foreach mode $::modes {
     set_mode $mode
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports test_mode]
   }
   set_mode func
   set_scene func_slow
