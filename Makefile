@@ -24,7 +24,7 @@ NETLIST ?= $(SYN_NETLIST)
 OUT_DIR := $(BUILD)/layout
 LAYOUT_STAGES := floorplan grid place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl)
-FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/image.tcl,$(sort $(wildcard flow/*.tcl)))
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
 
 EQUIV_DIR := $(BUILD)/equivalence
 SIGNOFF_CONFIG := signoff/sfb.toml
@@ -37,7 +37,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: all syn floorplan grid place cts route eco final gds image views handoff equivalence bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views handoff equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -102,8 +102,21 @@ handoff: gds views
 	test -f $(BUILD)/checks/grid_current/taps.csv || { echo "no per-tap currents: run make signoff first" >&2; exit 1; }
 	cp $(BUILD)/checks/grid_current/taps.csv $(BUILD)/handoff/sfb_tap_currents.csv
 
+# Pictures: the final layout by unit, and the placement with the global router's overflowing gcells
 image: $(OUT_DIR)/final.odb
-	STAGE=final OUT_DIR=$(OUT_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(OUT_DIR)/final.def --out $(OUT_DIR)/final_units.png
+
+image-congestion: $(OUT_DIR)/route.odb
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(OUT_DIR)/place.def --congestion $(OUT_DIR)/route_congestion_repaired.rpt \
+	  --out $(OUT_DIR)/place_congestion.png
+
+# Metal density per layer of the merged GDS, for the chip's fill
+density: $(OUT_DIR)/sfb.gds
+	$(PYTHON_EXE) scripts/metal_density.py --gds $<
+
+# Nets across the spine by unit, on the placed DEF
+spine-crossings: $(OUT_DIR)/place.odb
+	$(PYTHON_EXE) scripts/spine_crossings.py --def $(OUT_DIR)/place.def
 
 # Checks
 $(OUT_DIR)/place.v: $(OUT_DIR)/place.odb
