@@ -15,7 +15,9 @@ set cells_before [llength [$block getInsts]]
 source_hook place_start
 
 source [file join [file dirname [info script]] link_registers.tcl]
-global_placement -timing_driven -density $place_density
+# Routability-driven as well: the placer otherwise packs the front end and the register port against the R2 gaps,
+# where the traffic between the bands crosses.
+global_placement -timing_driven -routability_driven -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

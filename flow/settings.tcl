@@ -36,10 +36,10 @@ set core_margin_y 11.34
 set die_width_step 17.28
 # The spine rows stand further apart, since the traffic between the bands crosses between their macros
 set macro_spacing {R1 40 R2 40 R3 20 R4 20}
-set north_rows_west_inset 100
+set north_rows_west_inset 150
 set south_rows_east_inset 50
-# Three rows
-set spine_gap 11.34
+# Four rows, so that the traffic that leaves the gaps of R2 can turn along the spine
+set spine_gap 15.12
 set upper_band_share [expr {340.0 / 640.0}]
 set macro_halo 10
 set channel_width 50

@@ -20,7 +20,7 @@ UTILIZATION_TOLERANCE = {"grid": (1.0, 1.0), "place": (1.0, 5.0)}
 DIE_ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
 MACRO_SPACING = {"R1": 40.0, "R2": 40.0, "R3": 20.0, "R4": 20.0}
-NORTH_ROWS_WEST_INSET = 100.0
+NORTH_ROWS_WEST_INSET = 150.0
 SOUTH_ROWS_EAST_INSET = 50.0
 MACRO_ROWS = [
     ("R1", "N", "south", ["u_frame_ram0", "u_map_ram0", "u_mod_ram0"]),

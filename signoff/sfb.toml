@@ -55,6 +55,12 @@ from = ["u_regport_reg.reg_alive", "u_regport_core.core_alive"]
 reason = "each domain's reset level, seen by the other side through sfb_sync2"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["mbist_mode"]
+to = ["u_mbist_mode_sync.stage1_q"]
+reason = "the test request is a level from the tester with no clock, taken into the clk domain through sfb_sync2"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regport_reg.hold_addr", "u_regport_reg.hold_wdata", "u_regport_reg.hold_write"]
 to = ["u_regport_core.access_addr", "u_regport_core.access_wdata", "u_regport_core.access_write"]
