@@ -177,7 +177,7 @@ set row_bottom [dict create \
 set row_west [dict create \
   R1 $north_rows_west \
   R2 $north_rows_west \
-  R3 [expr {$south_rows_east - [dict get $row_widths R3]}] \
+  R3 $north_rows_west \
   R4 [expr {$south_rows_east - [dict get $row_widths R4]}]]
 
 # Macros in rows, never rotated
@@ -199,7 +199,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 lassign [dict get $macro_boxes R2] r2_x0 r2_y0 r2_x1 r2_y1
 lassign [dict get $macro_boxes R3] r3_x0 r3_y0 r3_x1 r3_y1
 create_blockage -soft -region [list $core_x0 $r2_y0 [expr {$r2_x0 - $macro_halo}] $r2_y1]
-create_blockage -soft -region [list [expr {$r3_x1 + $macro_halo}] $r3_y0 $core_x1 $r3_y1]
+create_blockage -soft -region [list [expr {$core_x1 - $east_crossing_width}] $r3_y0 $core_x1 $r3_y1]
 
 # Pins
 source [file join [file dirname [info script]] pins.tcl]

@@ -35,7 +35,7 @@ set core_margin_y 11.34
 # Die width is a multiple of 36 sites, so the taps at W/6 and the strap pairs at W/36 sit on the site grid.
 set die_width_step 17.28
 # The spine rows stand further apart, since the traffic between the bands crosses between their macros
-set macro_spacing {R1 40 R2 40 R3 20 R4 20}
+set macro_spacing {R1 40 R2 40 R3 40 R4 20}
 set north_rows_west_inset 150
 set south_rows_east_inset 50
 # Four rows, so that the traffic that leaves the gaps of R2 can turn along the spine
@@ -43,6 +43,8 @@ set spine_gap 15.12
 set upper_band_share [expr {340.0 / 640.0}]
 set macro_halo 10
 set channel_width 50
+# Strip along the east edge, over R3's height, kept free for the history write-back across the spine
+set east_crossing_width 60
 
 # Pins
 set pin_layer_west_east Metal3

@@ -19,7 +19,7 @@ UTILIZATION_TOLERANCE = {"grid": (1.0, 1.0), "place": (1.0, 5.0)}
 # The outline is the die's: 1.6:1 within 0.5%, long side east-west
 DIE_ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
-MACRO_SPACING = {"R1": 40.0, "R2": 40.0, "R3": 20.0, "R4": 20.0}
+MACRO_SPACING = {"R1": 40.0, "R2": 40.0, "R3": 40.0, "R4": 20.0}
 NORTH_ROWS_WEST_INSET = 150.0
 SOUTH_ROWS_EAST_INSET = 50.0
 MACRO_ROWS = [
@@ -350,11 +350,14 @@ def check_floorplan(design, lef, settings, stage, report):
     for row in ("R1", "R2"):
         if (row_boxes[row][0] - core[0]) / dbu < NORTH_ROWS_WEST_INSET - 0.001:
             faults.append(f"{row} starts less than {NORTH_ROWS_WEST_INSET:g} um from the west edge")
+    # R3 stands under R2, so that the first gaps of the two rows line up
+    if abs(row_boxes["R3"][0] - row_boxes["R2"][0]) > 0.006 * dbu:
+        faults.append("R3 does not start under R2")
     for row in ("R3", "R4"):
         if (core[2] - row_boxes[row][2]) / dbu < SOUTH_ROWS_EAST_INSET - 0.001:
             faults.append(f"{row} ends less than {SOUTH_ROWS_EAST_INSET:g} um from the east edge")
     report.result("macros", not faults, "; ".join(faults[:6]) or
-                  "four rows north to south, R0 and MX only, pins facing their bands, 40 um apart in R1 and R2 and 20 um in R3 and R4, on the grid")
+                  "four rows north to south, R0 and MX only, pins facing their bands, 40 um apart in R1 to R3 and 20 um in R4, R3 under R2, on the grid")
 
     # Keep-outs
     halo = float(settings.get("macro_halo", 0)) * dbu
