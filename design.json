@@ -43,15 +43,15 @@
       "+test=peak",
       "+test=latency",
       "+test=full_load",
-      "+test=frames",
+      "+verilator+rand+reset+2 +verilator+seed+6 +test=frames",
       "+test=swap",
       "+test=input_errors",
-      "+test=stop",
-      "+test=registers",
-      "+test=resets",
-      "+test=reset_traffic",
-      "+test=mbist",
-      "+test=mbist_traffic"
+      "+verilator+rand+reset+2 +verilator+seed+4 +test=stop",
+      "+verilator+rand+reset+2 +verilator+seed+1 +test=registers",
+      "+test=resets +cold_start",
+      "+verilator+rand+reset+2 +verilator+seed+3 +test=reset_traffic",
+      "+verilator+rand+reset+2 +verilator+seed+2 +test=mbist",
+      "+verilator+rand+reset+2 +verilator+seed+5 +test=mbist_traffic"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,9 +7,9 @@ module sfb_tb;
 
   // Ports
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = !$test$plusargs("cold_start");
   logic reg_clk = 1'b0;
-  logic reg_rst_n = 1'b1;
+  logic reg_rst_n = !$test$plusargs("cold_start");
   logic sb_valid = 1'b0;
   wire sb_ready;
   logic [15:0] sb_data = '0;
@@ -1452,14 +1452,21 @@ module sfb_tb;
     rst_n = 1'b1;
   endtask
 
-  // Both resets fall 1 ns after the clocks start, so that asynchronous
-  // resets see an edge
+  // test_mode is high while the resets fall, so that the fall reaches every flop as an edge.
+  // The RTL models asynchronous resets by their edge, and a synchronizer that starts at 0
+  // would hold the core in reset from time zero without one, leaving the flops behind closed
+  // clock gates at their start values. +cold_start holds both resets low from time zero
+  // instead, for the netlists, whose flops model the level.
   task automatic power_on_reset();
+    if (!$test$plusargs("cold_start"))
+      test_mode = 1'b1;
     clocks_running = 1'b1;
     #(1.0);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    #(200.0);
+    #(1.0);
+    test_mode = 1'b0;
+    #(198.0);
     wait_clear_of_edges();
     reg_rst_n = 1'b1;
     #(13.3);
@@ -1821,8 +1828,24 @@ module sfb_tb;
     forget_memories();
   endtask
 
+  // Cycles from the release of rst_n to mbist_done, with mbist_mode high through the reset.
+  // With test_mode high the macros are disabled, so mbist_fail is not judged.
+  task automatic bist_from_reset(input bit test_level, output longint took);
+    wait_clear_of_edges();
+    test_mode = test_level;
+    mbist_mode = 1'b1;
+    pulse_core_reset();
+    wait_mbist_done(40000, took);
+    leave_mbist();
+    wait_clear_of_edges();
+    test_mode = 1'b0;
+    forget_memories();
+  endtask
+
   task automatic run_mbist();
     int injected [5] = '{0, 3, 5, 6, 14};
+    longint normal_cycles;
+    longint bypass_cycles;
 
     power_on_reset();
     bist_pass(-1, 1'b0);
@@ -1839,6 +1862,16 @@ module sfb_tb;
     pulse_core_reset();
     sync_map_select();
     bist_pass(-1, 1'b1);
+
+    // The synchronizer delays the release of rst_n by two clk edges, test_mode removes them
+    bist_from_reset(1'b0, normal_cycles);
+    bist_from_reset(1'b1, bypass_cycles);
+    $display("rst_n release to mbist_done: %0d cycles, %0d with test_mode", normal_cycles, bypass_cycles);
+    if (normal_cycles - bypass_cycles != 2)
+      fail($sformatf("rst_n release to mbist_done takes %0d cycles with test_mode and %0d without, not two fewer",
+                     bypass_cycles, normal_cycles));
+    pulse_core_reset();
+    sync_map_select();
 
     // The engine starts again straight after the BIST
     make_random_tables();
