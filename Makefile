@@ -145,8 +145,10 @@ ci:
 	test $$failed -eq 0
 
 # The project's own checks run after the command, whatever its verdict, and either failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; scripts/signoff_checks; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); verdict=$$?; scripts/signoff_checks; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
 
 clean:
 	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff
