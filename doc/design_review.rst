@@ -107,3 +107,28 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - minor
      - Macros in R1 and R2 stand 40 um apart and the west channel is 100 um wide. R3 and R4 keep 20 um, so the die and the 53% utilization are unchanged. 264 to 328 tracks of overflow remain, and detailed routing ends clean.
      - ``runs/04_routing.rst``
+   * - C1
+     - Found in the closure review: the die was 1797.12 x 1134.00 um (1.585:1), while the specification's 1.6:1 outline is the die's and only the core was 1.6:1.
+     - minor
+     - The floorplan sizes the core from the 53% starting utilization and makes the die 1.6 times its height on the 36-site step, so the die is 1814.40 x 1134.00 um around the same core. The floorplan check holds the die aspect within 0.5%.
+     - ``scripts/check_floorplan.py`` (fails on the old die), ``runs/07_closure.rst``
+   * - C2
+     - Found in the closure review: 264 tracks of global-route overflow before detailed routing, at the traffic between the bands, with the input link and the merge stage placed under R2.
+     - minor
+     - Four-cut rail stacks and band straps every twelfth row give Metal2, Metal4 and Metal5 tracks back. The west channel is 150 um, the spine four rows, placement is routability-driven, and R3 stands under R2 with 40 um gaps. 37 tracks remain, at the second gap of R2 (open, with its cause).
+     - ``runs/07_closure.rst``, ``runs/congestion_final.png``
+   * - C3
+     - Found in the closure review: ``scan_en`` was held by case analysis in every mode, so its tree, the clock gates' ``SCE`` pins and the capture cycle were timed in no mode.
+     - minor
+     - Shift holds only ``test_mode``, which is static during test, and times ``scan_en`` as an input under its 10 ns budget at 25 MHz. The ``mbist_mode`` synchronizer gets its own crossing entry, which shift now needs.
+     - sign-off's slack, electrical and crossings checks in shift (``runs/07_closure.rst``)
+   * - C4
+     - Found by the bench: RTL started from random values failed for seeds 1, 4 and 5. The core's reset synchronizer could start at 0, so the internal reset never fell, and the edge-modelled flops behind closed clock gates kept their start values. The map wrapper's datasheet assertion fired in that first reset.
+     - minor
+     - Not a silicon fault: every flop that drives the macros' enables has an asynchronous reset on the core reset, held by the level of ``rst_n``. The bench's power-on reset holds ``test_mode`` while both resets fall, so the fall reaches every flop. ``+cold_start`` keeps both resets low from time zero on the netlists, whose flops model the level.
+     - six bench runs from random starts (seeds 1 to 6), ``test=resets`` with ``+cold_start`` at gate level (``tb/README.rst``)
+   * - C5
+     - Found by the mutant check: four of 30 and two of 20 mutants survived, among them the inverted bypass of the core reset synchronizer.
+     - minor
+     - The mbist run compares the cycles from the release of ``rst_n`` to ``mbist_done`` with and without ``test_mode``, which catches the bypass. Three survivors are equivalent at every port, and two change only timing that the specification leaves open (``tb/README.rst``).
+     - ``test=mbist``, sign-off's mutant check (27 of 30, 18 of 20)

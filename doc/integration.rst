@@ -31,7 +31,7 @@ Hand-off set
 Physical
 --------
 
-The die is 1797.12 x 1134.00 um. Signals use Metal1 to Metal5, and the block's grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip, and the block has no shape on it. The chip must route nothing over the block on Metal5 or below.
+The die is 1814.40 x 1134.00 um. Signals use Metal1 to Metal5, and the block's grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip, and the block has no shape on it. The chip must route nothing over the block on Metal5 or below.
 
 Supply enters only at ten TopMetal1 pins, five a rail, at x = W/6 to 5W/6 on the north and south edges: north VDD, VSS, VDD, VSS, VDD and south VSS, VDD, VSS, VDD, VSS. Each pin sits on its own net's strap of a strap pair, 6 um either side of its x. The chip's TopMetal2 straps should land on these pins only.
 

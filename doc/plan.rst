@@ -317,4 +317,4 @@ The die and core are a 1.6:1 rectangle, long side east-west, sized from the firs
      - prototype taps, history 4 to 7
      - lower band
 
-The upper band holds the input link at the west pins, merge and gain between the frame-buffer and map pins, and the DCT-IV lanes between the modulation memories. The lower band holds the polyphase lanes between the history rows, the output stage at the east pins, and the register port, BIST controller and reset logic in the west beside the south pins. Macros in R1 and R2 stand 40 um apart (20 um in R3 and R4) and R1 and R2 start 100 um in from the west edge, so that the traffic between the bands crosses the spine in the gaps and the west channel. ``doc/floorplan.rst`` derives the sizes and the power grid.
+The upper band holds the input link at the west pins, merge and gain between the frame-buffer and map pins, and the DCT-IV lanes between the modulation memories. The lower band holds the polyphase lanes between the history rows, the output stage at the east pins, and the register port, BIST controller and reset logic in the west beside the south pins. Macros in R1, R2 and R3 stand 40 um apart (20 um in R4), R1 to R3 start 150 um in from the west edge, and R3 stands under R2 so that their first gaps line up. The traffic between the bands crosses the spine in the gaps, in the west channel and along the east edge. ``doc/floorplan.rst`` derives the sizes and the power grid.

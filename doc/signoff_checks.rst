@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-The sign-off command judges most of the block, but it does not flush the scan chains, look for unknowns after reset, judge current density in the grid, measure the clock lead of the SRAMs or look above TopMetal1. Five scripts in ``scripts/`` cover these. ``scripts/signoff_checks`` runs all five after the sign-off command, with the inputs below, and ends with a line such as ``5 passed, 0 failed``. Each script prints ``FIGURE name value`` lines and exits with 0 only when its check passes. A missing input, a line it cannot read, a crash or a check with nothing to measure makes it fail. Every input path can be given on the command line (``--help`` lists the options).
+The sign-off command judges most of the block, but it does not flush the scan chains, look for unknowns after reset, judge current density in the grid, measure the clock lead of the SRAMs, look above TopMetal1 or measure metal density. Six scripts in ``scripts/`` cover these. ``scripts/signoff_checks`` runs all six after the sign-off command, with the inputs below, and ends with a line such as ``6 passed, 0 failed``. Each script prints ``FIGURE name value`` lines and exits with 0 only when its check passes. A missing input, a line it cannot read, a crash or a check with nothing to measure makes it fail. Every input path can be given on the command line (``--help`` lists the options).
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,9 @@ The sign-off command judges most of the block, but it does not flush the scan ch
      - ``build/layout/final.def``, ``build/signoff/sfb/parasitics/``, ``constraints/``
    * - ``check_topmetal2.py``
      - no shape above TopMetal1, and rule TM2.bR on TopMetal2
+     - ``build/layout/sfb.gds``
+   * - ``metal_density.py``
+     - density of each metal over the die and over the kit deck's windows, measured for the chip's fill
      - ``build/layout/sfb.gds``
 
 Scan shift
@@ -112,6 +115,67 @@ Nothing above TopMetal1
 
 ``check_topmetal2.py`` runs in KLayout's Python on the final GDS. It takes the layer numbers from the kit's ``sg13g2.lyp`` and fails on any shape, in any datatype, on TopVia2 (133), TopMetal2 (134) or Passiv (9). It also needs shapes on TopMetal1 (126/0), so that an empty or wrong file cannot pass. Rule TM2.bR is measured on the merged TopMetal2 drawing all the same: two lines must be at least 5 um apart where one of them is wider than 5 um and they run side by side for more than 50 um. The kit's deck runs this rule only among its recommended rules. The figures are ``shapes_above_topmetal1`` and ``tm2_br_violations``.
 
+Metal density
+-------------
+
+The kit's density rules are not run on the block, because fill is the chip's: the chip fills every layer over the whole die at once, and a block filled on its own would fix metal that the chip's router and fill may need. ``metal_density.py`` measures what the chip's fill has to add. It runs in KLayout's Python on the merged GDS, so the metal inside the SRAMs is counted. It follows the kit's density deck (``libs.tech/klayout/tech/drc/rule_decks/density.drc``): a metal is its drawing and filler datatypes less its slit datatype, the layer numbers come from ``sg13g2.lyp``, and the bounds and the window come from ``sg13g2_tech_default.json``, which the deck reads. The die is the top cell's prBoundary (189/4 in our GDS), or its bounding box when it has none. Windows are 800 um squares stepped by 400 um from the lower left corner, with one more column and row flush with the right and top edges, as the deck lays them, which gives eight windows on this die. The deck has a window rule for Metal1 to Metal5 only (MFil.h and MFil.k), and global bounds alone for TopMetal1 and TopMetal2.
+
+Each layer gets a line such as ``FIGURE density Metal1 overall 26.1% min 25.6% max 29.2% (window 800 um)`` and a ``note`` where a value lies outside the deck's bounds. The figures are a measurement and not a rule, so the script ends with ``PASS density measured`` once every layer has been measured. It fails when the GDS, its top cell or the kit's files are missing, or when one of Metal1 to Metal5 or TopMetal1 has no shapes. TopMetal2 is empty by design.
+
+.. list-table:: ``metal_density.py`` on the GDS of commit c36ee8e (sha256 ``d3c0225defe1``), 31 s
+   :header-rows: 1
+
+   * - layer
+     - overall
+     - window min
+     - window max
+     - deck, overall
+     - deck, window
+   * - Metal1
+     - 26.1%
+     - 25.6%
+     - 29.2%
+     - 35 to 60%
+     - 25 to 75%
+   * - Metal2
+     - 15.7%
+     - 14.9%
+     - 19.9%
+     - 35 to 60%
+     - 25 to 75%
+   * - Metal3
+     - 18.6%
+     - 18.5%
+     - 24.2%
+     - 35 to 60%
+     - 25 to 75%
+   * - Metal4
+     - 17.4%
+     - 16.3%
+     - 22.6%
+     - 35 to 60%
+     - 25 to 75%
+   * - Metal5
+     - 15.7%
+     - 15.5%
+     - 18.6%
+     - 35 to 60%
+     - 25 to 75%
+   * - TopMetal1
+     - 38.6%
+     -
+     -
+     - 25 to 70%
+     -
+   * - TopMetal2
+     - 0.0%
+     -
+     -
+     - 25 to 70%
+     -
+
+Every metal from Metal1 to Metal5 lies below the deck's global minimum of 35%, and Metal2 to Metal5 lie below the window minimum of 25% in every window, so the chip's fill must add metal on all five layers over the block. The overall figure of a layer can lie below its smallest window, because the windows overlap and metal in several windows counts in each. The deck reads prBoundary only on 189/0, which our GDS does not hold, and falls back to the layout's extent, which is the same box here. The kit's ``density.drc`` itself was not run for comparison.
+
 Bad inputs
 ----------
 
@@ -138,3 +202,6 @@ Bad inputs
    * - ``check_topmetal2.py``
      - ``topmetal2/make_gds.py`` writes a TopMetal1 strap and a 6 um and a 2 um TopMetal2 line 4 um apart over 100 um
      - two shapes on TopMetal2, and TM2.bR broken at one place
+   * - ``metal_density.py``
+     - ``metal_density/make_gds.py`` writes a 200 um die with a strap on Metal1, Metal2, Metal4, Metal5 and TopMetal1 and none on Metal3
+     - ``FAIL Metal3 has no shapes``
