@@ -79,7 +79,16 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 264
      - 0
      - 476,803
+   * - ``07_closure``
+     - 962c4af
+     - whole sign-off, PASS, 1.6:1 die
+     - +0.850
+     - 0
+     - +0.055
+     - 37
+     - 0
+     - 473,569
 
-``signoff.csv`` holds the figures of the ``06_signoff_pass`` run, written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of the ``07_closure`` run, written by the sign-off command's ``--record``.
 
 The flow's own stage figures use the platform's nominal extraction and estimated parasitics before routing. The sign-off rows use the command's own extraction at the slow and fast corners with 5% derates.
