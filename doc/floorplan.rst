@@ -6,7 +6,7 @@ The block is a flat rectangle whose die is 1.6 times as wide as it is high, with
 Size
 ----
 
-We size the block by its starting utilization: the area of the netlist's cells, with every flop counted at the area of its scan twin, plus the area of the macros, over the area of the core, at the floorplan. The target is 53%, and this is the figure that every other page means by utilization. The flops are counted as scan flops because the swap to ``sg13g2_sdfrbpq_1`` (63.5 um2 against 49.0 um2) happens before anything is placed. Synthesis at commit 021b235 gives these figures (``floorplan_figures.txt`` of the layout folder):
+We size the block by its starting utilization: the area of the netlist's cells, with every flop counted at the area of its scan twin, plus the area of the macros, over the area of the core, at the floorplan. The target is 53%, and this is the figure that every other page means by utilization. The flops are counted as scan flops because the swap to ``sg13g2_sdfrbpq_1`` (63.5 um2 against 49.0 um2) happens before anything is placed. Synthesis at commit c36ee8e gives these figures (``floorplan_figures.txt`` of the layout folder):
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ Supply enters only at ten TopMetal1 pins, five a rail, on the north and south ed
 
 The rails reach TopMetal1 through stacked vias at every crossing, four cuts wide along the rail (about 1.8 um). A stack as wide as the strap would close 21 Metal2 and Metal4 tracks at each rail it meets, which is 40% of the vertical tracks in the bands, while a crossing carries a few microamperes. The band straps of Metal5 stand every twelfth row, because the static drop is a tenth of its limit (``runs/07_closure.rst``). The band straps of Metal5 lie in the middle of a row and not over a rail, because a Metal5 strap of the other net over a rail would block every stacked via of that rail along the whole row. The SRAM grid puts VDD straps at 5, 35, 65 and 95 um above the lower edge of each macro. That crosses both parts of its Metal4 VDD supply in either orientation. ``VDD!`` covers 0 to 38.8 um of the LEF outline and ``VDDARRAY!`` 45.5 to 118.8 um, so in MX they lie at 80.0 to 118.8 um and 0 to 73.3 um. The VSS straps at 20, 50, 80 and 110 um cross ``VSS!``, which runs the full height. Each crossing is a via of 6 x 6 Via4 cuts, 3,552 in all, and every supply pin shape of every macro has at least one. TopMetal2 is not used.
 
-The grid stage checks both nets with ``check_power_grid`` and writes the vias that could not be made to ``grid_failed_vias.rpt``. The 36 on this die are all at the ends of Metal5 band straps in the gaps between macros or at the east end of R1 and R2, where a TopMetal1 strap overlaps the Metal5 by less than a via. Those pieces carry no current.
+The grid stage checks both nets with ``check_power_grid`` and writes the vias that could not be made to ``grid_failed_vias.rpt``. The 25 on this die are all at the ends of Metal5 band straps in the gaps between macros (x 442.60, 958.60 and 997.00 um), where a TopMetal1 strap overlaps the Metal5 by less than a via. Those pieces carry no current.
 
 The wider straps and TopVia1 arrays at the taps and the via arrays at the SRAM pins are sized from the first IR-drop run, against the limits in the specification.
 
@@ -166,15 +166,15 @@ Global placement is timing-driven and routability-driven at a target density of 
    * - figure after placement
      - value
    * - instances
-     - 29,569 (3,845 added by placement and repair)
+     - 29,606 (3,882 added by placement and repair)
    * - cell area
-     - 457,532 um2
+     - 458,245 um2
    * - utilization
      - 54.4%
    * - setup WNS and TNS
-     - -1.350 ns and -4.487 ns
+     - -1.456 ns and -2.939 ns
 
-These figures are from the placement stage at commit 021b235. Timing repair is left to the stages after the clock tree, and the figure at this stage moves by several tenths of a nanosecond with small changes of the floorplan.
+These figures are from the placement stage at commit c36ee8e. Timing repair is left to the stages after the clock tree, and the figure at this stage moves by several tenths of a nanosecond with small changes of the floorplan.
 
 Floorplan check
 ---------------
