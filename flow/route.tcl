@@ -18,7 +18,9 @@ set block [ord::get_db_block]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/route_congestion.rpt -verbose
+# Routed without timing, so that every net may go round the gaps of the spine; the nets through them have
+# nanoseconds of slack, and the repairs below time the routes.
+global_route -critical_nets_percentage 0 -congestion_iterations 50 -congestion_report_file $out_dir/route_congestion.rpt -verbose
 set first_overflow [route_overflow $out_dir/route_congestion.rpt]
 
 # Repair on global routes; the nets that it changes are routed again

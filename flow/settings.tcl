@@ -38,8 +38,8 @@ set die_width_step 17.28
 set macro_spacing {R1 40 R2 40 R3 40 R4 20}
 set north_rows_west_inset 150
 set south_rows_east_inset 50
-# Four rows, so that the traffic that leaves the gaps of R2 can turn along the spine
-set spine_gap 15.12
+# Five rows, so that the traffic that leaves the second gap of R2 can turn along the spine to a gap of R3
+set spine_gap 18.9
 set upper_band_share [expr {340.0 / 640.0}]
 set macro_halo 10
 set channel_width 50
