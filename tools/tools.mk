@@ -10,6 +10,9 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 # Each stage's hook names the end checks that its run record judges.
 LAYOUT_RUN = LAYOUT_HOOKS=tools/hooks laypnr -exit -no_init -no_splash -threads $(THREADS) --run-record $(3) -log $(2) $(1)
 
+# The layout tool alone, for the own checks that time the saved database
+LAYOUT_TOOL := laypnr
+
 # A session that writes views: $(call LAYOUT_VIEWS_RUN,SCRIPT,LOG)
 LAYOUT_VIEWS_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
