@@ -21,7 +21,8 @@ set sram_root_buffer sg13g2_buf_8
 set lead_buffer sg13g2_buf_4
 set sram_lead 0.8
 set sram_lead_tolerance 0.05
-set sram_fast_lead 0.4
+# 0.4 ns at the fast corner after routing; routing took 0.03 ns of the tree's lead on the closure layout
+set sram_fast_lead 0.45
 set port_skew_limit 0.1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
