@@ -1,7 +1,8 @@
 # sfb from RTL to layout, and its checks
 
 DESIGN := sfb
-THREADS ?= 8
+# Layout results repeat exactly at a fixed thread count; the recorded sign-off run used 10.
+THREADS ?= 10
 BUILD := build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -24,7 +25,7 @@ NETLIST ?= $(SYN_NETLIST)
 OUT_DIR := $(BUILD)/layout
 LAYOUT_STAGES := floorplan grid place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl)
-FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/views.tcl flow/sdc_views.tcl,$(sort $(wildcard flow/*.tcl)))
 
 EQUIV_DIR := $(BUILD)/equivalence
 SIGNOFF_CONFIG := signoff/sfb.toml
@@ -34,10 +35,10 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 include tools/tools.mk
 
-export PDK_ROOT FLOW_HOME PYTHON_EXE DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
+export PDK_ROOT FLOW_HOME PYTHON_EXE LAYOUT_TOOL DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views handoff equivalence bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -88,17 +89,23 @@ gds: $(OUT_DIR)/sfb.gds
 $(OUT_DIR)/sfb.gds: $(OUT_DIR)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(OUT_DIR)/final.def --out $@
 
-# Hand-off views, each corner's Liberty from a session that loads that corner alone
-views: $(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib
+# Hand-off views, each corner's Liberty from a session that loads that corner alone, and each mode's
+# constraints from a session that reads that mode alone
+VIEW_MODES := func shift mbist
+views: $(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc)
 
-$(OUT_DIR)/views/sfb_%.lib: $(OUT_DIR)/final.odb flow/views.tcl
+$(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib: $(OUT_DIR)/views/sfb_%.lib: $(OUT_DIR)/final.odb flow/views.tcl flow/settings.tcl flow/stages.tcl
 	CORNER=$* $(call LAYOUT_VIEWS_RUN,flow/views.tcl,$(OUT_DIR)/views_$*.log) > /dev/null || { tail -20 $(OUT_DIR)/views_$*.log; exit 1; }
+
+$(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc): $(OUT_DIR)/views/sfb_%.sdc: $(OUT_DIR)/final.odb flow/sdc_views.tcl $(SDC_FILES)
+	MODE=$* $(call LAYOUT_VIEWS_RUN,flow/sdc_views.tcl,$(OUT_DIR)/views_sdc_$*.log) > /dev/null || { tail -20 $(OUT_DIR)/views_sdc_$*.log; exit 1; }
 
 # The set for the chip: GDS, LEF, Liberty, netlist, parasitics, constraints, and per-tap currents from sign-off
 handoff: gds views
 	mkdir -p $(BUILD)/handoff
-	cp $(OUT_DIR)/sfb.gds $(OUT_DIR)/views/sfb.lef $(OUT_DIR)/views/sfb.v $(OUT_DIR)/views/sfb.sdc $(BUILD)/handoff/
+	cp $(OUT_DIR)/sfb.gds $(OUT_DIR)/views/sfb.lef $(OUT_DIR)/views/sfb.v $(BUILD)/handoff/
 	cp $(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib $(OUT_DIR)/views/sfb_slow.spef $(OUT_DIR)/views/sfb_fast.spef $(BUILD)/handoff/
+	cp $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc) $(BUILD)/handoff/
 	test -f $(BUILD)/checks/grid_current/taps.csv || { echo "no per-tap currents: run make signoff first" >&2; exit 1; }
 	cp $(BUILD)/checks/grid_current/taps.csv $(BUILD)/handoff/sfb_tap_currents.csv
 
@@ -113,6 +120,10 @@ image-congestion: $(OUT_DIR)/route.odb
 # Metal density per layer of the merged GDS, for the chip's fill
 density: $(OUT_DIR)/sfb.gds
 	$(PYTHON_EXE) scripts/metal_density.py --gds $<
+
+# Hand-off views against the layout and each other
+check-views: views gds
+	$(PYTHON_EXE) scripts/check_views.py
 
 # Nets across the spine by unit, on the placed DEF
 spine-crossings: $(OUT_DIR)/place.odb
@@ -147,7 +158,7 @@ ci:
 # The project's own checks run after the command, whatever its verdict, and either failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-signoff: gds
+signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); verdict=$$?; scripts/signoff_checks; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
 
 clean:

@@ -18,13 +18,13 @@ Hand-off set
    * - ``sfb.lef``
      - abstract, pins on Metal2 and Metal3, supply pins on TopMetal1, every used layer blocked over the die
    * - ``sfb_slow.lib``, ``sfb_fast.lib``
-     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written from a session with that corner alone, with ideal input drive
+     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written from a session with that corner alone and its extracted wires, with ideal input drive
    * - ``sfb.v``
      - final gate netlist without filler and antenna cells
    * - ``sfb_slow.spef``, ``sfb_fast.spef``
      - parasitics extracted from the final layout
-   * - ``sfb.sdc``
-     - functional-mode constraints as used for the final timing
+   * - ``sfb_func.sdc``, ``sfb_shift.sdc``, ``sfb_mbist.sdc``
+     - the constraints of each mode, each written from a session that read that mode alone, with nothing sourced
    * - ``sfb_tap_currents.csv``
      - current of every supply tap at the peak workload and at 1.25 times it
 
@@ -33,7 +33,78 @@ Physical
 
 The die is 1814.40 x 1134.00 um. Signals use Metal1 to Metal5, and the block's grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip, and the block has no shape on it. The chip must route nothing over the block on Metal5 or below.
 
-Supply enters only at ten TopMetal1 pins, five a rail, at x = W/6 to 5W/6 on the north and south edges: north VDD, VSS, VDD, VSS, VDD and south VSS, VDD, VSS, VDD, VSS. Each pin sits on its own net's strap of a strap pair, 6 um either side of its x. The chip's TopMetal2 straps should land on these pins only.
+Supply enters only at ten TopMetal1 pins, five a rail, at x = W/6 to 5W/6 on the north and south edges: north VDD, VSS, VDD, VSS, VDD and south VSS, VDD, VSS, VDD, VSS. Each pin sits on its own net's strap of a strap pair, 6 um either side of its x. The chip's TopMetal2 straps should land on these pins only. The table below is written by ``scripts/check_views.py --write-taps`` from the final DEF of commit 1f2346e, and the same script holds the LEF and the DEF to it.
+
+.. list-table:: Supply taps
+   :header-rows: 1
+
+   * - net
+     - edge
+     - x (um, pin centre)
+     - y range (um)
+     - layer
+     - width (um)
+   * - VDD
+     - north
+     - 296.40
+     - 1124.00 to 1134.00
+     - TopMetal1
+     - 10.00
+   * - VSS
+     - north
+     - 610.80
+     - 1124.00 to 1134.00
+     - TopMetal1
+     - 10.00
+   * - VDD
+     - north
+     - 901.20
+     - 1124.00 to 1134.00
+     - TopMetal1
+     - 10.00
+   * - VSS
+     - north
+     - 1215.60
+     - 1124.00 to 1134.00
+     - TopMetal1
+     - 10.00
+   * - VDD
+     - north
+     - 1506.00
+     - 1124.00 to 1134.00
+     - TopMetal1
+     - 10.00
+   * - VSS
+     - south
+     - 308.40
+     - 0.00 to 10.00
+     - TopMetal1
+     - 10.00
+   * - VDD
+     - south
+     - 598.80
+     - 0.00 to 10.00
+     - TopMetal1
+     - 10.00
+   * - VSS
+     - south
+     - 913.20
+     - 0.00 to 10.00
+     - TopMetal1
+     - 10.00
+   * - VDD
+     - south
+     - 1203.60
+     - 0.00 to 10.00
+     - TopMetal1
+     - 10.00
+   * - VSS
+     - south
+     - 1518.00
+     - 0.00 to 10.00
+     - TopMetal1
+     - 10.00
+
 
 The subband input pins are on the west edge, the output pins on the east edge, and the register port, clocks, resets and test pins on the south edge.
 

@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-The sign-off command judges most of the block, but it does not flush the scan chains, look for unknowns after reset, judge current density in the grid, measure the clock lead of the SRAMs, look above TopMetal1 or measure metal density. Six scripts in ``scripts/`` cover these. ``scripts/signoff_checks`` runs all six after the sign-off command, with the inputs below, and ends with a line such as ``6 passed, 0 failed``. Each script prints ``FIGURE name value`` lines and exits with 0 only when its check passes. A missing input, a line it cannot read, a crash or a check with nothing to measure makes it fail. Every input path can be given on the command line (``--help`` lists the options).
+The sign-off command judges most of the block, but it does not flush the scan chains, look for unknowns after reset, judge current density in the grid, measure the clock lead of the SRAMs, look above TopMetal1, measure metal density or compare the hand-off views with the layout. Seven scripts in ``scripts/`` cover these. ``scripts/signoff_checks`` runs all seven after the sign-off command, with the inputs below, and ends with a line such as ``7 passed, 0 failed``. Each script prints ``FIGURE name value`` lines and exits with 0 only when its check passes. A missing input, a line it cannot read, a crash or a check with nothing to measure makes it fail. Every input path can be given on the command line (``--help`` lists the options).
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,9 @@ The sign-off command judges most of the block, but it does not flush the scan ch
    * - ``metal_density.py``
      - density of each metal over the die and over the kit deck's windows, measured for the chip's fill
      - ``build/layout/sfb.gds``
+   * - ``check_views.py``
+     - the LEF abstract against the DEF and the GDS, the supply taps against ``doc/integration.rst``, the Liberty models' setup and clock-to-output against the block's own timing, and each mode's hand-off constraints
+     - ``build/layout/views/``, ``build/layout/final.def``, ``final.odb``, ``sfb.gds``, ``doc/integration.rst``
 
 Scan shift
 ----------
@@ -176,6 +179,18 @@ Each layer gets a line such as ``FIGURE density Metal1 overall 26.1% min 25.6% m
 
 Every metal from Metal1 to Metal5 lies below the deck's global minimum of 35%, and Metal2 to Metal5 lie below the window minimum of 25% in every window, so the chip's fill must add metal on all five layers over the block. The overall figure of a layer can lie below its smallest window, because the windows overlap and metal in several windows counts in each. The deck reads prBoundary only on 189/0, which our GDS does not hold, and falls back to the layout's extent, which is the same box here. The kit's ``density.drc`` itself was not run for comparison.
 
+Hand-off views
+--------------
+
+``check_views.py`` runs in KLayout's Python and starts the layout tool (``LAYOUT_TOOL``, which the make include sets) for its timing sessions, one corner a session with that corner's libraries alone. It compares:
+
+* the LEF's macro name, origin and size with the DEF's die area, the GDS's prBoundary and the top cell's extent, and every LEF pin with the DEF's pins (name, direction, use, layer and rectangle within 0.005 um) and with the GDS's pin shapes and labels
+* the ten supply pins of the LEF and the DEF with the tap table of ``doc/integration.rst``, and that table with the rule of kW/6 and 6 um
+* each Liberty model's ``setup_rising`` at the 26 ``sb_*`` inputs, at clock and data slew 0, with the period less the block's worst setup slack from that port (input delay, driving cell and clock uncertainty left out), and the late clock-to-output arc at ``out_*`` and ``sb_ready`` at clock slew 0 and the SDC's 0.020 pF with the block's arrival at the port, each within 2% at its own corner
+* each mode's hand-off constraints: no ``source`` line, read back on the final database with no warning, and the same setup and hold slack as the project's SDC of that mode within 0.5 ps
+
+Hold arcs, the early clock-to-output groups, other table points, the register port, scan, reset and BIST ports, the models' pin capacitances and the netlist are not compared, and the script says so in ``note`` lines. The block's clock-to-output at 0.020 pF lies about 1% above the table's value, because the table's load index starts at the port net's own capacitance.
+
 Bad inputs
 ----------
 
@@ -205,3 +220,6 @@ Bad inputs
    * - ``metal_density.py``
      - ``metal_density/make_gds.py`` writes a 200 um die with a strap on Metal1, Metal2, Metal4, Metal5 and TopMetal1 and none on Metal3
      - ``FAIL Metal3 has no shapes``
+   * - ``check_views.py``
+     - ``check_views/make_taps.py`` writes the final DEF's tap table with the third south tap 1 um east
+     - ``tap table row not in the DEF: VSS south``, and that tap 7.000 um from 3W/6

@@ -27,10 +27,11 @@ source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file mkdir $out_dir/views
 write_spef $out_dir/views/sfb_$corner.spef
+# The timer takes the extraction only once it is read back, and the model must be timed on the wires.
+read_spef $out_dir/views/sfb_$corner.spef
 write_timing_model -library_name sfb_$corner $out_dir/views/sfb_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/views/sfb.lef
   write_verilog -remove_cells [concat $filler_cells $diode_cell] $out_dir/views/sfb.v
-  write_sdc $out_dir/views/sfb.sdc
 }
