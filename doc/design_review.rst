@@ -115,7 +115,7 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
    * - C2
      - Found in the closure review: 264 tracks of global-route overflow before detailed routing, at the traffic between the bands, with the input link and the merge stage placed under R2.
      - minor
-     - Four-cut rail stacks and band straps every twelfth row give Metal2, Metal4 and Metal5 tracks back. The west channel is 150 um, the spine four rows, placement is routability-driven, and R3 stands under R2 with 40 um gaps. 37 tracks remain, at the second gap of R2 (open, with its cause).
+     - Four-cut rail stacks and band straps every twelfth row give Metal2, Metal4 and Metal5 tracks back. The west channel is 150 um, the spine five rows, placement is routability-driven, global routing is not timing-driven, and R3 stands under R2 with 40 um gaps. 23 tracks remain at the mouths of the spine's gaps, 11 at best (open, with its cause).
      - ``runs/07_closure.rst``, ``runs/congestion_final.png``
    * - C3
      - Found in the closure review: ``scan_en`` was held by case analysis in every mode, so its tree, the clock gates' ``SCE`` pins and the capture cycle were timed in no mode.

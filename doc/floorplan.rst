@@ -6,7 +6,7 @@ The block is a flat rectangle whose die is 1.6 times as wide as it is high, with
 Size
 ----
 
-We size the block by its starting utilization: the area of the netlist's cells, with every flop counted at the area of its scan twin, plus the area of the macros, over the area of the core, at the floorplan. The target is 53%, and this is the figure that every other page means by utilization. The flops are counted as scan flops because the swap to ``sg13g2_sdfrbpq_1`` (63.5 um2 against 49.0 um2) happens before anything is placed. Synthesis at commit c36ee8e gives these figures (``floorplan_figures.txt`` of the layout folder):
+We size the block by its starting utilization: the area of the netlist's cells, with every flop counted at the area of its scan twin, plus the area of the macros, over the area of the core, at the floorplan. The target is 53%, and this is the figure that every other page means by utilization. The flops are counted as scan flops because the swap to ``sg13g2_sdfrbpq_1`` (63.5 um2 against 49.0 um2) happens before anything is placed. Synthesis at commit 1f2346e gives these figures (``floorplan_figures.txt`` of the layout folder):
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ The kit's SRAMs have all their signal pins on one long edge, on Metal2 within 0.
    * - R3
      - R0
      - history 0 to 3
-     - 421.18 to 539.96
+     - 417.40 to 536.18
      - 168.96 to 1236.16
      - south, lower band
    * - R4
@@ -81,7 +81,7 @@ The kit's SRAMs have all their signal pins on one long edge, on Metal2 within 0.
      - 299.04 to 1742.88
      - north, lower band
 
-The four rows take 4 x 118.78 = 475.12 um of the core height and the spine gap takes 15.12 um (four rows). The remaining 621.08 um is shared between the bands as 340 to 300, which gives 291.06 um to the lower band (rounded down to whole rows) and 330.02 um to the upper band. R1 then moves down 2.18 um onto the row grid, so the upper band is 327.84 um between the macro edges. Macros stand exactly 40 um apart in R1, R2 and R3 and 20 um apart in R4, so that the signals between the bands can cross the spine between them. R3 starts under R2, so the first gaps of the two spine rows line up (x 405.76 to 445.76 um) and form a straight way across the spine. The second gap of R2 ends on ``hist_ram2``, so the traffic that comes down it turns along the spine to the next gap of R3, and the spine gap is four rows high for it (``runs/07_closure.rst``).
+The four rows take 4 x 118.78 = 475.12 um of the core height and the spine gap takes 18.90 um (five rows). The remaining 617.30 um is shared between the bands as 340 to 300, which gives 287.28 um to the lower band (rounded down to whole rows) and 330.02 um to the upper band. R1 then moves down 2.18 um onto the row grid, so the upper band is 327.84 um between the macro edges. Macros stand exactly 40 um apart in R1, R2 and R3 and 20 um apart in R4, so that the signals between the bands can cross the spine between them. R3 starts under R2, so the first gaps of the two spine rows line up (x 405.76 to 445.76 um) and form a straight way across the spine. The second gap of R2 ends on ``hist_ram2``, so the traffic that comes down it turns along the spine to a gap of R3, and the spine gap is five rows high for it (``runs/07_closure.rst``).
 
 R1, R2 and R3 start at least 150 um in from the west edge of the core, and R4 ends at least 50 um short of the east edge. The west channel beside the spine (150.24 um) carries the traffic of the input link, the scheduler and the register port, which sit in the lower band's west end beside the south pins, to the merge stage and the frame buffers and maps in the upper band. East of R3 the lower band reaches up to R2, and the DCT-IV lanes spread into that corner under the modulation memories. The history write-back crosses the spine along the east edge. Each channel must also hold one whole pair of TopMetal1 straps, because the short rows in it would otherwise reach only one of the two supplies. The last pair starts 11 um before 35W/36, so with the 10 um halo R4 ends at 1742.88 um.
 
@@ -107,7 +107,7 @@ Pins
    * - ``out_*``
      - east
      - Metal3
-     - between R4 and R3, beside the lower band (y 140.12 to 411.18 um)
+     - between R4 and R3, beside the lower band (y 140.12 to 407.40 um)
    * - all others
      - south
      - Metal2
@@ -146,7 +146,7 @@ Supply enters only at ten TopMetal1 pins, five a rail, on the north and south ed
 
 The rails reach TopMetal1 through stacked vias at every crossing, four cuts wide along the rail (about 1.8 um). A stack as wide as the strap would close 21 Metal2 and Metal4 tracks at each rail it meets, which is 40% of the vertical tracks in the bands, while a crossing carries a few microamperes. The band straps of Metal5 stand every twelfth row, because the static drop is a tenth of its limit (``runs/07_closure.rst``). The band straps of Metal5 lie in the middle of a row and not over a rail, because a Metal5 strap of the other net over a rail would block every stacked via of that rail along the whole row. The SRAM grid puts VDD straps at 5, 35, 65 and 95 um above the lower edge of each macro. That crosses both parts of its Metal4 VDD supply in either orientation. ``VDD!`` covers 0 to 38.8 um of the LEF outline and ``VDDARRAY!`` 45.5 to 118.8 um, so in MX they lie at 80.0 to 118.8 um and 0 to 73.3 um. The VSS straps at 20, 50, 80 and 110 um cross ``VSS!``, which runs the full height. Each crossing is a via of 6 x 6 Via4 cuts, 3,552 in all, and every supply pin shape of every macro has at least one. TopMetal2 is not used.
 
-The grid stage checks both nets with ``check_power_grid`` and writes the vias that could not be made to ``grid_failed_vias.rpt``. The 25 on this die are all at the ends of Metal5 band straps in the gaps between macros (x 442.60, 958.60 and 997.00 um), where a TopMetal1 strap overlaps the Metal5 by less than a via. Those pieces carry no current.
+The grid stage checks both nets with ``check_power_grid`` and writes the vias that could not be made to ``grid_failed_vias.rpt``. The 24 on this die are all at the ends of Metal5 band straps in the gaps between macros (x 442.60 and 997.00 um), where a TopMetal1 strap overlaps the Metal5 by less than a via. Those pieces carry no current.
 
 The wider straps and TopVia1 arrays at the taps and the via arrays at the SRAM pins are sized from the first IR-drop run, against the limits in the specification.
 
@@ -166,15 +166,15 @@ Global placement is timing-driven and routability-driven at a target density of 
    * - figure after placement
      - value
    * - instances
-     - 29,606 (3,882 added by placement and repair)
+     - 29,591 (3,867 added by placement and repair)
    * - cell area
-     - 458,245 um2
+     - 457,882 um2
    * - utilization
      - 54.4%
    * - setup WNS and TNS
-     - -1.456 ns and -2.939 ns
+     - -2.620 ns and -23.835 ns
 
-These figures are from the placement stage at commit c36ee8e. Timing repair is left to the stages after the clock tree, and the figure at this stage moves by several tenths of a nanosecond with small changes of the floorplan.
+These figures are from the placement stage at commit 1f2346e. Timing repair is left to the stages after the clock tree, and the figure at this stage moves by several tenths of a nanosecond with small changes of the floorplan.
 
 Floorplan check
 ---------------

@@ -111,7 +111,7 @@ The subband input pins are on the west edge, the output pins on the east edge, a
 Clocks and resets
 -----------------
 
-``clk`` must arrive at the ``clk`` pin with the insertion delay of the block's own tree in mind: 1.93 ns at the slow corner and 0.86 ns at the fast corner from the pin to the registers, with the SRAM clock pins 0.99 ns earlier at the slow corner and 0.40 ns at the fast corner (``scripts/clock_report`` in ``runs/07_closure.rst``). Port budgets assume the chip's flops sit across the die: ``sb_*`` 4.73 ns of the 7.272 ns period on each side, ``out_*`` 3.27 ns, and the register port 16 ns of its 40 ns. ``reg_clk`` is asynchronous to ``clk``.
+``clk`` must arrive at the ``clk`` pin with the insertion delay of the block's own tree in mind: 2.08 ns at the slow corner and 0.90 ns at the fast corner from the pin to the registers, with the SRAM clock pins 1.14 ns earlier at the slow corner and 0.45 ns at the fast corner (``scripts/clock_report`` in ``runs/07_closure.rst``). Port budgets assume the chip's flops sit across the die: ``sb_*`` 4.73 ns of the 7.272 ns period on each side, ``out_*`` 3.27 ns, and the register port 16 ns of its 40 ns. ``reg_clk`` is asynchronous to ``clk``.
 
 Each reset must be held for at least 120 ns. The two resets may be asserted in any order, and either may be asserted while the other domain runs (``plan.rst``, Resets).
 

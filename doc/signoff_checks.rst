@@ -123,9 +123,9 @@ Metal density
 
 The kit's density rules are not run on the block, because fill is the chip's: the chip fills every layer over the whole die at once, and a block filled on its own would fix metal that the chip's router and fill may need. ``metal_density.py`` measures what the chip's fill has to add. It runs in KLayout's Python on the merged GDS, so the metal inside the SRAMs is counted. It follows the kit's density deck (``libs.tech/klayout/tech/drc/rule_decks/density.drc``): a metal is its drawing and filler datatypes less its slit datatype, the layer numbers come from ``sg13g2.lyp``, and the bounds and the window come from ``sg13g2_tech_default.json``, which the deck reads. The die is the top cell's prBoundary (189/4 in our GDS), or its bounding box when it has none. Windows are 800 um squares stepped by 400 um from the lower left corner, with one more column and row flush with the right and top edges, as the deck lays them, which gives eight windows on this die. The deck has a window rule for Metal1 to Metal5 only (MFil.h and MFil.k), and global bounds alone for TopMetal1 and TopMetal2.
 
-Each layer gets a line such as ``FIGURE density Metal1 overall 26.1% min 25.6% max 29.2% (window 800 um)`` and a ``note`` where a value lies outside the deck's bounds. The figures are a measurement and not a rule, so the script ends with ``PASS density measured`` once every layer has been measured. It fails when the GDS, its top cell or the kit's files are missing, or when one of Metal1 to Metal5 or TopMetal1 has no shapes. TopMetal2 is empty by design.
+Each layer gets a line such as ``FIGURE density Metal1 overall 26.1% min 25.7% max 29.2% (window 800 um)`` and a ``note`` where a value lies outside the deck's bounds. The figures are a measurement and not a rule, so the script ends with ``PASS density measured`` once every layer has been measured. It fails when the GDS, its top cell or the kit's files are missing, or when one of Metal1 to Metal5 or TopMetal1 has no shapes. TopMetal2 is empty by design.
 
-.. list-table:: ``metal_density.py`` on the GDS of commit c36ee8e (sha256 ``d3c0225defe1``), 31 s
+.. list-table:: ``metal_density.py`` on the GDS of commit be7b017 (sha256 ``636c562534d3``), 31 s
    :header-rows: 1
 
    * - layer
@@ -136,7 +136,7 @@ Each layer gets a line such as ``FIGURE density Metal1 overall 26.1% min 25.6% m
      - deck, window
    * - Metal1
      - 26.1%
-     - 25.6%
+     - 25.7%
      - 29.2%
      - 35 to 60%
      - 25 to 75%
@@ -147,20 +147,20 @@ Each layer gets a line such as ``FIGURE density Metal1 overall 26.1% min 25.6% m
      - 35 to 60%
      - 25 to 75%
    * - Metal3
-     - 18.6%
      - 18.5%
+     - 18.4%
      - 24.2%
      - 35 to 60%
      - 25 to 75%
    * - Metal4
-     - 17.4%
-     - 16.3%
-     - 22.6%
+     - 17.5%
+     - 16.5%
+     - 22.7%
      - 35 to 60%
      - 25 to 75%
    * - Metal5
      - 15.7%
-     - 15.5%
+     - 15.3%
      - 18.6%
      - 35 to 60%
      - 25 to 75%

@@ -1,7 +1,7 @@
 Closure: outline, congestion, scan-enable timing, random starts and mutants
 ===========================================================================
 
-A whole ``make signoff SIGNOFF_FLAGS=--record`` on commit 962c4af (layout of commit c36ee8e) gave SIGNOFF PASS, and the project's own checks passed 6 of 6 on the same layout. ``runs/signoff.csv`` was written by that run. It took 16 min 21 s at ``THREADS=10``, the flow being up to date.
+A whole ``make signoff SIGNOFF_FLAGS=--record`` on commit e4d56bc (layout of commit be7b017) gave SIGNOFF PASS, and the project's own checks passed 7 of 7 on the same layout. ``runs/signoff.csv`` was written by that run. It took 16 min 29 s at ``THREADS=10``. Two earlier whole runs on this way, on 962c4af (layout of c36ee8e) and on 1f2346e, also gave SIGNOFF PASS. The second of them failed two own checks: the clock report at the fast corner (SRAM lead 0.389 ns against 0.4 ns), which the clock tree's new margin mended, and the new views check on views left from an older layout, which ``make signoff`` now rebuilds first.
 
 .. code-block:: text
 
@@ -16,7 +16,7 @@ A whole ``make signoff SIGNOFF_FLAGS=--record`` on commit 962c4af (layout of com
    PASS  drc          3 of 3 items passed
    PASS  goals        3 of 3 items passed
    SIGNOFF PASS sfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   6 passed, 0 failed
+   7 passed, 0 failed
 
 Outline
 -------
@@ -109,39 +109,72 @@ The candidates of the review came out as follows:
      - 105
      - 68
      - no
+   * - and global routing without timing (same placement)
+     - 29
+     - 20
+     -
+   * - and global routing without timing, spine of five rows
+     - 34
+     - 11
+     - yes (1f2346e)
+   * - and soft strips 10 um wide beside the pins of R2 and R3
+     - 38
+     - 17 to 18
+     - no
+   * - and a spine of six rows
+     - 23
+     - 25
+     - no
+   * - and 20 um for the second gap of R2, or R3 40 um further west (timed routing)
+     - 68 to 112
+     - 51 to 112
+     - no
+   * - and a second lead buffer in the clock tree (final)
+     - 70
+     - 23
+     - yes (be7b017)
+   * - and the two lead buffers as one delay cell (``dlygate4sd1_1`` or ``dlygate4sd3_1``)
+     - 14 to 78
+     - 11 to 18
+     - no, a slow-corner lead of 1.17 to 1.56 ns
 
 The regions held their units, but every partition of the front end put one of its heavy pairs across the spine: the input link and the scheduler (151 nets), the input link and the merge stage (102), or the register port and the upper macros (about 200). Every capacity added at one spot drew traffic from the others, and wider gaps or a wider spine made the overflow grow at the next narrowest place. What helped was to let the traffic cross in a straight line: R3 now starts under R2 with 40 um gaps, so the first gaps of both spine rows line up, the merge stage moves up between the frame buffers and the maps as the plan has it (2,505 of its cells in the upper band, against 20 before) and the DCT-IV lanes spread into the corner east of R3 under ``mod_ram1`` (``runs/congestion_final.png``).
 
 .. code-block:: text
 
-   [INFO GRT-9038] Overflow: 46 tracks on 38 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 38 gcell edges exceed the adjusted capacity by 46 tracks; all have free tracks.
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 45. Rerouting them with the nets around the congestion, in up to 50 passes.
-   [INFO GRT-9010] 34 gcell edges exceed the adjusted capacity by 37 tracks; all have free tracks.
+At that point 37 tracks remained: 18 in the second gap of R2 (x 862 to 902 um), where the DCT-IV's write-back to the history (11 nets), the modulation readback (8) and the coefficient and map write buses of the register port come down, and 16 in the spine where that traffic turns east to the gap between ``hist_ram2`` and ``hist_ram3``. Those nets have nanoseconds of slack, but timing-driven global routing held them to the shortest way. Routed without timing, and with a spine of five rows, 11 tracks were left (commit 1f2346e), at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` and at the top of R2's second gap.
 
-37 tracks remain, all on edges that still have free tracks below the adjustment. 18 are in the second gap of R2 (x 862 to 902 um), where the DCT-IV's write-back to the history (11 nets), the modulation readback (8) and the coefficient and map write buses of the register port come down, and 16 in the spine where that traffic turns east to the gap between ``hist_ram2`` and ``hist_ram3``. The target of zero overflow is not met. Detailed routing ends with no violation and no antenna fault.
+The clock tree's new SRAM margin (below) added a lead buffer, and with the placement that followed from it the final layout has 23 tracks over the adjusted capacity on 22 gcell edges, one or two tracks each: at the top of both gaps of R2 (x 432 to 446 and 864 to 900 um, y 641 to 677 um) and at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` (x 677 to 720 um, y 410 to 425 um).
+
+.. code-block:: text
+
+   [INFO GRT-9010] 67 gcell edges exceed the adjusted capacity by 70 tracks; all have free tracks.
+   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 28. Rerouting them with the nets around the congestion, in up to 3 passes.
+   [INFO GRT-9010] 22 gcell edges exceed the adjusted capacity by 23 tracks; all have free tracks.
+
+The router ends its passes once no edge is short of real tracks, so it does not work the last tracks over the adjusted capacity away, and each change of the placement moves them by about ten. The target of zero overflow is not met: the best figure is 11 tracks, and the final layout has 23. Every edge still has free tracks, and detailed routing ends with no violation and no antenna fault.
 
 Scan-enable timing
 ------------------
 
-Shift now holds only ``test_mode`` by case analysis and times ``scan_en`` as an input under its 10 ns budget at 25 MHz. Shift and the capture cycle are both timed, and the flow's repairs see the ``scan_en`` tree in that mode. The repairs still free ``test_mode`` for a moment, since no mode times its tree. The ``mbist_mode`` synchronizer needed an entry of its own in ``signoff/sfb.toml``, because sign-off's crossings check now found its path in shift. Worst ``scan_en`` paths at the slow corner: 19.80 ns of slack to the ``SE`` pins on ``clk`` and 23.61 ns on ``reg_clk``, through chains of about 18 ``inv_1`` and ``buf_1`` cells that the chain stitching builds.
+Shift now holds only ``test_mode`` by case analysis and times ``scan_en`` as an input under its 10 ns budget at 25 MHz. Shift and the capture cycle are both timed, and the flow's repairs see the ``scan_en`` tree in that mode. The repairs still free ``test_mode`` for a moment, since no mode times its tree. The ``mbist_mode`` synchronizer needed an entry of its own in ``signoff/sfb.toml``, because sign-off's crossings check now found its path in shift. Worst ``scan_en`` paths at the slow corner: 21.89 ns of slack to the ``SE`` pins on ``clk`` and 23.77 ns on ``reg_clk``, through chains of about 18 ``inv_1`` and ``buf_1`` cells that the chain stitching builds.
 
 Worst paths
 -----------
 
-From sign-off's timing reports of this run (``scripts/worst_paths.py``), setup at ``slow_1p08V_125C`` and hold at ``fast_1p32V_m40C``:
+From sign-off's timing reports of the final run (``scripts/worst_paths.py``), setup at ``slow_1p08V_125C`` and hold at ``fast_1p32V_m40C``:
 
 .. code-block:: text
 
-   setup func  clk: +0.850 ns, u_mod_ram0.rdata[16] -> u_engine.u_dct.g_lane[1].u_lane.low_q[23], 29 cells
-   setup mbist clk: +0.850 ns, the same path
-   setup shift path delay: +2.940 ns, rst_n -> u_engine.u_dct.g_lane[3].u_lane.first_q (RESET_B), 22 cells
-   setup shift clk: +19.798 ns, scan_en -> u_mod_ram1.rdata[41] (SE), 20 cells
-   hold  func  clk: +0.055 ns, sb_subband[2] -> u_input_link.pin_subband[2], 2 buffers
-   hold  func  reg_clk: +0.089 ns, scan_in[7] -> u_regport_reg.hold_wdata[1]
-   hold  func  asynchronous: +0.367 ns, u_core_reset.stage2_q -> u_engine.u_scheduler.ready_q[0][4]
+   setup func  clk: +0.728 ns, u_mod_ram1.rdata[7] -> u_engine.u_dct.g_lane[4].u_lane.low_q[23], 28 cells
+   setup mbist clk: +0.728 ns, the same path
+   setup shift path delay: +3.197 ns, rst_n -> u_engine.u_dct.g_lane[2].u_lane.first_q (RESET_B), 23 cells
+   setup shift clk: +21.894 ns, scan_en -> u_engine.u_history.wdata_q[8] (SE), 19 cells
+   hold  func  reg_clk: +0.100 ns, scan_in[7] -> u_reg_reset.stage1_q
+   hold  func  clk: +0.114 ns, u_engine.u_dct.g_lane[1].u_lane.sample_q[13] -> g_lane[4].u_lane.sample_q[7]
+   hold  func  asynchronous: +0.310 ns, u_core_reset.stage2_q -> u_input_link.close_silent[5]
 
-The setup path is the multiply of lane 1, from the modulation word's register through the partial products to the low half of the accumulator. The hold paths are port inputs that the clock tree's latency makes tight, held by the 0.05 ns hold uncertainty. The flow added 34 hold buffers at the clock tree and 49 at global route, and the ECO stage added none.
+The setup path is the multiply of lane 4, from the modulation word's register through the partial products to the low half of the accumulator. The tightest hold paths are a port input into the register port's reset synchronizer and a direct flop-to-flop hop between two lanes, each held by the 0.05 ns hold uncertainty. The flow added 2 hold buffers at the clock tree and 26 at global route, and the ECO stage added none.
 
 .. list-table:: Clocks (``scripts/clock_report``, on sign-off's parasitics)
    :header-rows: 1
@@ -152,17 +185,17 @@ The setup path is the multiply of lane 1, from the modulation word's register th
      - insertion, fast
      - skew, fast
    * - ``clk``
-     - 1.933 ns
-     - 0.116 ns
-     - 0.863 ns
-     - 0.076 ns
+     - 2.077 ns
+     - 0.147 ns
+     - 0.896 ns
+     - 0.070 ns
    * - ``reg_clk``
-     - 0.448 ns
-     - 0.015 ns
-     - 0.197 ns
-     - 0.015 ns
+     - 0.581 ns
+     - 0.021 ns
+     - 0.245 ns
+     - 0.016 ns
 
-The SRAM lead is 0.988 ns slow and 0.402 ns fast, and the link's port registers lie within 0.051 ns (slow) and 0.014 ns (fast) of the mean arrival. Next on these paths we would try a stronger first stage out of the modulation registers for the lane multiply, and a ``scan_en`` tree of ``buf_4`` and ``buf_8`` cells in place of the stitched chains.
+The SRAM lead is 1.137 ns slow and 0.452 ns fast, and the link's port registers lie within 0.050 ns (slow) and 0.013 ns (fast) of the mean arrival. The clock tree now aims at 0.45 ns of fast-corner lead, since routing took 0.03 ns of the 0.419 ns that the tree had on estimated wires, which two lead buffers give. The slow-corner lead is 0.34 ns over its 0.8 ns target, which the clock report notes. Next on these paths we would try a stronger first stage out of the modulation registers for the lane multiply, a lead cell that buys the fast-corner lead with less at the slow corner, and a ``scan_en`` tree of ``buf_4`` and ``buf_8`` cells in place of the stitched chains.
 
 Random starts and mutants
 -------------------------
@@ -185,33 +218,38 @@ Figures
      - 1814.40 x 1134.00 um
    * - setup slack, slow corner
      - +0.429 ns
-     - +0.850 ns
+     - +0.728 ns
    * - hold slack, worst corner
      - +0.102 ns
-     - +0.055 ns (fast)
+     - +0.100 ns (fast)
    * - clock-pin slew, typical corner
      - 58.2 ps
-     - 56.3 ps
+     - 54.0 ps
    * - global route overflow after repair
      - 264 tracks
-     - 37 tracks
+     - 23 tracks (11 at commit 1f2346e)
    * - power at the peak workload
      - 31.4 mW
-     - 31.6 mW
+     - 31.3 mW
    * - static drop at the workload's power (sign-off)
      - not recorded
-     - 0.217% VDD, 0.251% VSS
+     - 0.253% VDD, 0.264% VSS
    * - drop and worst current density at 1.25 times the peak power (``scripts/grid_current.py``)
      - 0.17% and 0.20%, 22.7%
-     - 0.27% and 0.31%, 27.6%
+     - 0.32% and 0.33%, 25.2%
    * - largest tap current at 1.25 times the peak power
      - 8.27 mA
-     - 8.51 mA
+     - 8.49 mA
+   * - SRAM lead, slow and fast
+     - 0.95 ns, 0.42 ns
+     - 1.137 ns, 0.452 ns
    * - mutants caught
      - 26 of 30, 18 of 20
      - 27 of 30, 18 of 20
    * - coverage, lines and branches
      - pass
      - 98.1% and 96.7%
+
+The hand-off views were found stale and timed without wires while this work went on: the views session wrote the Liberty models before the timer had read the extraction back, so their setup at the ``sb_*`` pins was off by up to 102%. The session now reads its SPEF first, each mode's constraints are written self-contained, and ``scripts/check_views.py`` compares the views with the layout and with the block's own timing. On the final views the models' setup matches the block exactly and the clock-to-output lies within 1.4% (out_data[7], 2.3324 ns against 2.3653 ns at the slow corner).
 
 Not checked: the kit's density rules (fill is the chip's; ``scripts/metal_density.py`` gives the figures in ``doc/signoff_checks.rst``), and timing inside the SRAMs.

@@ -88,6 +88,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 37
      - 0
      - 473,569
+   * - ``07_closure`` (final)
+     - e4d56bc
+     - whole sign-off, PASS, own checks 7 of 7
+     - +0.728
+     - 0
+     - +0.100
+     - 23
+     - 0
+     - 471,790
 
 ``signoff.csv`` holds the figures of the ``07_closure`` run, written by the sign-off command's ``--record``.
 
