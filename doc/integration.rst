@@ -106,14 +106,61 @@ Supply enters only at ten TopMetal1 pins, five a rail, at x = W/6 to 5W/6 on the
      - 10.00
 
 
-The subband input pins are on the west edge, the output pins on the east edge, and the register port, clocks, resets and test pins on the south edge.
+The signal pins keep their bus order and stand at least 1.92 um apart, 20 um clear of the die corners (``doc/floorplan.rst``, Pins):
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``sb_valid``, ``sb_data[15:0]``, ``sb_beam[2:0]``, ``sb_subband[4:0]``, ``sb_frame_start``, ``sb_ready``
+     - west
+     - Metal3
+     - y 683.86 to 991.70
+   * - ``out_valid``, ``out_data[15:0]``, ``out_beam[2:0]``
+     - east
+     - Metal3
+     - y 140.12 to 407.40
+   * - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, the register port, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``mbist_mode``, ``mbist_done``, ``mbist_fail``
+     - south
+     - Metal2
+     - x 38.72 to 289.04
+
+The chip owns TopMetal2 over the block, the metal fill of every layer (``README.rst``, Metal density, gives what it must add) and the supply straps that feed the ten taps.
 
 Clocks and resets
 -----------------
 
 ``clk`` must arrive at the ``clk`` pin with the insertion delay of the block's own tree in mind: 2.08 ns at the slow corner and 0.90 ns at the fast corner from the pin to the registers, with the SRAM clock pins 1.14 ns earlier at the slow corner and 0.45 ns at the fast corner (``scripts/clock_report`` in ``runs/07_closure.rst``). Port budgets assume the chip's flops sit across the die: ``sb_*`` 4.73 ns of the 7.272 ns period on each side, ``out_*`` 3.27 ns, and the register port 16 ns of its 40 ns. ``reg_clk`` is asynchronous to ``clk``.
 
-Each reset must be held for at least 120 ns. The two resets may be asserted in any order, and either may be asserted while the other domain runs (``plan.rst``, Resets).
+Each reset must be held for at least 120 ns with its clock running, which covers the two-stage synchronizer of each domain at the 40 ns ``reg_clk``. The two resets may be asserted in any order, and either may be asserted while the other domain runs (``plan.rst``, Resets).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clocks
+     - use
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_mode`` = 0
+     - ``clk`` 7.272 ns, ``reg_clk`` 40 ns
+     - normal operation
+   * - mbist
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_mode`` = 1
+     - as func
+     - memory BIST, entered and left by ``mbist_mode`` alone
+   * - shift and capture
+     - ``test_mode`` = 1 for the whole test, ``scan_en`` = 1 to shift and 0 for the capture cycle
+     - both 40 ns from the tester
+     - scan test, reset synchronizers bypassed and every SRAM disabled
+
+``test_mode`` is static during test and must not change while the clocks run. The hand-off constraints of each mode (``sfb_func.sdc``, ``sfb_shift.sdc``, ``sfb_mbist.sdc``) hold the same settings.
 
 Start-up
 --------
@@ -133,4 +180,6 @@ The prototype rebuilds white noise at about 62 dB SNR through an analysis bank o
 Test
 ----
 
-Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 on ``clk`` (481 or 482 flops) and chain 7 on ``reg_clk`` (94 flops), shifted at 25 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` keeps every SRAM disabled. The memory BIST runs while ``mbist_mode`` is high and reports on ``mbist_done`` and ``mbist_fail``. The BIST takes about 2,500 cycles.
+Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 on ``clk`` (482 flops in chain 0, 481 in the others) and chain 7 on ``reg_clk`` (94 flops), 3,462 flops in all, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high (``scripts/scan_shift_sim`` in ``runs/07_closure.rst``). ``test_mode`` keeps every SRAM disabled. The chain order is ``scan_chains.txt`` of the layout folder.
+
+The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 15 macros at once. The sequence is: raise ``mbist_mode`` and hold it; the block stops the engine, waits for the register port to be idle and runs the march; ``mbist_done`` then rises and ``mbist_fail`` is valid, and ``MBIST_FAIL`` gives the failing macros; drop ``mbist_mode`` to leave, after which the engine stays stopped and must be loaded and started again. In the bench's mbist run, with the engine already stopped, 2,533 ``clk`` cycles passed from raising ``mbist_mode`` to ``mbist_done`` (``bench_mbist_cycles`` of the sign-off run in ``runs/07_closure.rst``), about 18.4 us at 7.272 ns.
