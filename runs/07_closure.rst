@@ -152,7 +152,7 @@ The clock tree's new SRAM margin (below) added a lead buffer, and with the place
    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 28. Rerouting them with the nets around the congestion, in up to 3 passes.
    [INFO GRT-9010] 22 gcell edges exceed the adjusted capacity by 23 tracks; all have free tracks.
 
-The router ends its passes once no edge is short of real tracks, so it does not work the last tracks over the adjusted capacity away, and each change of the placement moves them by about ten. The target of zero overflow is not met: the best figure is 11 tracks, and the final layout has 23. Every edge still has free tracks, and detailed routing ends with no violation and no antenna fault.
+The router ends its passes once no edge is short of real tracks, so it does not work the last tracks over the adjusted capacity away, and each change of the placement moves them by about ten. The target of zero overflow is not met: the best figure is 11 tracks, and the final layout has 23. The item stands in ``signoff/pending`` with that figure. Every edge still has free tracks, and detailed routing ends with no violation and no antenna fault.
 
 Scan-enable timing
 ------------------
@@ -202,7 +202,7 @@ Random starts and mutants
 
 RTL started from random values failed for seeds 1, 4 and 5 because the core's reset synchronizer could start at 0, so the internal reset never fell and the edge-modelled flops behind closed clock gates kept their start values. No illegal combination reaches a macro's pins in silicon: every flop that drives ``A_MEN`` and the BIST enables has an asynchronous reset on the core reset, which the level of ``rst_n`` holds. The bench's power-on reset now holds ``test_mode`` while both resets fall, six runs start from random values with seeds 1 to 6, and ``+test=resets +cold_start`` keeps both resets low from time zero, which the gate-level runs judge with their level-modelled flops (``tb/README.rst``).
 
-The mbist run now compares the cycles from the release of ``rst_n`` to ``mbist_done`` with and without ``test_mode`` (2573 against 2571), which catches the inverted bypass of the reset synchronizer. The mutant check caught 27 of 30 and 18 of 20. Three survivors are equivalent at every port (two lost resets that the first edge of the reset clears, and a map read whose data nothing takes). Two change only timing that the specification leaves open: the engine leaves the history clear one cycle later, and ``STATUS.stopped`` rises three cycles sooner. Those two are listed in ``tb/pending``.
+The mbist run now compares the cycles from the release of ``rst_n`` to ``mbist_done`` with and without ``test_mode`` (2573 against 2571), which catches the inverted bypass of the reset synchronizer. The mutant check caught 27 of 30 and 18 of 20. Three survivors are equivalent at every port (two lost resets that the first edge of the reset clears, and a map read whose data nothing takes). Two change only timing that the specification leaves open: the engine leaves the history clear one cycle later, and ``STATUS.stopped`` rises three cycles sooner. Those two are listed in ``signoff/pending``.
 
 Figures
 -------
