@@ -1,7 +1,7 @@
 Closure: outline, congestion, scan-enable timing, random starts and mutants
 ===========================================================================
 
-A whole ``make signoff SIGNOFF_FLAGS=--record`` on commit e4d56bc (layout of commit be7b017) gave SIGNOFF PASS, and the project's own checks passed 7 of 7 on the same layout. ``runs/signoff.csv`` was written by that run. It took 16 min 29 s at ``THREADS=10``. A last whole ``make signoff THREADS=10`` on commit bfcb52a, after the open items had moved into ``signoff/pending``, gave ``SIGNOFF PASS sfb: 30 passed`` with the record check (every main figure within 2% of ``runs/signoff.csv``) and 7 of 7 own checks, in 14 min 31 s. Two earlier whole runs on this way, on 962c4af (layout of c36ee8e) and on 1f2346e, also gave SIGNOFF PASS. The second of them failed two own checks: the clock report at the fast corner (SRAM lead 0.389 ns against 0.4 ns), which the clock tree's new margin mended, and the new views check on views left from an older layout, which ``make signoff`` now rebuilds first.
+A whole ``make signoff SIGNOFF_FLAGS=--record`` on commit e4d56bc (layout of commit be7b017) gave SIGNOFF PASS, and the project's own checks passed 7 of 7 on the same layout. ``runs/signoff.csv`` was written by that run. It took 16 min 29 s at ``THREADS=10``. A last whole ``make signoff THREADS=10`` on commit bfcb52a, after the open items had moved into ``signoff/pending``, gave ``SIGNOFF PASS sfb: 30 passed`` with the record check (every main figure within 2% of ``runs/signoff.csv``) and 7 of 7 own checks, in 14 min 31 s. ``make signoff handoff`` in a fresh clone of commit 8bc5261, with an empty home folder and ``build/`` a link to a new empty folder, rebuilt synthesis and every stage to a final DEF identical to this one, gave the same verdict (30 passed, record included) and 7 of 7 own checks in 16 min 49 s, and collected the hand-off set: ``sfb.gds``, ``sfb.lef``, ``sfb.v``, ``sfb_slow.lib``, ``sfb_fast.lib``, ``sfb_slow.spef``, ``sfb_fast.spef``, ``sfb_func.sdc``, ``sfb_shift.sdc``, ``sfb_mbist.sdc`` and ``sfb_tap_currents.csv``. Two earlier whole runs on this way, on 962c4af (layout of c36ee8e) and on 1f2346e, also gave SIGNOFF PASS. The second of them failed two own checks: the clock report at the fast corner (SRAM lead 0.389 ns against 0.4 ns), which the clock tree's new margin mended, and the new views check on views left from an older layout, which ``make signoff`` now rebuilds first.
 
 .. code-block:: text
 
