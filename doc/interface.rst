@@ -303,6 +303,6 @@ Start-up sequence
 1. Release ``reg_rst_n`` and ``rst_n``.
 2. Write the merge map words to 0x1000 + {beam, i}, then set ``CTRL.swap`` (taking effect at once, since the engine is stopped).
 3. Write the modulation words to 0x2000 and 0x2200 and the tap words to 0x3000.
-4. Write ``BEAM_ENABLE``, then ``CTRL.run``. The history is cleared in 256 cycles, after which ``sb_ready`` rises.
+4. Write ``BEAM_ENABLE``, then ``CTRL.run``. The engine clears the history for 258 cycles, after which ``sb_ready`` rises (``plan.rst`` gives the exact cycles).
 
 To change a map while running, write the standby map, set ``CTRL.swap``, and poll ``STATUS.swap_pending`` before writing the standby map again.

@@ -212,6 +212,8 @@ After ``rst_n`` the engine is stopped and ``sb_ready`` is low, because every mem
 
 ``CTRL.run`` set again while stopping takes effect once stopped is reached, which then starts clearing. Coefficient memory access, the immediate map swap and the start all depend on ``STATUS.stopped``, not on the run bit.
 
+The transitions take a fixed number of ``clk`` cycles, counting a signal in the cycle in which a flop samples it high. When started blocks drain, stopped is reached in the fourth cycle after the one in which ``out_valid`` of their last output sample is high. With the run bit set, clearing starts in the next cycle and lasts 258 cycles (the 256-row sweep and one cycle at each end), and ``sb_ready`` rises in the cycle after running begins. So when ``CTRL.run`` is set again while started blocks drain, ``sb_ready`` is high again exactly 264 cycles after the last output sample.
+
 Map swap
 ~~~~~~~~
 
