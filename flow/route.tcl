@@ -15,8 +15,11 @@ set block [ord::get_db_block]
 
 # Global route
 # Metal2 and Metal3 are kept emptier than the rest, because the cells' pins and the SRAM pin rows crowd them.
+# The router ends its passes once no edge is short of real tracks, so it routes against a margin under the
+# kept capacity, and the overflow is counted at the kept adjustments after the repairs.
+set route_margin 0.02
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer [expr {$adjustment + $route_margin}]
 }
 # Routed without timing, so that every net may go round the gaps of the spine; the nets through them have
 # nanoseconds of slack, and the repairs below time the routes.
@@ -35,6 +38,13 @@ set hold_cells [expr {[llength [$block getInsts]] - $hold_before}]
 detailed_placement
 check_placement -verbose
 global_connect
+global_route -end_incremental
+
+# Overflow at the kept adjustments
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repaired.rpt
 
 estimate_parasitics -global_routing
