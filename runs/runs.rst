@@ -97,6 +97,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 23
      - 0
      - 471,790
+   * - ``08_route_margin``
+     - f469fb4
+     - slack, clocks, IR, DRC pass
+     - +0.691
+     - 0
+     - +0.074
+     - 4
+     - 0
+     - 471,804
 
 ``signoff.csv`` holds the figures of the ``07_closure`` run, written by the sign-off command's ``--record``.
 
