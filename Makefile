@@ -106,8 +106,10 @@ handoff: gds views
 	cp $(OUT_DIR)/sfb.gds $(OUT_DIR)/views/sfb.lef $(OUT_DIR)/views/sfb.v $(BUILD)/handoff/
 	cp $(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib $(OUT_DIR)/views/sfb_slow.spef $(OUT_DIR)/views/sfb_fast.spef $(BUILD)/handoff/
 	cp $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc) $(BUILD)/handoff/
-	test -f $(BUILD)/checks/grid_current/taps.csv || { echo "no per-tap currents: run make signoff first" >&2; exit 1; }
+	for file in taps rails layers; do test -f $(BUILD)/checks/grid_current/$$file.csv || { echo "no grid currents: run make signoff first" >&2; exit 1; }; done
 	cp $(BUILD)/checks/grid_current/taps.csv $(BUILD)/handoff/sfb_tap_currents.csv
+	cp $(BUILD)/checks/grid_current/rails.csv $(BUILD)/handoff/sfb_rail_currents.csv
+	cp $(BUILD)/checks/grid_current/layers.csv $(BUILD)/handoff/sfb_grid_density.csv
 
 # Pictures: the final layout by unit, and the placement with the global router's overflowing gcells
 image: $(OUT_DIR)/final.odb

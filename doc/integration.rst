@@ -27,6 +27,10 @@ Hand-off set
      - the constraints of each mode, each written from a session that read that mode alone, with nothing sourced
    * - ``sfb_tap_currents.csv``
      - current of every supply tap at the peak workload and at 1.25 times it
+   * - ``sfb_rail_currents.csv``
+     - each rail's total current, static drop at the peak workload and at 1.25 times it, and its worst current density as a share of the LEF's DC limit
+   * - ``sfb_grid_density.csv``
+     - the worst current density of every layer and via of each rail at 1.25 times the peak workload, and where it is
 
 Physical
 --------

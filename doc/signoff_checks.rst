@@ -80,7 +80,7 @@ Every current is multiplied by 1.25 and held to 70% of the layer's ``DCCURRENTDE
      - 1.4 mA a cut
      - 0.98 mA a cut
 
-The drop of each rail is the largest difference between a terminal's voltage and the rail's level (1.20 V for VDD at the typical corner, 0 V for VSS), times 1.25, and must stay within 2% of the supply. This is the same bar as the sign-off's ``ir_drop_pct`` of 1.6% at the workload's power, so it only gives the figure at 1.25 times. The tap currents of VDD and VSS must also agree within 2%, because every instance draws the same current from both. The script writes ``taps.csv`` (one row a tap) and ``layers.csv`` (the worst resistor of each layer and rail) to ``build/checks/grid_current/`` and prints both tables.
+The drop of each rail is the largest difference between a terminal's voltage and the rail's level (1.20 V for VDD at the typical corner, 0 V for VSS), times 1.25, and must stay within 2% of the supply. This is the same bar as the sign-off's ``ir_drop_pct`` of 1.6% at the workload's power, so it only gives the figure at 1.25 times. The tap currents of VDD and VSS must also agree within 2%, because every instance draws the same current from both. The script writes ``taps.csv`` (one row a tap), ``layers.csv`` (the worst resistor of each layer and rail) and ``rails.csv`` (each rail's total current, static drop at the workload and at 1.25 times, and its worst layer) to ``build/checks/grid_current/`` and prints the first two.
 
 The check is as good as the solver's model. It is a static average current at one workload, and it says nothing about the wiring inside the SRAMs or about AC and peak limits.
 

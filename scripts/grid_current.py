@@ -316,6 +316,7 @@ def main():
     figures = {}
     all_taps = []
     layer_rows = []
+    rail_rows = []
 
     for net in args.nets:
         wires, via_worst, tap_rows, segment_count = analyse_net(net, args, geometry, limits)
@@ -355,6 +356,10 @@ def main():
         if drop_pct > args.drop_limit_pct:
             failures.append(f"{net}: drop {drop_pct:.3f}% at {args.scale} times, over {args.drop_limit_pct}%")
 
+        worst_layer = max((row for row in layer_rows if row[0] == net), key=lambda row: float(row[5]))
+        rail_rows.append([net, f"{total:.3f}", f"{total * args.scale:.3f}", f"{1e3 * drop:.3f}",
+                          f"{100 * drop / args.supply:.3f}", f"{drop_pct:.3f}", worst_layer[1], worst_layer[5]])
+
     totals = {net: sum(row["run_ma"] for row in all_taps if row["net"] == net) for net in args.nets}
     if len(totals) > 1 and max(totals.values()) > 1.02 * min(totals.values()):
         failures.append(f"the rails' tap currents differ by more than 2%: {totals}")
@@ -373,6 +378,13 @@ def main():
         writer = csv.writer(stream)
         writer.writerow(["net", "layer", "unit", f"worst_at_{args.scale:g}", "limit", "pct_of_dc_limit", "where"])
         writer.writerows(layer_rows)
+
+    rail_csv = os.path.join(args.out, "rails.csv")
+    with open(rail_csv, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["net", "run_ma", f"ma_at_{args.scale:g}", "drop_mv", "drop_pct", f"drop_pct_at_{args.scale:g}",
+                         "worst_layer", f"worst_pct_of_dc_limit_at_{args.scale:g}"])
+        writer.writerows(rail_rows)
 
     print(f"\nTaps at {args.scale} times the run's power ({tap_csv})")
     print(f"{'net':5} {'edge':6} {'x um':>8} {'mA':>8} {'mA/um':>7} {'limit':>6} {'share':>6}")
