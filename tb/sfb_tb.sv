@@ -142,6 +142,10 @@ module sfb_tb;
   longint start_write_cycle = 0;
   longint stopping_grace_cycle = 0;
   bit release_source_at_start = 1'b0;
+  longint stop_ack_cycle = 0;
+  longint restart_ack_cycle = 0;
+  int restart_checks = 0;
+  longint restart_gap = 0;
   logic [7:0] beam_enable = '0;
   bit frame_open = 1'b0;
   int expected_subband [BEAMS];
@@ -762,6 +766,7 @@ module sfb_tb;
         ENGINE_STOPPING:
           if (restart_requested) begin
             check_clear_time();
+            check_restart_time();
             model_stopped();
             model_start_now();
           end else if (cycle > stopping_grace_cycle) begin
@@ -777,6 +782,20 @@ module sfb_tb;
     if (cycle - start_write_cycle < 256)
       fail($sformatf("sb_ready rose %0d cycles after the CTRL.run request, before the history clear can end",
                      cycle - start_write_cycle));
+  endfunction
+
+  // When CTRL.run is set again while started blocks drain, sb_ready rises a
+  // fixed time after their last output. It is measured only where the
+  // acknowledges show that the stop came before that output and the new
+  // run bit before stopped.
+  function automatic void check_restart_time();
+    if (last_output_cycle <= stop_ack_cycle || restart_ack_cycle >= last_output_cycle)
+      return;
+    restart_checks++;
+    restart_gap = cycle - last_output_cycle;
+    if (restart_gap != RESTART_CYCLES)
+      fail($sformatf("sb_ready rose %0d cycles after the last output of the drain, expected %0d",
+                     restart_gap, RESTART_CYCLES));
   endfunction
 
   // ---------------------------------------------------------------------
@@ -956,6 +975,7 @@ module sfb_tb;
         if (!run) begin
           engine = ENGINE_STOPPING;
           stopping_grace_cycle = cycle;
+          stop_ack_cycle = transfer_ack_cycle;
           counters_known = 1'b0;
         end
       end
@@ -963,6 +983,7 @@ module sfb_tb;
         if (run) begin
           restart_requested = 1'b1;
           start_write_cycle = transfer_request_cycle;
+          restart_ack_cycle = transfer_ack_cycle;
         end
       default: ;
     endcase
@@ -1503,6 +1524,8 @@ module sfb_tb;
       engine = ENGINE_STOPPING;
       stopping_grace_cycle = cycle + 8;
       counters_known = 1'b0;
+      // No restart time is measured after a stop by the BIST
+      stop_ack_cycle = longint'(1) << 62;
     end
   endtask
 
@@ -2702,7 +2725,63 @@ module sfb_tb;
     check_counters("after a restart while stopping");
     check_running_state("after a restart while stopping");
 
+    restart_while_draining();
     stop_near_block();
+  endtask
+
+  // A lone block is stopped at four points of its way through the engine,
+  // and CTRL.run is set again at once. The stops come early enough that the
+  // second write is acknowledged before the block's last output, so the
+  // engine is still stopping when it lands.
+  task automatic restart_while_draining();
+    localparam int STOP_AFTER [4] = '{16, 40, 64, 88};
+    int beam;
+    int marker;
+    int checks_before;
+    int waited;
+    longint taken;
+    longint stop_cycle;
+    longint emitted_before;
+
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 4; trial++) begin
+      beam = (3 * trial + 1) % BEAMS;
+      marker = 350 + trial;
+      queue_sample(1'b1, beam, 0, 0, 0);
+      /*verilator unroll_disable*/
+      for (int k = 1; k < SUBBANDS; k++)
+        queue_sample(1'b0, beam, k, 0, (k == SUBBANDS - 1) ? marker : 0);
+      wait_marker(marker, 2000);
+      taken = marker_cycle[marker];
+      emitted_before = blocks_emitted[beam];
+      checks_before = restart_checks;
+
+      while (cycle < taken + STOP_AFTER[trial])
+        @(negedge clk);
+      write_ctrl(1'b0, 1'b0);
+      stop_cycle = ready_high_cycle + 1;
+      write_ctrl(1'b1, 1'b0);
+
+      waited = 0;
+      while (engine != ENGINE_RUNNING && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (engine != ENGINE_RUNNING)
+        fail("the engine does not start again after CTRL.run was set while a block drains");
+      else if (blocks_emitted[beam] != emitted_before + 1 || last_output_cycle <= stop_ack_cycle)
+        fail($sformatf("bench: the stop %0d cycles after the last subband left no block in flight",
+                       stop_cycle - taken));
+      else if (restart_ack_cycle >= last_output_cycle)
+        fail($sformatf("bench: CTRL.run acknowledged %0d cycles after the last output, the engine may have stopped",
+                       restart_ack_cycle - last_output_cycle));
+      else if (restart_checks != checks_before + 1)
+        fail("bench: the restart time was not measured");
+      else
+        $display("restart while draining: stop %0d cycles after subband 31, %0d before the last output, run bit %0d before, sb_ready %0d after",
+                 stop_cycle - taken, last_output_cycle - stop_cycle, last_output_cycle - restart_ack_cycle, restart_gap);
+    end
+    $display("restart while draining: %0d restarts measured in the run", restart_checks);
   endtask
 
   // CTRL.run is cleared so that sb_ready falls 3 to 48 cycles after the last

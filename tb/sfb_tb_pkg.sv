@@ -51,6 +51,11 @@ package sfb_tb_pkg;
   // Rows computed by each DCT-IV pass, lane added
   localparam int PASS_FIRST_ROW [4] = '{16, 24, 0, 8};
 
+  // Restart while started blocks drain: stopped 4 cycles after the last
+  // output, then one cycle to start the clear, 258 cycles of clearing and
+  // one more to sb_ready.
+  localparam int RESTART_CYCLES = 4 + 1 + 258 + 1;
+
   localparam int GAIN_SHIFT = 14;
   localparam int DCT_SHIFT = 17;
   localparam int TAP_SHIFT = 14;
