@@ -115,8 +115,8 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
    * - C2
      - Found in the closure review: 264 tracks of global-route overflow before detailed routing, at the traffic between the bands, with the input link and the merge stage placed under R2.
      - minor
-     - Four-cut rail stacks and band straps every twelfth row give Metal2, Metal4 and Metal5 tracks back. The west channel is 150 um, the spine five rows, placement is routability-driven, global routing is not timing-driven, and R3 stands under R2 with 40 um gaps. 23 tracks remain at the mouths of the spine's gaps, 11 at best (open, with its cause).
-     - ``runs/07_closure.rst``, ``runs/congestion_final.png``
+     - Four-cut rail stacks and band straps every twelfth row give Metal2, Metal4 and Metal5 tracks back. The west channel is 150 um, the spine five rows, placement is routability-driven, global routing is not timing-driven, and R3 stands under R2 with 40 um gaps, and global routing runs against a 0.02 margin under the kept capacity. 4 tracks remain at the mouths of the spine's gaps (open, with its cause).
+     - ``runs/07_closure.rst``, ``runs/08_route_margin.rst``, ``runs/congestion_final.png``
    * - C3
      - Found in the closure review: ``scan_en`` was held by case analysis in every mode, so its tree, the clock gates' ``SCE`` pins and the capture cycle were timed in no mode.
      - minor
@@ -130,5 +130,5 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
    * - C5
      - Found by the mutant check: four of 30 and two of 20 mutants survived, among them the inverted bypass of the core reset synchronizer.
      - minor
-     - The mbist run compares the cycles from the release of ``rst_n`` to ``mbist_done`` with and without ``test_mode``, which catches the bypass. Three survivors are equivalent at every port, and two change only timing that the specification leaves open (``tb/README.rst``).
-     - ``test=mbist``, sign-off's mutant check (27 of 30, 18 of 20)
+     - The mbist run compares the cycles from the release of ``rst_n`` to ``mbist_done`` with and without ``test_mode``, which catches the bypass. The specification now gives the exact cycles of stopping and of the restart, and the stop run holds a restart while a block drains to them, which catches the late exit from the clear and the short drain hold. The three left are equivalent at every port (``tb/README.rst``).
+     - ``test=mbist``, ``test=stop``, sign-off's mutant check (28 of 30, 19 of 20)
