@@ -169,7 +169,7 @@ Modes
 Start-up
 --------
 
-After reset the engine is stopped with ``sb_ready`` low. Software loads the standby merge map, swaps it in, loads the modulation words and taps (``tests/cases/coefficients`` holds the tables from ``model/gen_coefficients.py``), enables beams and sets ``CTRL.run``. ``sb_ready`` rises 256 cycles later, when the history clear has finished.
+After reset the engine is stopped with ``sb_ready`` low. Software loads the standby merge map, swaps it in, loads the modulation words and taps (``tests/cases/coefficients`` holds the tables from ``model/gen_coefficients.py``), enables beams and sets ``CTRL.run``. The engine then clears the history for 258 cycles, and ``sb_ready`` rises in the cycle after (``plan.rst``, Start, stop and memory access, gives the exact cycles).
 
 Signal levels
 -------------

@@ -187,7 +187,7 @@ Hand-off views
 * the LEF's macro name, origin and size with the DEF's die area, the GDS's prBoundary and the top cell's extent, and every LEF pin with the DEF's pins (name, direction, use, layer and rectangle within 0.005 um) and with the GDS's pin shapes and labels
 * the ten supply pins of the LEF and the DEF with the tap table of ``doc/integration.rst``, and that table with the rule of kW/6 and 6 um
 * each Liberty model's ``setup_rising`` at the 26 ``sb_*`` inputs, at clock and data slew 0, with the period less the block's worst setup slack from that port (input delay, driving cell and clock uncertainty left out), and the late clock-to-output arc at ``out_*`` and ``sb_ready`` at clock slew 0 and the SDC's 0.020 pF with the block's arrival at the port, each within 2% at its own corner
-* each mode's hand-off constraints: no ``source`` line, read back on the final database with no warning, and the same setup and hold slack as the project's SDC of that mode within 0.5 ps
+* each mode's hand-off constraints: no ``source`` line, read back on the final database with no warning, and the same setup and hold slack as the project's SDC of that mode within 0.5 ps, both sessions with the flow's final parasitics (``final.spef``) read first, as the session that wrote the file read them, because the port delays follow the register nearest the mean clock arrival
 
 Hold arcs, the early clock-to-output groups, other table points, the register port, scan, reset and BIST ports, the models' pin capacitances and the netlist are not compared, and the script says so in ``note`` lines. The block's clock-to-output at 0.020 pF lies about 1% above the table's value, because the table's load index starts at the port net's own capacitance.
 

@@ -71,6 +71,8 @@ def parse_arguments():
     parser.add_argument("--def", dest="def_file", default=os.path.join(ROOT, "build/layout/final.def"))
     parser.add_argument("--gds", default=os.path.join(ROOT, "build/layout/sfb.gds"))
     parser.add_argument("--database", default=os.path.join(ROOT, "build/layout/final.odb"))
+    parser.add_argument("--layout-spef", default=os.path.join(ROOT, "build/layout/final.spef"),
+                        help="parasitics that the session writing the constraints read")
     parser.add_argument("--integration", default=os.path.join(ROOT, "doc/integration.rst"),
                         help="document with the supply tap table")
     parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"), help="folder with MODE.sdc")
@@ -838,7 +840,7 @@ def compare_timing(results, args, corner, load):
 
 
 def compare_constraints(results, args):
-    spef = os.path.join(args.views, "sfb_slow.spef")
+    spef = args.layout_spef
     require(spef, "SPEF")
     for mode in MODES:
         written = os.path.join(args.views, f"sfb_{mode}.sdc")

@@ -33,14 +33,14 @@ proc worst_path {paths clock} {
 
 # Constraints of one mode as the hand-off set has them, or read as the session that wrote them did
 # The port delays follow the register nearest the mean clock arrival, which the SDC picks with the wires it sees, so
-# the parasitics come after it, as in that session.
+# the parasitics come first, as in that session.
 if {$task eq "constraints"} {
+  read_spef $::env(SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   if {$::env(WRITTEN) eq "0"} {
     set_propagated_clock [all_clocks]
   }
-  read_spef $::env(SPEF)
   puts [format "SLACK setup %.5f hold %.5f" [sta::worst_slack -max] [sta::worst_slack -min]]
   puts "DONE $corner $task"
   exit
