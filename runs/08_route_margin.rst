@@ -75,3 +75,55 @@ Every setting of the router that leaves its capacities alone gave the same route
      - 0.262%, 54.6 ps
 
 The four tracks left are one at the south-east corner of ``hist_ram1`` (x 677 to 684 um, y 410 to 418 um, where the macro leaves 1.4 um of the gcell free), two at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` under the TopMetal1 VDD strap, whose rail stacks close part of the gap's vertical tracks, and one at the top of R2's second gap (x 886 to 893 um). With the rows taken out of every macro gap (``cut_rows`` 20 um in x), the hist gap cleared but seven tracks landed in R2's second gap, setup fell to +0.568 ns in the flow's own timing and the hold buffers rose to 56, so that was not kept. The target of zero overflow is still not met and stays in ``signoff/pending`` with 4 tracks as its best figure.
+
+Whole sign-off on the new layout
+--------------------------------
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on commit 854437d rebuilt the layout from the routing stage and ran the sign-off command and the project's own checks in 18 min 6 s. It renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 214 s
+   PASS  slack        60 of 60 items passed, 223 s
+   PASS  gatesim      24 of 24 items passed, 397 s
+   PASS  mutants      2 of 2 items passed, 488 s
+   PASS  drc          3 of 3 items passed, 977 s
+   SIGNOFF PASS sfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   6 passed, 1 failed
+
+The own check that failed was the views check. It found 1.1 ps more hold slack with each mode's hand-off SDC than with the project's SDC (0.2656 against 0.2645 ns). Both SDCs are right: the port delays follow the register nearest the mean clock arrival, and the check read the project's SDC before the parasitics while the session that wrote the hand-off SDC read them first, so the two picked different reference registers on this layout. The check now reads the final parasitics first in both sessions (commit e1efc1a), and passes with both slacks at 0.2656 ns. Its bad input still fails it (``scripts/signoff_checks --bad``, 7 of 7).
+
+Worst paths of this layout (``scripts/worst_paths.py``), setup at ``slow_1p08V_125C`` and hold at ``fast_1p32V_m40C``:
+
+.. code-block:: text
+
+   setup func  clk: +0.691 ns, u_mod_ram0.rdata[43] -> u_engine.u_dct.g_lane[2].u_lane.high_q[22], 28 cells
+   setup mbist clk: +0.691 ns, the same path
+   setup shift path delay: +3.188 ns, rst_n -> u_engine.u_dct.g_lane[2].u_lane.first_q (RESET_B), 23 cells
+   setup shift clk: +20.799 ns, scan_en -> u_engine.u_history.wdata_q[13] (SE), 19 cells
+   hold  func  clk: +0.074 ns, scan_in[5] -> u_engine.u_dct.block_q[31][10], through one buf_4
+   hold  func  reg_clk: +0.100 ns, scan_in[7] -> u_reg_reset.stage1_q
+   hold  func  asynchronous: +0.313 ns, u_core_reset.stage2_q -> u_input_link.close_silent[5]
+
+The setup path is again a lane multiply from a modulation word, now lane 2 from ``mod_ram0``. The flow added 2 hold buffers at the clock tree, 6 at global route and none in the ECO stage. The tightest hold path is a scan input into the first flop of chain 5, which func times with a minimum input delay of 0, and it is held by the 0.05 ns hold uncertainty. Next on these paths we would try a stronger first stage out of the modulation registers, and a hold margin on the scan inputs' first flops.
+
+.. list-table:: Clocks (``scripts/clock_report``, on sign-off's parasitics)
+   :header-rows: 1
+
+   * - clock
+     - insertion, slow
+     - skew, slow
+     - insertion, fast
+     - skew, fast
+   * - ``clk``
+     - 2.074 ns
+     - 0.166 ns
+     - 0.895 ns
+     - 0.065 ns
+   * - ``reg_clk``
+     - 0.579 ns
+     - 0.022 ns
+     - 0.244 ns
+     - 0.016 ns
+
+The SRAM lead is 1.141 ns slow and 0.452 ns fast, and the link's port registers lie within 0.057 ns (slow) and 0.018 ns (fast) of the mean arrival. The congestion picture of this layout is ``runs/congestion_margin.png``, with the four gcells in red.

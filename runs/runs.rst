@@ -106,7 +106,16 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 4
      - 0
      - 471,804
+   * - ``08_route_margin`` (whole)
+     - 854437d
+     - whole sign-off, PASS, own checks 6 of 7 (views check mended in e1efc1a)
+     - +0.691
+     - 0
+     - +0.074
+     - 4
+     - 0
+     - 471,809
 
-``signoff.csv`` holds the figures of the ``07_closure`` run, written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of the whole ``08_route_margin`` run, written by the sign-off command's ``--record``.
 
 The flow's own stage figures use the platform's nominal extraction and estimated parasitics before routing. The sign-off rows use the command's own extraction at the slow and fast corners with 5% derates.
