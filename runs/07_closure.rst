@@ -140,17 +140,9 @@ The candidates of the review came out as follows:
 
 The regions held their units, but every partition of the front end put one of its heavy pairs across the spine: the input link and the scheduler (151 nets), the input link and the merge stage (102), or the register port and the upper macros (about 200). Every capacity added at one spot drew traffic from the others, and wider gaps or a wider spine made the overflow grow at the next narrowest place. What helped was to let the traffic cross in a straight line: R3 now starts under R2 with 40 um gaps, so the first gaps of both spine rows line up, the merge stage moves up between the frame buffers and the maps as the plan has it (2,505 of its cells in the upper band, against 20 before) and the DCT-IV lanes spread into the corner east of R3 under ``mod_ram1`` (``runs/congestion_final.png``).
 
-.. code-block:: text
-
 At that point 37 tracks remained: 18 in the second gap of R2 (x 862 to 902 um), where the DCT-IV's write-back to the history (11 nets), the modulation readback (8) and the coefficient and map write buses of the register port come down, and 16 in the spine where that traffic turns east to the gap between ``hist_ram2`` and ``hist_ram3``. Those nets have nanoseconds of slack, but timing-driven global routing held them to the shortest way. Routed without timing, and with a spine of five rows, 11 tracks were left (commit 1f2346e), at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` and at the top of R2's second gap.
 
-The clock tree's new SRAM margin (below) added a lead buffer, and with the placement that followed from it the final layout has 23 tracks over the adjusted capacity on 22 gcell edges, one or two tracks each: at the top of both gaps of R2 (x 432 to 446 and 864 to 900 um, y 641 to 677 um) and at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` (x 677 to 720 um, y 410 to 425 um).
-
-.. code-block:: text
-
-   [INFO GRT-9010] 67 gcell edges exceed the adjusted capacity by 70 tracks; all have free tracks.
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 28. Rerouting them with the nets around the congestion, in up to 3 passes.
-   [INFO GRT-9010] 22 gcell edges exceed the adjusted capacity by 23 tracks; all have free tracks.
+The clock tree's new SRAM margin (below) added a lead buffer, and with the placement that followed from it the final layout has 23 tracks over the adjusted capacity on 22 gcell edges, one or two tracks each: at the top of both gaps of R2 (x 432 to 446 and 864 to 900 um, y 641 to 677 um) and at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` (x 677 to 720 um, y 410 to 425 um). The first route left 70 tracks on 67 edges and the repairs' incremental route 23 on 22, every edge with free tracks (the router's lines are in ``tools/log_excerpts.rst``, Global routing).
 
 The router ends its passes once no edge is short of real tracks, so it does not work the last tracks over the adjusted capacity away, and each change of the placement moves them by about ten. The target of zero overflow is not met: the best figure is 11 tracks, and the final layout has 23. The item stands in ``signoff/pending`` with that figure. Every edge still has free tracks, and detailed routing ends with no violation and no antenna fault.
 

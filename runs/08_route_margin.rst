@@ -1,17 +1,7 @@
 Global routing against a margin
 ===============================
 
-The closure layout (commit be7b017) left 23 tracks of global-route overflow at the kept layer adjustments (0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5), one or two tracks on each of 22 gcell edges. Detailed routing was clean. The router's log shows why the last tracks stay:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 437 tracks on 193 gcell edges, 26 edges short of tracks.
-   [INFO GRT-0102] Start extra iteration 4/50
-   [INFO GRT-9038] Overflow: 70 tracks on 67 gcell edges, 0 edges short of tracks.
-   [INFO GRT-0102] Start extra iteration 5/50
-   [INFO GRT-9010] 67 gcell edges exceed the adjusted capacity by 70 tracks; all have free tracks.
-
-The router ends its passes as soon as no edge is short of real tracks, so nothing works the tracks over the adjusted capacity away. We tried the router's own settings first, each on the closure's clock-tree database with global routing alone (about 12 s a trial):
+The closure layout (commit be7b017) left 23 tracks of global-route overflow at the kept layer adjustments (0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5), one or two tracks on each of 22 gcell edges. Detailed routing was clean. The router's log (``tools/log_excerpts.rst``, Global routing) shows why the last tracks stay. Its first route went from 437 tracks over the adjusted capacity, 26 edges short of real tracks, to 70 tracks with no edge short, and stopped there after four of its 50 extra iterations. The router ends its passes as soon as no edge is short of real tracks, so nothing works the tracks over the adjusted capacity away. We tried the router's own settings first, each on the closure's clock-tree database with global routing alone (about 12 s a trial):
 
 .. list-table:: Global routing alone on the closure's clock-tree database, overflow in tracks at the kept adjustments
    :header-rows: 1
@@ -22,7 +12,7 @@ The router ends its passes as soon as no edge is short of real tracks, so nothin
    * - as in the flow
      - 70
      - 23
-   * - 200 iterations without the early end, ``high`` or ``top`` effort, tracks kept to the grid, or a second full route
+   * - more iterations without an early end, a higher effort, no closer tracks on upper layers, or a second full route
      - 70 each
      -
    * - eight further incremental sessions with no edits
