@@ -115,6 +115,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 4
      - 0
      - 471,809
+   * - ``09_release``
+     - 8717bba
+     - clean rebuild and release sign-off, PASS, own checks 7 of 7
+     - +0.691
+     - 0
+     - +0.074
+     - 4
+     - 0
+     - 471,809
 
 ``signoff.csv`` holds the figures of the whole ``08_route_margin`` run, written by the sign-off command's ``--record``.
 
