@@ -37,7 +37,7 @@ Physical
 
 The die is 1814.40 x 1134.00 um. Signals use Metal1 to Metal5, and the block's grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip, and the block has no shape on it. The chip must route nothing over the block on Metal5 or below.
 
-Supply enters only at ten TopMetal1 pins, five a rail, at x = W/6 to 5W/6 on the north and south edges: north VDD, VSS, VDD, VSS, VDD and south VSS, VDD, VSS, VDD, VSS. Each pin sits on its own net's strap of a strap pair, 6 um either side of its x. The chip's TopMetal2 straps should land on these pins only. The table below is written by ``scripts/check_views.py --write-taps`` from the final DEF of commit 1f2346e, and the same script holds the LEF and the DEF to it.
+Supply enters only at ten TopMetal1 pins, five a rail, at x = W/6 to 5W/6 on the north and south edges: north VDD, VSS, VDD, VSS, VDD and south VSS, VDD, VSS, VDD, VSS. Each pin sits on its own net's strap of a strap pair, 6 um either side of its x. The chip's TopMetal2 straps should land on these pins only. The table below is written by ``scripts/check_views.py --write-taps`` from the final DEF of commit 1f2346e, and the same script holds the LEF and the DEF of every later layout to it, the release run's included (``runs/09_release.rst``).
 
 .. list-table:: Supply taps
    :header-rows: 1
@@ -110,7 +110,7 @@ Supply enters only at ten TopMetal1 pins, five a rail, at x = W/6 to 5W/6 on the
      - 10.00
 
 
-The signal pins keep their bus order and stand at least 1.92 um apart, 20 um clear of the die corners (``doc/floorplan.rst``, Pins):
+The signal pins keep their bus order and stand at least 1.92 um apart, 20 um clear of the die corners (``doc/floorplan.rst``, Pins). The placed positions are those of the final DEF of the release run (``runs/09_release.rst``), and the LEF has the same pins:
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -118,19 +118,23 @@ The signal pins keep their bus order and stand at least 1.92 um apart, 20 um cle
    * - ports
      - edge
      - layer
-     - span (um)
+     - region for the pins (um)
+     - pin centres placed (um)
    * - ``sb_valid``, ``sb_data[15:0]``, ``sb_beam[2:0]``, ``sb_subband[4:0]``, ``sb_frame_start``, ``sb_ready``
      - west
      - Metal3
      - y 683.86 to 991.70
+     - y 684.18 to 738.78, 27 pins
    * - ``out_valid``, ``out_data[15:0]``, ``out_beam[2:0]``
      - east
      - Metal3
      - y 140.12 to 407.40
+     - y 283.08 to 346.08, 20 pins
    * - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, the register port, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``mbist_mode``, ``mbist_done``, ``mbist_fail``
      - south
      - Metal2
      - x 38.72 to 289.04
+     - x 39.84 to 287.52, 108 pins
 
 The chip owns TopMetal2 over the block, the metal fill of every layer (``README.rst``, Metal density, gives what it must add) and the supply straps that feed the ten taps.
 
