@@ -64,7 +64,7 @@ Every setting of the router that leaves its capacities alone gave the same route
      - 0.264%, 54.0 ps
      - 0.262%, 54.6 ps
 
-The four tracks left are one at the south-east corner of ``hist_ram1`` (x 677 to 684 um, y 410 to 418 um, where the macro leaves 1.4 um of the gcell free), two at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` under the TopMetal1 VDD strap, whose rail stacks close part of the gap's vertical tracks, and one at the top of R2's second gap (x 886 to 893 um). With the rows taken out of every macro gap (``cut_rows`` 20 um in x), the hist gap cleared but seven tracks landed in R2's second gap, setup fell to +0.568 ns in the flow's own timing and the hold buffers rose to 56, so that was not kept. The target of zero overflow is still not met and stays in ``signoff/pending`` with 4 tracks as its best figure.
+The four tracks left are one at the south-east corner of ``hist_ram1`` (x 677 to 684 um, y 410 to 418 um, where the macro leaves 1.4 um of the gcell free), two at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` under the TopMetal1 VDD strap, whose rail stacks close part of the gap's vertical tracks, and one at the top of R2's second gap (x 886 to 893 um). With the rows taken out of every macro gap (``cut_rows`` 20 um in x), the hist gap cleared but seven tracks landed in R2's second gap, setup fell to +0.568 ns in the flow's own timing and the hold buffers rose to 56, so that was not kept. Taking out only the rows of gaps that a strap pair crosses (31 rows, all in the gap between ``hist_ram1`` and ``hist_ram2``) cleared that gap too, and four tracks landed at the top of R2's second gap, at full capacity there (17 tracks a gcell edge), with a slew miss left after the ECO stage. With that and R1 and R2 at 48 um spacing, four tracks remained again, spread over both gaps. Capacity cuts in the gap regions during routing could not be taken back for the count, because the router adds region cuts to the layer cuts. None of these was kept. The target of zero overflow is still not met and stays in ``signoff/pending`` with 4 tracks as its best figure.
 
 Whole sign-off on the new layout
 --------------------------------
