@@ -1,7 +1,7 @@
 Release 1.0: clean rebuild and release sign-off
 ===============================================
 
-Release 1.0 was rebuilt from a fresh clone of commit 8717bba, with an empty home folder and ``build/`` a link to a new empty folder, by ``make signoff handoff THREADS=10``. The commits after it up to the release commit change only ``runs/``, ``tb/README.rst`` and ``tools/log_excerpts.rst``, which no step of the build reads. The run synthesized the RTL and built every layout stage, then ran the sign-off command with the record check and the project's own checks, and collected the hand-off set. It took 20 min 58 s. ``signoff run signoff/sfb.toml -j 10 --release`` then ran on the same build in 10 min 27 s.
+Release 1.0 was rebuilt from a fresh clone of commit 8717bba, with an empty home folder and ``build/`` a link to a new empty folder, by ``make signoff handoff THREADS=10``. The commits after it up to the release commit change only ``runs/``, ``README.rst``, ``doc/integration.rst``, ``tb/README.rst`` and ``tools/log_excerpts.rst``, which no step of the build reads. The run synthesized the RTL and built every layout stage, then ran the sign-off command with the record check and the project's own checks, and collected the hand-off set. It took 20 min 58 s. ``signoff run signoff/sfb.toml -j 10 --release`` then ran on the same build in 10 min 27 s.
 
 .. code-block:: text
 
