@@ -66,6 +66,48 @@ Every setting of the router that leaves its capacities alone gave the same route
 
 The four tracks left are one at the south-east corner of ``hist_ram1`` (x 677 to 684 um, y 410 to 418 um, where the macro leaves 1.4 um of the gcell free), two at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` under the TopMetal1 VDD strap, whose rail stacks close part of the gap's vertical tracks, and one at the top of R2's second gap (x 886 to 893 um). With the rows taken out of every macro gap (``cut_rows`` 20 um in x), the hist gap cleared but seven tracks landed in R2's second gap, setup fell to +0.568 ns in the flow's own timing and the hold buffers rose to 56, so that was not kept. Taking out only the rows of gaps that a strap pair crosses (31 rows, all in the gap between ``hist_ram1`` and ``hist_ram2``) cleared that gap too, and four tracks landed at the top of R2's second gap, at full capacity there (17 tracks a gcell edge), with a slew miss left after the ECO stage. With that and R1 and R2 at 48 um spacing, four tracks remained again, spread over both gaps. Capacity cuts in the gap regions during routing could not be taken back for the count, because the router adds region cuts to the layer cuts. None of these was kept. The target of zero overflow is still not met and stays in ``signoff/pending`` with 4 tracks as its best figure.
 
+Further trials on the last four tracks
+--------------------------------------
+
+Three more changes went through the whole flow (``make gds THREADS=10`` from commit 26cf24e with one setting changed, about 1.5 minutes each), and ten more through the routing stage's global routing and repairs alone on the kept clock-tree database. Overflow is in tracks at the kept adjustments, slack from the flow's own timing.
+
+.. list-table:: Whole flow, one setting changed
+   :header-rows: 1
+
+   * - change and reason
+     - first route
+     - after the repairs
+     - setup, hold at the end of the flow
+     - where the tracks sat
+   * - rail stacks of two cuts instead of four, since each stack carries 6.3% of a cut's limit at 1.25 times the workload and two cuts free two or three Metal2 and Metal4 tracks under every strap, the hist gap included
+     - 48
+     - 26
+     - +0.727, +0.097 ns
+     - the whole height of R2's second gap (x 864 to 900 um) and one at the foot of the hist gap
+   * - 60 um between the macros of R1, R2 and R3, for 2.8 more gcells of vertical tracks in every gap
+     - 210
+     - 102
+     - +0.914, +0.087 ns
+     - the whole height of R2's second gap (now x 882 to 942 um) and the spine east of it
+   * - upper band 360/640 of the bands instead of 340/640, since 1,345 cells of the DCT-IV and 2,060 of the modulation memories' collars stood in the lower band
+     - 67
+     - 13
+     - +0.772, +0.056 ns
+     - the tops of R2's first and second gaps
+
+The run with two-cut stacks kept the placement exactly (the placed DEF's components are identical) and gained vertical tracks under every strap, yet its global route ended with 26 tracks instead of 4. The wider gaps drew more traffic into R2's second gap instead of relieving it, and the larger upper band kept the DCT-IV cells in the lower band (1,418), which are placed there by their nets to the history and not for lack of room.
+
+On the kept clock-tree database, global routing and repairs alone (about 15 s a trial):
+
+* A fresh session that reads the routed database and counts at the kept adjustments gives the same 4 tracks, so the count need not share the routing session.
+* A further cut of 6% or 12% of Metal2 and Metal4 capacity in the eleven macro gaps during routing, counted in a fresh session at the kept adjustments: 130, 79 and 64 tracks (the region's cut adds to the layer's).
+* The 35 nets over the four overflowing edges routed again at a margin of 0.02, with no other change: the same routes and 4 tracks. Their 112 cells moved by 4.8 um and legalized: 35 and 36. More rounds of cleaning on the repairs' incremental route: unchanged.
+* Temporary Metal4 blockages across the four edges with those 35 nets routed again, the blockages removed for the count: 32 tracks; blockages kept and added at each new overflowing edge for six rounds: 32, 160, 204, 232, 307 and 364.
+* Tracks thinned during global routing to the kept share of each layer (pitches 1.44, 0.90, 0.60 and 0.52 um on Metal2 to Metal5, no adjustments): no overflow on the thinned tracks, but 70 tracks at the kept adjustments on the real tracks and setup at -0.99 ns before repair, since obstructions such as the rail stacks close fewer thinned tracks than real ones. Blockages on a share of every layer's real tracks instead (two of three on Metal2, one of two on Metal3, one of five on Metal4 and one of six on Metal5, and a stricter set): 172 and 296 tracks after the repairs, with setup down to -1.26 ns.
+* OpenROAD's global router on the same placement, read from DEF, at the kept adjustments: no overflow by its own count after seven extra iterations. Read back as guides, the router counted 3,008 tracks over the kept adjustments on that route and 40 edges short of real tracks, because the two count the capacity under the rail stacks and the macros differently. It cannot stand in for the router whose guides the detailed route follows.
+
+None of these was kept. With the placement unchanged and more tracks everywhere the count rose from 4 to 26, so the last tracks are not a shortage of capacity at one place: they are what the router leaves when it ends its passes, and any change of its inputs moves them by tens of tracks. The target of zero stays open in ``signoff/pending`` with 4 tracks (commit f469fb4) as its best figure.
+
 Whole sign-off on the new layout
 --------------------------------
 

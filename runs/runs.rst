@@ -115,6 +115,33 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 4
      - 0
      - 471,809
+   * - ``08_route_margin`` (two-cut stacks, not kept)
+     - 26cf24e and the change
+     - detailed route
+     - +0.727
+     - 0
+     - +0.097
+     - 26
+     - 0
+     - 471,448
+   * - ``08_route_margin`` (60 um gaps, not kept)
+     - 26cf24e and the change
+     - detailed route
+     - +0.914
+     - 0
+     - +0.087
+     - 102
+     - 0
+     - 473,121
+   * - ``08_route_margin`` (upper band 360/640, not kept)
+     - 26cf24e and the change
+     - detailed route
+     - +0.772
+     - 0
+     - +0.056
+     - 13
+     - 0
+     - 471,628
    * - ``09_release``
      - 8717bba
      - clean rebuild and release sign-off, PASS, own checks 7 of 7
