@@ -88,7 +88,7 @@ R1, R2 and R3 start at least 150 um in from the west edge of the core, and R4 en
 Keep-outs
 ---------
 
-Rows are cut 10 um around every macro, so no cell can stand in a halo, in the 40 um gaps within a row or in the spine gap. Two strips carry soft placement blockages: the west channel over the height of R2, and a 60 um strip along the east edge over the height of R3. Global placement keeps logic out of them and the legalizer may still use them, which keeps the router's way across the spine free without losing the rows.
+Rows are cut 10 um around every macro, so no cell stands in a halo: a 40 um gap within a row keeps rows only in its middle 20 um, and the spine gap (18.90 um) keeps rows only in the columns of the gaps that open onto it and beyond the ends of R2 and R3. Two strips carry soft placement blockages: the west channel over the height of R2, and a 60 um strip along the east edge over the height of R3. Global placement keeps logic out of them and the legalizer may still use them, which keeps the router's way across the spine free without losing the rows.
 
 Pins
 ----
