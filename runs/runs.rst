@@ -133,6 +133,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 102
      - 0
      - 473,121
+   * - ``08_route_margin`` (R3's second gap under R2's, not kept)
+     - 86230f0 and the change
+     - detailed route
+     - +0.511
+     - 0
+     - +0.045
+     - 111
+     - 0
+     - 473,740
    * - ``08_route_margin`` (upper band 360/640, not kept)
      - 26cf24e and the change
      - detailed route
