@@ -69,7 +69,7 @@ The four tracks left are one at the south-east corner of ``hist_ram1`` (x 677 to
 Further trials on the last four tracks
 --------------------------------------
 
-Four more changes went through the whole flow (``make gds THREADS=10`` with one change, from commit 26cf24e or, for the moved gap, from 86230f0, which differs from it only in documents; about 1.5 minutes each), and ten more through the routing stage's global routing and repairs alone on the kept clock-tree database. Overflow is in tracks at the kept adjustments, slack from the flow's own timing.
+Five more changes went through the whole flow (``make gds THREADS=10`` with one change, from commit 26cf24e or, for the moved gap and the east blockage, from later commits that differ from it only in documents; about 1.5 minutes each), and ten more through the routing stage's global routing and repairs alone on the kept clock-tree database. Overflow is in tracks at the kept adjustments, slack from the flow's own timing.
 
 .. list-table:: Whole flow, one change
    :header-rows: 1
@@ -94,13 +94,18 @@ Four more changes went through the whole flow (``make gds THREADS=10`` with one 
      - 111
      - +0.511, +0.045 ns
      - the whole height of R2's second gap
+   * - a soft placement blockage east of R2 over its height, as the west channel has, so that the way down past the east end of ``mod_ram1`` stays free
+     - 97
+     - 42
+     - +1.101, +0.076 ns
+     - R2's second gap (38 of the 42) and the hist gap
    * - upper band 360/640 of the bands instead of 340/640, since 1,345 cells of the DCT-IV and 2,060 of the modulation memories' collars stood in the lower band
      - 67
      - 13
      - +0.772, +0.056 ns
      - the tops of R2's first and second gaps
 
-The run with two-cut stacks kept the placement exactly (the placed DEF's components are identical) and gained vertical tracks under every strap, yet its global route ended with 26 tracks instead of 4. The wider gaps and the straight way under R2's second gap drew more traffic into that gap instead of relieving it: it is the only way from the upper band over the 784 um of ``mod_ram1`` down to the lower band short of the east end, and the architecture's row order fixes that. The larger upper band kept the DCT-IV cells in the lower band (1,418), which are placed there by their nets to the history and not for lack of room.
+The run with two-cut stacks kept the placement exactly (the placed DEF's components are identical) and gained vertical tracks under every strap, yet its global route ended with 26 tracks instead of 4. The wider gaps and the straight way under R2's second gap drew more traffic into that gap instead of relieving it, and a free way past the east end did not draw it off: it is the only way from the upper band over the 784 um of ``mod_ram1`` down to the lower band short of the east end, and the architecture's row order fixes that. The larger upper band kept the DCT-IV cells in the lower band (1,418), which are placed there by their nets to the history and not for lack of room.
 
 On the kept clock-tree database, global routing and repairs alone (about 15 s a trial):
 

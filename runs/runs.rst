@@ -142,6 +142,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 111
      - 0
      - 473,740
+   * - ``08_route_margin`` (soft blockage east of R2, not kept)
+     - ecae54e and the change
+     - detailed route
+     - +1.101
+     - 0
+     - +0.076
+     - 42
+     - 0
+     - 472,996
    * - ``08_route_margin`` (upper band 360/640, not kept)
      - 26cf24e and the change
      - detailed route
