@@ -2,7 +2,8 @@
 // start and stop of the engine. A transfer starts on a rising edge of the synchronized
 // request, copies the holding registers, decides in one cycle whether it is refused, and
 // then performs the register or memory access. Memory reads return two cycles after the
-// access, and the acknowledge rises once the read data holding register is loaded.
+// access; the word from the upper band's memories passes one more register, and the
+// acknowledge rises once the read data holding register is loaded.
 
 module sfb_regport_core (
   input  logic        clk,
@@ -92,6 +93,7 @@ module sfb_regport_core (
     PORT_EXECUTE,
     PORT_WAIT,
     PORT_CAPTURE,
+    PORT_MERGE,
     PORT_ACKNOWLEDGE
   } port_state_t;
 
@@ -140,6 +142,8 @@ module sfb_regport_core (
   logic [15:0] frames;
   logic [31:0] register_value;
   logic [31:0] memory_value;
+  logic [31:0] upper_value;
+  logic [31:0] upper_q;
   logic        clear_seen;
   logic [1:0]  drain_count;
 
@@ -246,6 +250,9 @@ module sfb_regport_core (
           port_state <= PORT_CAPTURE;
         end
         PORT_CAPTURE: begin
+          port_state <= PORT_MERGE;
+        end
+        PORT_MERGE: begin
           port_state <= PORT_ACKNOWLEDGE;
           core_ack   <= 1'b1;
         end
@@ -281,17 +288,26 @@ module sfb_regport_core (
   assign coef_half          = access_addr[0];
   assign coef_wdata         = access_wdata;
 
+  // The merge maps and the modulation memories sit in the upper band and the port in the
+  // lower one. Their word is chosen and registered on its own, so that one 32-bit word
+  // crosses the macro spine instead of the six that the choice reads.
   always_comb begin
     if (is_map) begin
-      memory_value = standby_rdata;
-    end else if (tap_hit) begin
-      memory_value = tap_rdata;
+      upper_value = standby_rdata;
     end else if (access_addr[9]) begin
-      memory_value = coef_half ? mod_rdata1[63:32] : mod_rdata1[31:0];
+      upper_value = coef_half ? mod_rdata1[63:32] : mod_rdata1[31:0];
     end else begin
-      memory_value = coef_half ? mod_rdata0[63:32] : mod_rdata0[31:0];
+      upper_value = coef_half ? mod_rdata0[63:32] : mod_rdata0[31:0];
     end
   end
+
+  // Data register with no reset, loaded on every cycle; the port reads it only in
+  // PORT_MERGE, the cycle after PORT_CAPTURE, when it holds the word of this access.
+  always_ff @(posedge clk) begin
+    upper_q <= upper_value;
+  end
+
+  assign memory_value = tap_hit ? tap_rdata : upper_q;
 
   // register reads
   always_comb begin
@@ -320,7 +336,7 @@ module sfb_regport_core (
       core_rdata <= (is_register && !access_write) ? register_value : 32'd0;
     end else if (port_state == PORT_EXECUTE && access_write) begin
       core_rdata <= 32'd0;
-    end else if (port_state == PORT_CAPTURE) begin
+    end else if (port_state == PORT_MERGE) begin
       core_rdata <= memory_value;
     end
   end
