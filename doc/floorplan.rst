@@ -6,7 +6,7 @@ The block is a flat rectangle whose die is 1.6 times as wide as it is high, with
 Size
 ----
 
-We size the block by its starting utilization: the area of the netlist's cells, with every flop counted at the area of its scan twin, plus the area of the macros, over the area of the core, at the floorplan. The target is 53%, and this is the figure that every other page means by utilization. The flops are counted as scan flops because the swap to ``sg13g2_sdfrbpq_1`` (63.5 um2 against 49.0 um2) happens before anything is placed. Synthesis at commit 1f2346e gives these figures (``floorplan_figures.txt`` of the layout folder):
+We size the block by its starting utilization: the area of the netlist's cells, with every flop counted at the area of its scan twin, plus the area of the macros, over the area of the core, at the floorplan. The target is 53%, and this is the figure that every other page means by utilization. The flops are counted as scan flops because the swap to ``sg13g2_sdfrbpq_1`` (63.5 um2 against 49.0 um2) happens before anything is placed. Synthesis at commit f6dc179 gives these figures (``floorplan_figures.txt`` of the layout folder):
 
 .. list-table::
    :header-rows: 1
@@ -14,15 +14,15 @@ We size the block by its starting utilization: the area of the netlist's cells, 
    * - quantity
      - value
    * - cells in the netlist
-     - 378,506 um2
-   * - cells with scan flops (3,462 flops)
-     - 428,757 um2
+     - 377,604 um2
+   * - cells with scan flops (3,494 flops)
+     - 428,320 um2
    * - macros (10 x 256x16, 3 x 256x32, 2 x 256x64)
      - 616,098 um2
    * - core area at 53%
-     - 1,971,425 um2
+     - 1,970,599 um2
    * - core width and height at 1.6:1
-     - 1776.06 x 1110.04 um
+     - 1775.66 x 1109.79 um
 
 Three grids then round these figures. The core width is rounded up to an even number of 0.48 um sites and the core height to a whole number of 3.78 um rows. The core stands three rows (11.34 um) in from the north and south edges, which keeps it on the 0.42 um track grid. The die is 1.6 times as wide as it is high, rounded to a multiple of 17.28 um (36 sites) so that the supply taps at W/6 and the strap pairs at W/36 fall on the site grid. The x margins take up the difference, which must be at least 10.08 um.
 
@@ -34,13 +34,13 @@ Three grids then round these figures. The core width is rounded up to an even nu
    * - die
      - 1814.40 x 1134.00 um (1.600:1, 2,057,530 um2)
    * - core
-     - 1776.96 x 1111.32 um (294 rows), margins 18.72 um in x and 11.34 um in y
+     - 1776.00 x 1111.32 um (294 rows), margins 19.20 um in x and 11.34 um in y
    * - starting utilization
      - 52.9%
    * - cells and macros over the core after placement
      - 54.4%
 
-The floorplan script also works out the least core width that the rows need. The south edge must hold R4, the east channel and the 108 south pins (1.92 um apart, which is four Metal2 tracks). That comes to 1751.53 um, below the 1776.96 um that the area gives. A netlist much smaller than this one would get a wider core and a utilization below 53%, and the script says so. It stops when the die's aspect ratio is more than 0.5% away from 1.6:1.
+The floorplan script also works out the least core width that the rows need. The south edge must hold R4, the east channel and the 108 south pins (1.92 um apart, which is four Metal2 tracks). That comes to 1751.52 um, below the 1776.00 um that the area gives. A netlist much smaller than this one would get a wider core and a utilization below 53%, and the script says so. It stops when the die's aspect ratio is more than 0.5% away from 1.6:1.
 
 Macro rows
 ----------
@@ -60,19 +60,19 @@ The kit's SRAMs have all their signal pins on one long edge, on Metal2 within 0.
      - R0
      - frame buffer 0, merge map 0, modulation 0
      - 1001.70 to 1120.48
-     - 168.96 to 1686.88
+     - 169.44 to 1687.36
      - south, upper band
    * - R2
      - MX
      - frame buffer 1, merge map 1, modulation 1
      - 555.08 to 673.86
-     - 168.96 to 1686.88
+     - 169.44 to 1687.36
      - north, upper band
    * - R3
      - R0
      - history 0 to 3
      - 417.40 to 536.18
-     - 168.96 to 1236.16
+     - 169.44 to 1236.64
      - south, lower band
    * - R4
      - MX
@@ -81,7 +81,7 @@ The kit's SRAMs have all their signal pins on one long edge, on Metal2 within 0.
      - 299.04 to 1742.88
      - north, lower band
 
-The four rows take 4 x 118.78 = 475.12 um of the core height and the spine gap takes 18.90 um (five rows). The remaining 617.30 um is shared between the bands as 340 to 300, which gives 287.28 um to the lower band (rounded down to whole rows) and 330.02 um to the upper band. R1 then moves down 2.18 um onto the row grid, so the upper band is 327.84 um between the macro edges. Macros stand exactly 40 um apart in R1, R2 and R3 and 20 um apart in R4, so that the signals between the bands can cross the spine between them. R3 starts under R2, so the first gaps of the two spine rows line up (x 405.76 to 445.76 um) and form a straight way across the spine. The second gap of R2 ends on ``hist_ram2``, so the traffic that comes down it turns along the spine to a gap of R3, and the spine gap is five rows high for it (``runs/07_closure.rst``).
+The four rows take 4 x 118.78 = 475.12 um of the core height and the spine gap takes 18.90 um (five rows). The remaining 617.30 um is shared between the bands as 340 to 300, which gives 287.28 um to the lower band (rounded down to whole rows) and 330.02 um to the upper band. R1 then moves down 2.18 um onto the row grid, so the upper band is 327.84 um between the macro edges. Macros stand exactly 40 um apart in R1, R2 and R3 and 20 um apart in R4, so that the signals between the bands can cross the spine between them. R3 starts under R2, so the first gaps of the two spine rows line up (x 406.24 to 446.24 um) and form a straight way across the spine. The second gap of R2 ends on ``hist_ram2``, so the traffic that comes down it turns along the spine to a gap of R3, and the spine gap is five rows high for it (``runs/07_closure.rst``).
 
 R1, R2 and R3 start at least 150 um in from the west edge of the core, and R4 ends at least 50 um short of the east edge. The west channel beside the spine (150.24 um) carries the traffic of the input link, the scheduler and the register port, which sit in the lower band's west end beside the south pins, to the merge stage and the frame buffers and maps in the upper band. East of R3 the lower band reaches up to R2, and the DCT-IV lanes spread into that corner under the modulation memories. The history write-back crosses the spine along the east edge. Each channel must also hold one whole pair of TopMetal1 straps, because the short rows in it would otherwise reach only one of the two supplies. The last pair starts 11 um before 35W/36, so with the 10 um halo R4 ends at 1742.88 um.
 
@@ -166,15 +166,15 @@ Global placement is timing-driven and routability-driven at a target density of 
    * - figure after placement
      - value
    * - instances
-     - 29,591 (3,867 added by placement and repair)
+     - 29,352 (3,900 added by placement and repair)
    * - cell area
-     - 457,882 um2
+     - 458,178 um2
    * - utilization
      - 54.4%
    * - setup WNS and TNS
-     - -2.620 ns and -23.835 ns
+     - +0.009 ns and 0 ns
 
-These figures are from the placement stage at commit 1f2346e. Timing repair is left to the stages after the clock tree, and the figure at this stage moves by several tenths of a nanosecond with small changes of the floorplan.
+These figures are from the placement stage at commit f6dc179. Timing repair is left to the stages after the clock tree, and the figure at this stage moves by several tenths of a nanosecond with small changes of the floorplan.
 
 Floorplan check
 ---------------

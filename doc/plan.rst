@@ -274,7 +274,7 @@ The holding registers of the crossing (address, write data, write flag, read dat
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
-The crossing is a four-phase request and acknowledge through two-flop synchronizers. The ``reg_clk`` side loads the holding registers only while no transfer is in progress and raises its request. The core copies address, data and write flag when its synchronized request rises, performs the access, loads the read-data holding register and raises its acknowledge. The ``reg_clk`` side then raises ``reg_ack``. After the master drops ``reg_req`` the request and acknowledge fall in turn. The core edge detector starts high after ``rst_n``, so a request still high from before a core reset is never taken as new. The ``reg_clk`` side sees the core's reset as a synchronized level, drops a request that the reset cut and raises it again when the core is out of reset.
+The crossing is a four-phase request and acknowledge through two-flop synchronizers. The ``reg_clk`` side loads the holding registers only while no transfer is in progress and raises its request. The core copies address, data and write flag when its synchronized request rises, performs the access, loads the read-data holding register and raises its acknowledge. A memory read takes the wrapper's registered word two cycles after the access. The word of the merge maps and modulation memories, which sit in the upper band, is chosen and registered in the core one cycle before the holding register is loaded, so that one 32-bit word crosses the macro spine to the port instead of the six it is chosen from. The ``reg_clk`` side then raises ``reg_ack``. After the master drops ``reg_req`` the request and acknowledge fall in turn. The core edge detector starts high after ``rst_n``, so a request still high from before a core reset is never taken as new. The ``reg_clk`` side sees the core's reset as a synchronized level, drops a request that the reset cut and raises it again when the core is out of reset.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

@@ -169,7 +169,34 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 4
      - 0
      - 471,809
+   * - ``10_readback`` (whole)
+     - f6dc179
+     - whole sign-off, PASS, own checks 7 of 7
+     - +0.542
+     - 0
+     - +0.090
+     - 1
+     - 0
+     - 473,444
+   * - ``10_readback`` (rows out of the gap under a TopMetal1 pair, not kept)
+     - f6dc179 and the change
+     - detailed route
+     - +0.874
+     - 0
+     - +0.078
+     - 2
+     - 0
+     - 475,306
+   * - ``10_readback`` (and two-cut rail stacks, not kept)
+     - f6dc179 and the change
+     - detailed route
+     - +0.700
+     - 0
+     - +0.056
+     - 2
+     - 0
+     - 474,540
 
-``signoff.csv`` holds the figures of the whole ``08_route_margin`` run, written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of the whole ``10_readback`` run, written by the sign-off command's ``--record``.
 
 The flow's own stage figures use the platform's nominal extraction and estimated parasitics before routing. The sign-off rows use the command's own extraction at the slow and fast corners with 5% derates.
