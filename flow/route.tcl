@@ -13,6 +13,128 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 source_hook route_start
 set block [ord::get_db_block]
 
+# Tracks over the kept adjustments, counted on the routes in memory. The router stores congestion markers only for
+# a route that leaves overflow, and a route that leaves none keeps the markers of the one before, so the
+# old markers go first. A route that stores no marker leaves no gcell edge over the adjusted capacity; the report
+# then says so in a line of its own. A stored marker must come with the report that lists it.
+proc kept_overflow {report} {
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete $report
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $report
+  set category [$block findMarkerCategory "Global route"]
+  if {$category eq "NULL" || [$category getMarkerCount] == 0} {
+    set file [open $report w]
+    puts $file "no gcell edge over the adjusted capacity: the route stored no congestion marker"
+    close $file
+    return 0
+  }
+  if {![file exists $report]} {
+    error "the router stored [$category getMarkerCount] congestion markers and wrote no report $report"
+  }
+  set file [open $report]
+  set listed [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$listed != [$category getMarkerCount]} {
+    error "$report lists $listed congestion markers, the route stored [$category getMarkerCount]"
+  }
+  return [route_overflow $report]
+}
+
+# Cells in the two gcells of each overflowing edge of a congestion report, moved one gcell out of the column
+# (vertical congestion, along their row segment) or row (horizontal) toward the nearer side that has room, for the
+# legalizer to settle; returns their names
+proc move_out_of_overflow {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set boxes {}
+  foreach {match kind x0 y0 x1 y1} [regexp -all -inline \
+      {violation type: (\w+) congestion.*?bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    if {$kind eq "Vertical"} {
+      lappend boxes [list $kind [dbu $x0] [dbu $y0] [dbu $x1] [dbu [expr {2 * $y1 - $y0}]]]
+    } else {
+      lappend boxes [list $kind [dbu $x0] [dbu $y0] [dbu [expr {2 * $x1 - $x0}]] [dbu $y1]]
+    }
+  }
+  if {![llength $boxes]} {
+    error "no overflowing edge could be read from $report"
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach edge $boxes {
+      lassign $edge kind x0 y0 x1 y1
+      if {$cx < $x0 || $cx >= $x1 || $cy < $y0 || $cy >= $y1} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set width [$master getWidth]
+      set height [$master getHeight]
+      if {$kind eq "Vertical"} {
+        # along the cell's row segment, to the nearer side that the segment reaches
+        set step [expr {$x1 - $x0}]
+        set sides [expr {$cx - $x0 < $x1 - $cx ? [list -$step $step] : [list $step -$step]}]
+        set target {}
+        foreach row [$block getRows] {
+          set rbox [$row getBBox]
+          if {[$rbox yMin] != $y || $x < [$rbox xMin] || $x + $width > [$rbox xMax]} {
+            continue
+          }
+          foreach shift $sides {
+            if {$x + $shift >= [$rbox xMin] && $x + $shift + $width <= [$rbox xMax]} {
+              set target [list [expr {$x + $shift}] $y]
+              break
+            }
+          }
+          break
+        }
+      } else {
+        # to a row one gcell away on the nearer side that the core reaches
+        set step [expr {$y1 - $y0}]
+        set core [$block getCoreArea]
+        set target {}
+        foreach shift [expr {$cy - $y0 < $y1 - $cy ? [list -$step $step] : [list $step -$step]}] {
+          if {$y + $shift >= [$core yMin] && $y + $shift + $height <= [$core yMax]} {
+            set target [list $x [expr {$y + $shift}]]
+            break
+          }
+        }
+      }
+      if {[llength $target]} {
+        $inst setLocation {*}$target
+        lappend moved [$inst getName]
+      }
+      break
+    }
+  }
+  return $moved
+}
+
 # Global route
 # Metal2 and Metal3 are kept emptier than the rest, because the cells' pins and the SRAM pin rows crowd them.
 # The router ends its passes once no edge is short of real tracks, so it routes against a margin under the
@@ -41,16 +163,35 @@ global_connect
 global_route -end_incremental
 
 # Overflow at the kept adjustments
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+set repaired_overflow [kept_overflow $out_dir/route_congestion_repaired.rpt]
+
+# Congestion ECO. Where an edge still holds more wires than the kept capacity, the cells that stand in its two
+# gcells move one gcell out of them, toward the nearer side that their rows reach, and their nets are routed again
+# at the kept adjustments, where no other edge is over.
+# Cells that drive a clock net stay. Up to three rounds; the last count stands, whatever it is.
+set overflow $repaired_overflow
+set eco_cells 0
+set report $out_dir/route_congestion_repaired.rpt
+for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
+  global_route -start_incremental
+  set moved [move_out_of_overflow $report]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  incr eco_cells [llength $moved]
+  puts "Route: congestion ECO round $round moved [llength $moved] cells: [join $moved { }]"
+  set report $out_dir/route_congestion_eco$round.rpt
+  set overflow [kept_overflow $report]
+  puts "Route: congestion ECO round $round leaves $overflow tracks over the kept adjustments"
 }
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repaired.rpt
+if {$report ne "$out_dir/route_congestion_final.rpt"} {
+  file copy -force $report $out_dir/route_congestion_final.rpt
+}
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/route_global_setup.rpt
-write_figures route_global [list overflow_first $first_overflow overflow [route_overflow $out_dir/route_congestion_repaired.rpt] \
-  repair_cells [expr {[llength [$block getInsts]] - $cells_before}] hold_cells $hold_cells]
+write_figures route_global [list overflow_first $first_overflow overflow_repaired $repaired_overflow eco_cells $eco_cells \
+  overflow $overflow repair_cells [expr {[llength [$block getInsts]] - $cells_before}] hold_cells $hold_cells]
 write_db $out_dir/route_global.odb
 
 # Antenna diodes
