@@ -111,12 +111,13 @@ handoff: gds views
 	cp $(BUILD)/checks/grid_current/rails.csv $(BUILD)/handoff/sfb_rail_currents.csv
 	cp $(BUILD)/checks/grid_current/layers.csv $(BUILD)/handoff/sfb_grid_density.csv
 
-# Pictures: the final layout by unit, and the placement with the global router's overflowing gcells
+# Pictures: the final layout by unit, and the placement with the gcells that the global route leaves over the kept
+# capacity after the congestion ECO
 image: $(OUT_DIR)/final.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(OUT_DIR)/final.def --out $(OUT_DIR)/final_units.png
 
 image-congestion: $(OUT_DIR)/route.odb
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(OUT_DIR)/place.def --congestion $(OUT_DIR)/route_congestion_repaired.rpt \
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(OUT_DIR)/place.def --congestion $(OUT_DIR)/route_congestion_final.rpt \
 	  --out $(OUT_DIR)/place_congestion.png
 
 # Metal density per layer of the merged GDS, for the chip's fill

@@ -262,6 +262,9 @@ def read_congestion(path):
         stripped = line.strip()
         if not stripped or stripped.startswith(("srcs:", "comment:")):
             continue
+        if stripped.startswith("no gcell edge over the adjusted capacity"):
+            # the routing stage's line for a route that stored no congestion marker
+            continue
         if stripped.startswith("violation type:"):
             violations += 1
             continue
