@@ -115,8 +115,8 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
    * - C2
      - Found in the closure review: 264 tracks of global-route overflow before detailed routing, at the traffic between the bands, with the input link and the merge stage placed under R2.
      - minor
-     - Four-cut rail stacks and band straps every twelfth row give Metal2, Metal4 and Metal5 tracks back. The west channel is 150 um, the spine five rows, placement is routability-driven, global routing is not timing-driven, and R3 stands under R2 with 40 um gaps, and global routing runs against a 0.02 margin under the kept capacity. 4 tracks remained at the mouths of the spine's gaps, and 1 after C6 (open, with its cause).
-     - ``runs/07_closure.rst``, ``runs/08_route_margin.rst``, ``runs/congestion_final.png``
+     - Four-cut rail stacks and band straps every twelfth row give Metal2, Metal4 and Metal5 tracks back. The west channel is 150 um, the spine five rows, placement is routability-driven, global routing is not timing-driven, and R3 stands under R2 with 40 um gaps, and global routing runs against a 0.02 margin under the kept capacity. 4 tracks remained at the mouths of the spine's gaps, 1 after C6, and none after the routing stage's congestion ECO, which moves the cells of an edge still over the kept capacity one gcell out and routes their nets again.
+     - ``runs/07_closure.rst``, ``runs/08_route_margin.rst``, ``runs/10_readback.rst``, ``runs/congestion_final.png``
    * - C3
      - Found in the closure review: ``scan_en`` was held by case analysis in every mode, so its tree, the clock gates' ``SCE`` pins and the capture cycle were timed in no mode.
      - minor
@@ -135,5 +135,5 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
    * - C6
      - Found in the congestion report of the closure layout: the register port's memory readback chose among six 32-bit words of the upper band's memories in gates under R3, so 148 of its nets crossed the macro spine, 39 of the 85 nets in R2's second gap and 38 of the 81 at the foot of the gap between ``hist_ram1`` and ``hist_ram2``, where global routing left its last tracks.
      - minor
-     - The core chooses the word of the merge maps and modulation memories and registers it before it crosses, and a memory read is acknowledged one ``clk`` cycle later. 16 readback nets cross the spine. The first global route ends 9 tracks over its margin instead of 101, and 1 track of overflow remains at the kept adjustments instead of 4 (open, with its cause).
+     - The core chooses the word of the merge maps and modulation memories and registers it before it crosses, and a memory read is acknowledged one ``clk`` cycle later. 16 readback nets cross the spine. The first global route ends 9 tracks over its margin instead of 101, and 1 track of overflow remained at the kept adjustments instead of 4, which the routing stage's congestion ECO cleared (C2).
      - the bench's register and memory access runs, sign-off's mutant check, ``runs/10_readback.rst``

@@ -141,7 +141,7 @@ The chip owns TopMetal2 over the block, the metal fill of every layer (``README.
 Clocks and resets
 -----------------
 
-``clk`` must arrive at the ``clk`` pin with the insertion delay of the block's own tree in mind: 1.99 ns at the slow corner and 0.87 ns at the fast corner from the pin to the registers, with the SRAM clock pins 1.19 ns earlier at the slow corner and 0.49 ns at the fast corner (``scripts/clock_report`` in the whole run on commit f6dc179, ``runs/10_readback.rst``). Port budgets assume the chip's flops sit across the die: ``sb_*`` 4.73 ns of the 7.272 ns period on each side, ``out_*`` 3.27 ns, and the register port 16 ns of its 40 ns. ``reg_clk`` is asynchronous to ``clk``.
+``clk`` must arrive at the ``clk`` pin with the insertion delay of the block's own tree in mind: 1.99 ns at the slow corner and 0.87 ns at the fast corner from the pin to the registers, with the SRAM clock pins 1.18 ns earlier at the slow corner and 0.49 ns at the fast corner (``scripts/clock_report`` in the whole run on commit 2f75505, ``runs/10_readback.rst``). Port budgets assume the chip's flops sit across the die: ``sb_*`` 4.73 ns of the 7.272 ns period on each side, ``out_*`` 3.27 ns, and the register port 16 ns of its 40 ns. ``reg_clk`` is asynchronous to ``clk``.
 
 Each reset must be held for at least 120 ns with its clock running, which covers the two-stage synchronizer of each domain at the 40 ns ``reg_clk``. The two resets may be asserted in any order, and either may be asserted while the other domain runs (``plan.rst``, Resets).
 
@@ -188,6 +188,6 @@ The prototype rebuilds white noise at about 62 dB SNR through an analysis bank o
 Test
 ----
 
-Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 on ``clk`` (486 flops in chains 0 to 4, 485 in chains 5 and 6) and chain 7 on ``reg_clk`` (94 flops), 3,494 flops in all, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high (``scripts/scan_shift_sim`` in the whole run on commit f6dc179). ``test_mode`` keeps every SRAM disabled. The chain order is ``scan_chains.txt`` of the layout folder.
+Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 on ``clk`` (486 flops in chains 0 to 4, 485 in chains 5 and 6) and chain 7 on ``reg_clk`` (94 flops), 3,494 flops in all, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high (``scripts/scan_shift_sim`` in the whole run on commit 2f75505). ``test_mode`` keeps every SRAM disabled. The chain order is ``scan_chains.txt`` of the layout folder.
 
-The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 15 macros at once. The sequence is: raise ``mbist_mode`` and hold it; the block stops the engine, waits for the register port to be idle and runs the march; ``mbist_done`` then rises and ``mbist_fail`` is valid, and ``MBIST_FAIL`` gives the failing macros; drop ``mbist_mode`` to leave, after which the engine stays stopped and must be loaded and started again. In the bench's mbist run, with the engine already stopped, 2,533 ``clk`` cycles passed from raising ``mbist_mode`` to ``mbist_done`` (``bench_mbist_cycles`` of the whole run on commit f6dc179, ``runs/signoff.csv``), about 18.4 us at 7.272 ns.
+The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 15 macros at once. The sequence is: raise ``mbist_mode`` and hold it; the block stops the engine, waits for the register port to be idle and runs the march; ``mbist_done`` then rises and ``mbist_fail`` is valid, and ``MBIST_FAIL`` gives the failing macros; drop ``mbist_mode`` to leave, after which the engine stays stopped and must be loaded and started again. In the bench's mbist run, with the engine already stopped, 2,533 ``clk`` cycles passed from raising ``mbist_mode`` to ``mbist_done`` (``bench_mbist_cycles`` of the whole run on commit 2f75505, ``runs/signoff.csv``), about 18.4 us at 7.272 ns.

@@ -125,7 +125,7 @@ The kit's density rules are not run on the block, because fill is the chip's: th
 
 Each layer gets a line such as ``FIGURE density Metal1 overall 26.1% min 25.7% max 29.2% (window 800 um)`` and a ``note`` where a value lies outside the deck's bounds. The figures are a measurement and not a rule, so the script ends with ``PASS density measured`` once every layer has been measured. It fails when the GDS, its top cell or the kit's files are missing, or when one of Metal1 to Metal5 or TopMetal1 has no shapes. TopMetal2 is empty by design.
 
-.. list-table:: ``metal_density.py`` on the GDS of the layout of commit f6dc179 (sha256 ``f9969bb4dc97``), in the whole run on that commit
+.. list-table:: ``metal_density.py`` on the GDS of the layout of commit 2f75505 (sha256 ``edcb45a8d6b4``), in the whole run on that commit
    :header-rows: 1
 
    * - layer
@@ -148,12 +148,12 @@ Each layer gets a line such as ``FIGURE density Metal1 overall 26.1% min 25.7% m
      - 25 to 75%
    * - Metal3
      - 18.5%
-     - 18.5%
+     - 18.6%
      - 24.0%
      - 35 to 60%
      - 25 to 75%
    * - Metal4
-     - 17.2%
+     - 17.3%
      - 16.8%
      - 22.5%
      - 35 to 60%

@@ -126,21 +126,39 @@ Each went through the whole flow at ``THREADS=10`` (``make gds``), or through th
      - 2 and 2
      - unchanged: the net kept its route
 
-None of these did better than the change alone, so the flow stays as it was apart from the RTL. The target of zero overflow is still open, with 1 track (commit f6dc179) as its best figure, in ``signoff/pending``.
+None of these did better than the change alone, so the floorplan, grid and routing settings stay as they were.
+
+Congestion ECO
+--------------
+
+The last track is on one edge, and the cells in its two gcells are repair buffers and history address registers that placement put in the gap's rows. The routing stage now ends its global routing with a scripted ECO (commit e14b62f, ``flow/route.tcl``). While an edge holds more wires than the kept capacity, the cells that stand in its two gcells move one gcell along their row segment, toward the nearer side that the segment reaches, the legalizer settles them, and their nets are routed again. Cells that drive a clock net stay. It runs up to three rounds, and the count after the last round stands.
+
+Two points of the script were settled by runs on this layout:
+
+* The rerouting runs at the kept adjustments, where no other edge is over. Run against the 0.02 margin, where eight edges are over, the four nets' new routes left one more track over the margin, which started the router's three cleaning passes, and those ended with 7 tracks at the kept adjustments on the top of R2's second gap.
+* The count removes the router's old congestion markers first. A global route that leaves no overflow stores no marker, and its report file then repeats the markers of the route before it: in a trial of the ECO by hand, the count read the eight markers of the margin's route from the report of a route that had left none. The count now reads the stored markers: none means no edge over the kept capacity, and the report says so in a line of its own; a report that lists another number of markers than were stored stops the stage. The same count gave 1 before the ECO and after its first round, so it does find an edge that is over.
+
+.. code-block:: text
+
+   Route: congestion ECO round 1 moved 4 cells: rebuffer3914 rebuffer3916 rebuffer3984 rebuffer4705
+   Route: congestion ECO round 1 leaves 1 tracks over the kept adjustments
+   Route: congestion ECO round 2 moved 2 cells: rebuffer1626 rebuffer3984
+   Route: congestion ECO round 2 leaves 0 tracks over the kept adjustments
+
+The first round moved the four cells of the edge's column one gcell west, and the track moved to the next column, where the second round moved two more. A fresh session that reads the routed database finds no stored route over the kept adjustments, and 14 tracks over them with the 0.02 margin added, which the margin is there to absorb. Setup at the end of the flow is +0.597 ns and hold +0.068 ns, against +0.619 ns and +0.067 ns without the ECO.
 
 Whole sign-off on the new layout
 --------------------------------
 
-``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on commit f6dc179 rebuilt synthesis and every layout stage, then ran the sign-off command and the project's own checks, in 21 min 46 s. It renewed ``runs/signoff.csv``.
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on commit f6dc179, before the ECO, rebuilt synthesis and every layout stage and gave SIGNOFF PASS (29 passed) with the project's own checks 7 of 7 in 21 min 46 s, with setup +0.542 ns and hold +0.090 ns. The same command on commit 2f75505, with the ECO, rebuilt the routing stage and those after it and ran the sign-off command and the own checks again in 20 min 31 s. It renewed ``runs/signoff.csv``.
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 278 s
-   PASS  slack        60 of 60 items passed, 358 s
-   PASS  gatesim      24 of 24 items passed, 521 s
-   PASS  mutants      2 of 2 items passed, 604 s
-   PASS  rtl          7 of 7 items passed, 706 s
-   PASS  drc          3 of 3 items passed, 1068 s
+   PASS  bench        16 of 16 items passed, 332 s
+   PASS  slack        60 of 60 items passed, 404 s
+   PASS  gatesim      24 of 24 items passed, 441 s
+   PASS  mutants      2 of 2 items passed, 532 s
+   PASS  drc          3 of 3 items passed, 1100 s
    SIGNOFF PASS sfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    7 passed, 0 failed
 
@@ -150,15 +168,15 @@ Worst paths of this layout (``scripts/worst_paths.py``), setup at ``slow_1p08V_1
 
 .. code-block:: text
 
-   setup func  clk: +0.542 ns, u_mod_ram1.rdata[51] -> u_engine.u_dct.g_lane[7].u_lane.low_q[23], 30 cells
-   setup mbist clk: +0.542 ns, the same path
-   setup shift path delay: +2.550 ns, rst_n -> u_engine.u_history.write_q[7] (RESET_B), 25 cells
-   setup shift clk: +21.639 ns, scan_en -> u_engine.u_polyphase.stage_q[6][3] (SE), 27 cells
-   hold  func  clk: +0.090 ns, u_engine.u_dct.stage_b_count_q[4] -> u_engine.u_dct.stage_c_count_q[4], no cell between
-   hold  func  reg_clk: +0.093 ns, scan_in[7] -> u_reg_reset.stage1_q
-   hold  func  asynchronous: +0.348 ns, u_core_reset.stage2_q -> u_engine.u_dct.parity_q
+   setup func  clk: +0.521 ns, u_mod_ram1.rdata[51] -> u_engine.u_dct.g_lane[7].u_lane.low_q[23], 30 cells
+   setup mbist clk: +0.521 ns, the same path
+   setup shift path delay: +2.547 ns, rst_n -> u_engine.u_history.write_q[7] (RESET_B), 25 cells
+   setup shift clk: +21.719 ns, scan_en -> u_engine.u_polyphase.stage_q[6][3] (SE), 27 cells
+   hold  func  clk: +0.092 ns, u_engine.u_dct.stage_b_count_q[4] -> u_engine.u_dct.stage_c_count_q[4], no cell between
+   hold  func  reg_clk: +0.094 ns, scan_in[7] -> u_reg_reset.stage1_q
+   hold  func  asynchronous: +0.349 ns, u_core_reset.stage2_q -> u_engine.u_dct.parity_q
 
-The setup path is again a lane multiply from a modulation word, now lane 7 from ``mod_ram1``, 0.149 ns tighter than on the layout before. The tightest hold path is a register-to-register hop inside the DCT-IV control, held by the hold uncertainty. Next on these paths we would try a stronger first stage out of the modulation registers.
+The setup path is again a lane multiply from a modulation word, now lane 7 from ``mod_ram1``, 0.170 ns tighter than on the layout of commit f469fb4. The tightest hold path is a register-to-register hop inside the DCT-IV control, held by the hold uncertainty. The flow added 25 hold buffers at the clock tree, 110 at global route and none in the ECO stage. Next on these paths we would try a stronger first stage out of the modulation registers, and we would trace the rise of the hold buffers.
 
 .. list-table:: Clocks (``scripts/clock_report``, on sign-off's parasitics)
    :header-rows: 1
@@ -169,14 +187,14 @@ The setup path is again a lane multiply from a modulation word, now lane 7 from 
      - insertion, fast
      - skew, fast
    * - ``clk``
-     - 1.993 ns
-     - 0.285 ns
-     - 0.866 ns
+     - 1.991 ns
+     - 0.282 ns
+     - 0.865 ns
      - 0.183 ns
    * - ``reg_clk``
-     - 0.539 ns
-     - 0.007 ns
-     - 0.227 ns
-     - 0.006 ns
+     - 0.541 ns
+     - 0.014 ns
+     - 0.228 ns
+     - 0.008 ns
 
-The SRAM lead is 1.186 ns slow and 0.493 ns fast, and the link's port registers lie within 0.085 ns (slow) and 0.061 ns (fast) of the mean arrival, against 0.1 ns. The skew of ``clk`` is larger than on the layout before (0.166 ns slow, 0.065 ns fast); setup and hold are met with it. The static drop at 1.25 times the peak power (31.2 mW) is 0.23% on VDD and 0.30% on VSS, and the worst current density 21.0% of the DC limit (``scripts/grid_current.py``). ``runs/congestion_readback.png`` shows the placement with the one overflowing gcell in red, and ``runs/sfb_layout.png`` the final layout by unit.
+The SRAM lead is 1.183 ns slow and 0.491 ns fast, and the link's port registers lie within 0.084 ns (slow) and 0.062 ns (fast) of the mean arrival, against 0.1 ns. The skew of ``clk`` is larger than on the layout of commit f469fb4 (0.166 ns slow, 0.065 ns fast); setup and hold are met with it. The static drop at 1.25 times the peak power (31.2 mW) is 0.23% on VDD and 0.30% on VSS, and the worst current density 21.0% of the DC limit (``scripts/grid_current.py``). ``runs/congestion_readback.png`` shows the placement with the one gcell that was over before the ECO in red, and ``runs/sfb_layout.png`` the final layout by unit.

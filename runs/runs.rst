@@ -178,6 +178,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 1
      - 0
      - 473,444
+   * - ``10_readback`` (congestion ECO, whole)
+     - 2f75505
+     - whole sign-off, PASS, own checks 7 of 7
+     - +0.521
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 473,439
    * - ``10_readback`` (rows out of the gap under a TopMetal1 pair, not kept)
      - f6dc179 and the change
      - detailed route
@@ -197,6 +206,6 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 0
      - 474,540
 
-``signoff.csv`` holds the figures of the whole ``10_readback`` run, written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of the whole ``10_readback`` run with the congestion ECO (commit 2f75505), written by the sign-off command's ``--record``.
 
 The flow's own stage figures use the platform's nominal extraction and estimated parasitics before routing. The sign-off rows use the command's own extraction at the slow and fast corners with 5% derates.
