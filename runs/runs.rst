@@ -205,6 +205,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 2
      - 0
      - 474,540
+   * - ``09_release`` (release 1.0, clean rebuild)
+     - 3a288ec
+     - clean rebuild and release sign-off, PASS, own checks 7 of 7
+     - +0.521
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 473,439
 
 ``signoff.csv`` holds the figures of the whole ``10_readback`` run with the congestion ECO (commit 2f75505), written by the sign-off command's ``--record``.
 
