@@ -76,7 +76,7 @@ Commit f6dc179 changes ``rtl/sfb_regport_core.sv``, with this count as its reaso
      - 471,804 um2
      - 473,439 um2
 
-The gaps stay full, since the router still takes the shortest ways first, but with a quarter of the crossings gone it came within 9 tracks of its margin before it stopped, against 101. Most of the new hold cells sit on the ``sb_*`` input registers, whose ports have no minimum input delay, and on the history memories' read data into the polyphase and history registers, where the SRAM clock leads. The cause of the rise from 8 to 135 was not traced further; hold is met at both corners.
+The gaps stay full, since the router still takes the shortest ways first, but with a quarter of the crossings gone it came within 9 tracks of its margin before it stopped, against 101. The final DEF holds 136 hold cells. They sit in front of the polyphase sample registers (25) and the history queue registers (18), which take the history memories' read data, in front of the ``sb_*`` link registers (24), whose ports have a minimum input delay of 0, and on scan paths; the layout before had 8. Both main groups hang on the clock tree (fast-corner SRAM lead 0.491 ns against 0.471 ns in the flow, link registers up to 0.062 ns from the mean arrival against 0.018 ns in the clock report), but no path was traced to confirm it. Hold is met at both corners.
 
 The last track is at the foot of the gap between ``hist_ram1`` and ``hist_ram2`` (x 705.6 to 712.8 um, y 410.4 to 417.6 um), under the VSS strap of the TopMetal1 pair at 705.6 um:
 
