@@ -1,7 +1,7 @@
 Release 1.0: clean rebuild and release sign-off
 ===============================================
 
-Release 1.0 was rebuilt from a fresh clone of commit 3a288ec, with an empty home folder, ``build/`` a link to a new empty folder and a read-only copy of the locked limits beside the clone, by ``make signoff handoff THREADS=10``. The commits after it up to the release commit change only ``runs/``, ``README.rst`` and ``tools/log_excerpts.rst``, which no step of the build reads. The run synthesized the RTL and built every layout stage, then ran the sign-off command with the record check and the project's own checks, and collected the hand-off set. It took 21 min 18 s. ``signoff run signoff/sfb.toml -j 10 --release`` then ran on the same build in 9 min 45 s.
+Release 1.0 was rebuilt from a fresh clone of commit 3a288ec, with an empty home folder, ``build/`` a link to a new empty folder and a read-only copy of the locked limits beside the clone, by ``make signoff handoff THREADS=10``. The commits after it up to the release commit change only ``runs/``, ``README.rst``, ``tb/README.rst`` and ``tools/log_excerpts.rst``, which no step of the build reads. The run synthesized the RTL and built every layout stage, then ran the sign-off command with the record check and the project's own checks, and collected the hand-off set. It took 21 min 18 s. ``signoff run signoff/sfb.toml -j 10 --release`` then ran on the same build in 9 min 45 s.
 
 .. code-block:: text
 
