@@ -306,3 +306,106 @@ Start-up sequence
 4. Write ``BEAM_ENABLE``, then ``CTRL.run``. The engine clears the history for 258 cycles, after which ``sb_ready`` rises (``plan.rst`` gives the exact cycles).
 
 To change a map while running, write the standby map, set ``CTRL.swap``, and poll ``STATUS.swap_pending`` before writing the standby map again.
+
+Revision 1.1: interrupt output
+------------------------------
+
+Revision 1.1 adds one output, ``reg_irq``, and two registers, so that the processor need not poll the register port for errors and for the end of a map swap. Everything above holds for revision 1.1 except where this section says otherwise. Revision 1.0 is still built from the same sources (``README.rst``, releases); revision 1.1 is the patch in ``eco/``.
+
+.. list-table:: Port added in revision 1.1
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``reg_irq``
+     - out
+     - 1
+     - ``reg_clk``
+     - interrupt level, high while any enabled bit of ``ERR`` or ``EVENT`` is set. South edge, in the register-port pin group
+
+.. list-table:: Registers changed or added in revision 1.1
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x5FB0_0002
+   * - 0x000B
+     - ``EVENT``
+     - R, W1C
+     - [0] swap_done: set in the ``clk`` cycle at whose end the standby map takes over (``STATUS.active_map`` changes), by a frame-start event, by ``CTRL.swap`` while stopped, or by a pending swap when the engine reaches stopped. [1] block_lost: set in every cycle in which ``LOST_BLOCKS`` would count, also while it is saturated
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW, reset 0
+     - [3:0] enable ``ERR[3:0]``, [5:4] enable ``EVENT[1:0]``
+
+0x000D to 0x000F and the rest of the register page stay unmapped. Unused bits of ``EVENT`` and ``IRQ_ENABLE`` read as zero and ignore writes.
+
+Interrupt level
+~~~~~~~~~~~~~~~
+
+``reg_irq`` = OR over i of (``ERR[i]`` and ``IRQ_ENABLE[i]``) OR OR over j of (``EVENT[j]`` and ``IRQ_ENABLE[4 + j]``). The level is formed and registered in the ``clk`` domain from the values that the bits and enables take at the end of the cycle, crosses through a two-flop synchronizer on ``reg_clk``, and leaves the block from that synchronizer's second flop. It is a level, never a pulse: a bit that is set stays set until it is cleared, so no event is lost in the crossing.
+
+.. list-table:: Interrupt timing at the ports
+   :header-rows: 1
+
+   * - case
+     - bound
+   * - access that sets an enabled ``ERR`` bit (unmapped address, refused standby, coefficient or BIST access)
+     - ``reg_irq`` is high from the ``reg_clk`` edge where that access's ``reg_ack`` rises, at the latest
+   * - write of ``IRQ_ENABLE`` that enables a bit that is already set
+     - ``reg_irq`` is high from the ``reg_clk`` edge where that write's ``reg_ack`` rises, at the latest
+   * - ``CTRL.swap`` written while stopped, ``IRQ_ENABLE[4]`` set
+     - ``reg_irq`` is high at most one ``reg_clk`` cycle after the edge where that write's ``reg_ack`` rises
+   * - swap or lost block at a frame-start event, the bit enabled
+     - the frame-start event runs when its sample leaves the skid buffer (``plan.rst``), which is the second ``clk`` edge after the edge that accepts the sample when the skid buffer is empty and the sample's slots are free; ``STATUS.active_map`` and ``LOST_BLOCKS`` change at the third. ``reg_irq`` is then high at most 3 ``clk`` cycles plus 3 ``reg_clk`` cycles after the edge that accepts the sample. Each cycle that the sample waits behind another one or for its slots adds one ``clk`` cycle
+   * - any enabled bit set inside the core (for example a pending swap taken when the engine reaches stopped)
+     - ``reg_irq`` is high at most 3 ``reg_clk`` cycles after the ``clk`` edge that sets the bit
+   * - write of ``ERR`` or ``EVENT`` (W1C) or ``IRQ_ENABLE`` that clears or disables the last enabled set bit, with no enabled bit set meanwhile
+     - ``reg_irq`` is low from the ``reg_clk`` edge where that write's ``reg_ack`` rises
+   * - a set and a W1C of the same ``ERR`` or ``EVENT`` bit in the same ``clk`` cycle
+     - the bit stays set, so ``reg_irq`` stays high if the bit is enabled
+   * - a write of ``IRQ_ENABLE`` in the same cycle as a bit sets
+     - the new enables apply to the new bits in that cycle
+
+To hold the falling bound, a register access (and any access refused in its decode cycle) is acknowledged one ``clk`` cycle after its register write takes effect; in revision 1.0 it was acknowledged in the same cycle. The interrupt level leaves its register in the same ``clk`` edge as the write's effect, so it crosses one ``clk`` cycle ahead of the acknowledge, and both pass two-flop synchronizers on the same ``reg_clk`` edges. The constraints bound the interrupt's crossing to half the delay allowed to the acknowledge's, so the order holds in the layout (``constraints/crossings.sdc`` after the patch).
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``EVENT``, ``IRQ_ENABLE``, the core's level
+     - ``reg_irq``
+   * - ``rst_n`` alone
+     - cleared while asserted, like ``ERR``
+     - low within three ``reg_clk`` cycles of the assertion, since the core's level clears; after the release it stays low until an enabled bit is set
+   * - ``reg_rst_n`` alone
+     - unchanged; events go on being recorded
+     - low at once and while asserted; after the release it follows the core's level again within five ``reg_clk`` cycles (two for the release of the ``reg_clk`` reset synchronizer, three for the crossing)
+   * - both
+     - cleared
+     - low at once and while ``reg_rst_n`` is asserted, and low after both are released until an enabled bit is set
+
+A register access in the first ``reg_clk`` cycle after either reset is released is handled as in the table "Where requests meet" above.
+
+Test modes
+~~~~~~~~~~
+
+In memory BIST, ``EVENT``, ``IRQ_ENABLE`` and ``reg_irq`` behave as in functional mode: a memory access refused while the BIST runs sets ``ERR.bist_refused`` and raises ``reg_irq`` if it is enabled. In scan shift, ``reg_irq`` carries scan data like every other flop output, so the chip ignores it while ``test_mode`` is high.
+
+Cases of the 1.0 bench notes that now raise events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A swap requested while the engine clears its history or is stopping is pending, and ``EVENT.swap_done`` is set when the standby map takes over: at the next frame-start event if the engine runs by then, or when it reaches stopped.
+- A swap still pending when the engine reaches stopped is taken then, and sets ``EVENT.swap_done`` in that cycle.
+- ``ERR.unmapped`` is set by reads and by writes of unmapped addresses alike (0x000D to 0x0FFF, and every address outside the memory windows).
