@@ -165,7 +165,9 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); verdict=$$?; scripts/signoff_checks; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
 
 clean:
-	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff
+	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco
+
+include eco/eco.mk
 
 FORCE:
 
