@@ -12,6 +12,7 @@ import traceback
 import numpy as np
 
 import gen_golden
+import interrupt
 import prototype
 from sfb_model import (M, PHASES, TAPS, MergeMap, SynthesisBank, analysis, dct_table, direct_synthesis,
                        indexed_synthesis, load_coefficients, merge_gain, merge_map_words, modulation_words,
@@ -202,6 +203,36 @@ def test_prototype_error_matches_simulation():
     span = slice(M * (PHASES - 1), M * 1000)
     simulated = np.mean((y[span] - x[span]) ** 2)
     assert abs(10 * np.log10(simulated / prototype.reconstruction_error(H))) < 0.5
+
+
+# Interrupt of revision 1.1
+
+def test_interrupt_set_and_clear():
+    core = interrupt.Interrupt()
+    core.step(interrupt.Cycle(write_address=0x000C, write_data=0x3F))
+    assert not core.level
+    assert core.step(interrupt.Cycle(err_set=0b0100))
+    assert core.step(interrupt.Cycle(err_set=0b0100, write_address=0x0004, write_data=0b0100)), "a set wins over its clear"
+    assert core.read(0x0004) == 0b0100
+    assert not core.step(interrupt.Cycle(write_address=0x0004, write_data=0xF)), "the last enabled bit is cleared"
+    assert core.step(interrupt.Cycle(lost_blocks=3))
+    assert core.read(0x000B) == 0b10
+    assert not core.step(interrupt.Cycle(write_address=0x000C, write_data=0x0F)), "block_lost disabled"
+    assert core.step(interrupt.Cycle(swap_done=True, write_address=0x000C, write_data=0x10)), "new enable, new bit"
+    assert core.read(0x000C) == 0x10
+    core.reset()
+    assert (core.read(0x0004), core.read(0x000B), core.read(0x000C), core.level) == (0, 0, 0, False)
+
+
+def test_interrupt_crossing():
+    core = interrupt.Interrupt()
+    sync = interrupt.Synchronizer()
+    core.step(interrupt.Cycle(write_address=0x000C, write_data=0x01))
+    core.step(interrupt.Cycle(err_set=0b0001))
+    outputs = [sync.clock(core.level) for _ in range(interrupt.RISE_REG_CLK_CYCLES)]
+    assert outputs == [False, True, True], outputs
+    sync.reset()
+    assert not sync.output
 
 
 def main():
