@@ -10,4 +10,9 @@ shift 2
 
 # FUNCTIONAL selects the behavioural body of the kit's SRAM models. Timing checks are off, because the
 # kit's cell models carry zero delays and the checks only need the logic.
-poppy sim --top "$top" -DFUNCTIONAL -nospecify --threads "${SIM_THREADS:-4}" --seed 1 "$@" > "$log" 2>&1
+# SIM_DEFINES names further macros to define, separated by blanks.
+defines=(-DFUNCTIONAL)
+for name in ${SIM_DEFINES:-}; do
+    defines+=("-D$name")
+done
+poppy sim --top "$top" "${defines[@]}" -nospecify --threads "${SIM_THREADS:-4}" --seed 1 "$@" > "$log" 2>&1
