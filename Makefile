@@ -38,7 +38,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE LAYOUT_TOOL DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff equivalence bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -100,16 +100,26 @@ $(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib: $(OUT_DIR)/views/sf
 $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc): $(OUT_DIR)/views/sfb_%.sdc: $(OUT_DIR)/final.odb flow/sdc_views.tcl $(SDC_FILES)
 	MODE=$* $(call LAYOUT_VIEWS_RUN,flow/sdc_views.tcl,$(OUT_DIR)/views_sdc_$*.log) > /dev/null || { tail -20 $(OUT_DIR)/views_sdc_$*.log; exit 1; }
 
-# The set for the chip: GDS, LEF, Liberty, netlist, parasitics, constraints, and per-tap currents from sign-off
-handoff: gds views
-	mkdir -p $(BUILD)/handoff
-	cp $(OUT_DIR)/sfb.gds $(OUT_DIR)/views/sfb.lef $(OUT_DIR)/views/sfb.v $(BUILD)/handoff/
-	cp $(OUT_DIR)/views/sfb_slow.lib $(OUT_DIR)/views/sfb_fast.lib $(OUT_DIR)/views/sfb_slow.spef $(OUT_DIR)/views/sfb_fast.spef $(BUILD)/handoff/
-	cp $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc) $(BUILD)/handoff/
-	for file in taps rails layers; do test -f $(BUILD)/checks/grid_current/$$file.csv || { echo "no grid currents: run make signoff first" >&2; exit 1; }; done
-	cp $(BUILD)/checks/grid_current/taps.csv $(BUILD)/handoff/sfb_tap_currents.csv
-	cp $(BUILD)/checks/grid_current/rails.csv $(BUILD)/handoff/sfb_rail_currents.csv
-	cp $(BUILD)/checks/grid_current/layers.csv $(BUILD)/handoff/sfb_grid_density.csv
+# The set for the chip: GDS, LEF, Liberty, netlist, parasitics, constraints, and per-tap currents from sign-off.
+# handoff gives revision 1.1 from the ECO layout, handoff-1.0 the release 1.0 set.
+# $(call handoff_set,LAYOUT,CHECKS,FOLDER)
+define handoff_set
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(1)/sfb.gds $(1)/views/sfb.lef $(1)/views/sfb.v $(3)/
+	cp $(1)/views/sfb_slow.lib $(1)/views/sfb_fast.lib $(1)/views/sfb_slow.spef $(1)/views/sfb_fast.spef $(3)/
+	cp $(foreach mode,$(VIEW_MODES),$(1)/views/sfb_$(mode).sdc) $(3)/
+	for file in taps rails layers; do test -f $(2)/grid_current/$$file.csv || { echo "no grid currents in $(2): run make signoff first" >&2; exit 1; }; done
+	cp $(2)/grid_current/taps.csv $(3)/sfb_tap_currents.csv
+	cp $(2)/grid_current/rails.csv $(3)/sfb_rail_currents.csv
+	cp $(2)/grid_current/layers.csv $(3)/sfb_grid_density.csv
+endef
+
+handoff: eco-gds eco-views
+	$(call handoff_set,$(ECO_OUT),$(BUILD)/checks/eco,$(BUILD)/handoff)
+
+handoff-1.0: gds views
+	$(call handoff_set,$(OUT_DIR),$(BUILD)/checks,$(BUILD)/handoff_1_0)
 
 # Pictures: the final layout by unit, and the placement with the gcells that the global route leaves over the kept
 # capacity after the congestion ECO
@@ -148,7 +158,7 @@ signoff-early: $(OUT_DIR)/place.odb
 check-floorplan: $(OUT_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(OUT_DIR)/place.def
 
-CI_STEPS := bench place equivalence signoff-early check-floorplan
+CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -158,11 +168,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The project's own checks run after the command, whatever its verdict, and either failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+# Release 1.0 and the ECO of revision 1.1 on it, each through the command and then the project's own checks, whatever
+# the verdicts; any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); verdict=$$?; scripts/signoff_checks; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
+signoff: gds views eco-gds eco-views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); release=$$?; scripts/signoff_checks; release_own=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); eco=$$?; scripts/signoff_checks --eco; eco_own=$$?; \
+	echo "release 1.0: sign-off exit $$release, own checks exit $$release_own; revision 1.1: sign-off exit $$eco, own checks exit $$eco_own"; \
+	test $$release -eq 0 -a $$release_own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0
 
 clean:
 	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco

@@ -62,3 +62,7 @@ $(ECO_OUT)/views/sfb_slow.lib $(ECO_OUT)/views/sfb_fast.lib: $(ECO_OUT)/views/sf
 
 $(foreach mode,$(VIEW_MODES),$(ECO_OUT)/views/sfb_$(mode).sdc): $(ECO_OUT)/views/sfb_%.sdc: $(ECO_OUT)/final.odb flow/sdc_views.tcl $(ECO_SRC)/patched.sha256
 	$(ECO_ENV) MODE=$* $(call LAYOUT_VIEWS_RUN,flow/sdc_views.tcl,$(ECO_OUT)/views_sdc_$*.log) > /dev/null || { tail -20 $(ECO_OUT)/views_sdc_$*.log; exit 1; }
+
+# Lock, design and bench of revision 1.1, for CI
+eco-bench: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_bench

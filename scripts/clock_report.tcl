@@ -178,6 +178,18 @@ if {[info exists register_mean(clk)]} {
   }
 }
 
+# The interrupt's port register of revision 1.1, against the mean of the reg_clk registers
+if {[info exists register_mean(reg_clk)] && [llength [get_ports -quiet reg_irq]]} {
+  set cells [launch_register [get_ports reg_irq]]
+  if {![llength $cells]} {
+    puts "IRQ_REGISTER none"
+  }
+  foreach cell $cells {
+    set time [arrival [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+    puts [format "IRQ_REGISTER %s %.4f %+.4f" [get_full_name $cell] $time [expr {$time - $register_mean(reg_clk)}]]
+  }
+}
+
 # Slew on the clock network against the SDC's clock-path limit, where it sets one
 set limit ""
 foreach sdc [glob $::env(SDC_DIR)/*.sdc] {

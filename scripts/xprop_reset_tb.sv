@@ -21,6 +21,9 @@ module xprop_reset_tb;
   wire [7:0] scan_out;
   wire mbist_done;
   wire mbist_fail;
+`ifdef SFB_IRQ
+  wire reg_irq;
+`endif
 
   sfb dut (
     .clk(clk),
@@ -49,6 +52,10 @@ module xprop_reset_tb;
     .mbist_mode(1'b0),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail)
+`ifdef SFB_IRQ
+    ,
+    .reg_irq(reg_irq)
+`endif
   );
 
   always #(CLK_HALF_NS) clk = ~clk;
@@ -96,6 +103,9 @@ module xprop_reset_tb;
   // reg_ack on reg_clk
   always @(negedge reg_clk) begin
     if (checking) judge("reg_ack", reg_ack);
+`ifdef SFB_IRQ
+    if (checking) judge("reg_irq", reg_irq);
+`endif
   end
 
   // The resets go from X to asserted at time 0, before any clock edge, so no assertion sees the X state unreset.
