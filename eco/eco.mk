@@ -12,7 +12,7 @@ ECO_SIGNOFF_CONFIG := signoff/sfb_1_1.toml
 ECO_ENV = OUT_DIR=$(ECO_OUT) SDC=$(ECO_SRC)/constraints/func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/shift.sdc \
   SDC_MBIST=$(ECO_SRC)/constraints/mbist.sdc
 
-.PHONY: eco-sources eco-syn eco-layout eco-gds eco-views eco-handoff eco-bench eco-signoff
+.PHONY: eco-sources eco-syn eco-layout eco-gds eco-views eco-bench eco-image
 
 # Patched copies of the release sources
 eco-sources: $(ECO_SRC)/patched.sha256
@@ -66,3 +66,7 @@ $(foreach mode,$(VIEW_MODES),$(ECO_OUT)/views/sfb_$(mode).sdc): $(ECO_OUT)/views
 # Lock, design and bench of revision 1.1, for CI
 eco-bench: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+
+# The ECO layout by unit, with the cells that the patch added drawn on top
+eco-image: $(ECO_OUT)/final.odb
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO_OUT)/final.def --mark $(ECO_OUT)/eco_plan.txt --out $(ECO_OUT)/final_units.png

@@ -23,6 +23,7 @@ TOP_UNITS = ("u_input_link", "u_merge_gain", "u_regport_core", "u_regport_reg", 
 COLLARS = "u_*_ram* collars"
 OTHER = "other (clock tree, buffers)"
 UNTRACED = "not traced"
+MARKED = (0, 0, 0)
 COLOURS = {
     "u_input_link": (230, 159, 0),
     "u_merge_gain": (204, 121, 167),
@@ -72,6 +73,7 @@ def parse_arguments():
     parser.add_argument("--out", help="PNG to write; default the DEF's name with _units.png")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--congestion", help="global router's congestion report, drawn as red boxes")
+    parser.add_argument("--mark", help="plan of an ECO stage, whose added cells are drawn on top in black")
     parser.add_argument("--cell-lef", default=CELL_LEF)
     parser.add_argument("--sram-lef-dir", default=SRAM_LEF_DIR)
     return parser.parse_args()
@@ -341,7 +343,16 @@ def cell_box(masters, master, x, y, orient):
     return x, y, x + width, y + height
 
 
-def draw(layout, masters, macros, colouring, congestion, width, title):
+def read_marked(path):
+    """Cells that an ECO plan lists as added."""
+    text = read_text(path, "ECO plan")
+    names = {line.split()[1] for line in text.splitlines() if line.startswith("added ")}
+    if not names:
+        raise PictureError(f"{path} lists no added cell")
+    return names
+
+
+def draw(layout, masters, macros, colouring, congestion, width, title, marked=None):
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
     margin = 6
     scale = (width - 2 * margin) / (die_x1 - die_x0)
@@ -362,6 +373,8 @@ def draw(layout, masters, macros, colouring, congestion, width, title):
     entries.append(("Metal5", METAL5, "Metal5 straps"))
     if congestion is not None:
         entries.append(("congestion", CONGESTION, f"congested gcells {len(congestion)}"))
+    if marked:
+        entries.append(("marked", MARKED, f"cells added by the revision 1.1 patch {len(marked):,}"))
     columns = 3
     legend_top = margin + die_height + 30
     canvas = Canvas(width, legend_top + 20 * math.ceil(len(entries) / columns) + margin)
@@ -386,6 +399,13 @@ def draw(layout, masters, macros, colouring, congestion, width, title):
     for layer, box in layout["straps"]:
         if layer == "TopMetal1":
             canvas.outline(*pixels(box), TOPMETAL1, 0.45)
+
+    # ECO cells, at least two pixels wide so that they show at this scale
+    for unit, (name, master, x, y, orient) in colouring:
+        if marked and name in marked:
+            x0, y0, x1, y1 = pixels(cell_box(masters, master, x, y, orient))
+            grow = max(0.0, 2.0 - (x1 - x0)) / 2
+            canvas.fill(x0 - grow, y0 - grow, x1 + grow, y1 + grow, MARKED)
 
     # Congestion and names
     for box in congestion or []:
@@ -426,6 +446,7 @@ def main():
                 read_masters(read_text(lef, "SRAM LEF"), masters)
         macros, fill, colouring, anonymous, rounds = classify(layout, masters)
         congestion = read_congestion(arguments.congestion) if arguments.congestion else None
+        marked = read_marked(arguments.mark) if arguments.mark else None
     except PictureError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
@@ -434,7 +455,7 @@ def main():
     traced = anonymous - counts[UNTRACED]
     title = (f"{layout['design']} {os.path.basename(arguments.def_path)}: {len(colouring):,} cells, "
              f"{anonymous:,} unnamed ones given the unit of their neighbours")
-    canvas = draw(layout, masters, macros, colouring, congestion, arguments.width, title)
+    canvas = draw(layout, masters, macros, colouring, congestion, arguments.width, title, marked)
     os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
     canvas.write_png(out)
 
