@@ -429,10 +429,11 @@ while {[gets $file line] >= 0} {
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue
   }
-  lassign $line chain position clock name
+  set fields [regexp -all -inline {\S+} $line]
+  lassign $fields chain position clock
   dict incr chain_lengths $chain
   dict set chain_clocks $chain $clock
-  lappend chain_lines $line
+  lappend chain_lines $fields
 }
 close $file
 set appended [dict create]

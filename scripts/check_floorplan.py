@@ -462,7 +462,9 @@ def check_layers(design, report):
                     and layers.index(pin["layer"]) > top})
     report.result("signal layers", not high, f"signal wires and pins above {TOP_SIGNAL_LAYER}: {', '.join(high) or 'none'}")
     stray = sorted(design["supply_layers"] - SUPPLY_LAYERS)
-    forbidden = re.search(rf"\b{FORBIDDEN_LAYER}\b", design["text"]) is not None
+    # A routed DEF defines the clock tree's non-default rule on every layer, TopMetal2 too, with no shape on it.
+    shapes = re.sub(r"^NONDEFAULTRULES\b.*?^END NONDEFAULTRULES", "", design["text"], flags=re.M | re.S)
+    forbidden = re.search(rf"\b{FORBIDDEN_LAYER}\b", shapes) is not None
     report.result("supply layers", not stray and not forbidden,
                   f"grid on {', '.join(sorted(design['supply_layers']))}" + (f", also {', '.join(stray)}" if stray else "")
                   + (f", and {FORBIDDEN_LAYER} is used" if forbidden else f", nothing on {FORBIDDEN_LAYER}"))
@@ -644,6 +646,8 @@ def main():
         report.result("check", False, f"{type(error).__name__}: {error}")
 
     print(f"floorplan check: {'PASS' if report.failed == 0 else f'FAIL ({report.failed})'}")
+    if report.failed == 0:
+        print("PASS floorplan, pins, layers and scan chains")
     return 0 if report.failed == 0 else 1
 
 
