@@ -137,3 +137,43 @@ The plan of ``sfb`` was reviewed before design work by reading the requirements 
      - minor
      - The core chooses the word of the merge maps and modulation memories and registers it before it crosses, and a memory read is acknowledged one ``clk`` cycle later. 16 readback nets cross the spine. The first global route ends 9 tracks over its margin instead of 101, and 1 track of overflow remained at the kept adjustments instead of 4, which the routing stage's congestion ECO cleared (C2).
      - the bench's register and memory access runs, sign-off's mutant check, ``runs/10_readback.rst``
+
+Revision 1.1
+------------
+
+Revision 1.1 (``reg_irq``, ``EVENT`` and ``IRQ_ENABLE``, made as a functional ECO on the release 1.0 layout) was reviewed from its plan before the patch was written. Its rows follow the same form. The ECO run is recorded in ``runs/11_revision_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The release's clock leaves are built with up to 8 sinks, the scan-enable tree in groups of 8 and the reset nets repaired to fanout 8, which is also the limit that sign-off applies on clock nets. Hung on the nearest leaf, scan-enable or reset buffer, the ECO's nine ``clk`` flops and two ``reg_clk`` synchronizer flops would take a net to 9 loads.
+     - serious
+     - The new flops of each clock hang on leaf, reset and scan-enable buffers of their own, eight flops at most each, driven from the parent net of the nearest release flop of the same module that has room for one more load. Release nets that the cones load beyond 8 get buffers of their own. ``clock_tree`` stays in ``[frozen]`` with the new flops and buffers as exceptions, and the clock report gives the offset of the ``reg_irq`` register from the mean ``reg_clk`` arrival.
+     - sign-off's electrical, clocks and frozen checks on the ECO layout, ``scripts/clock_report`` (``runs/11_revision_1_1.rst``)
+   * - E2
+     - Chains 0 to 6 hold 485 or 486 flops, and the floorplan check fails when they differ by more than one. Nine flops appended to one chain give 495.
+     - minor
+     - The new flops go at the ends of chains of their own clock, the shortest first, so every ``clk`` chain holds 487 and chain 7 holds 96, ending on the synchronizer's second stage. No release flop changes chain or position.
+     - ``scripts/scan_shift_sim`` and ``scripts/check_floorplan.py`` on the ECO layout and its chain list, ``doc/integration.rst``
+   * - E3
+     - "Falls within three ``reg_clk`` cycles of the clear taking effect in the core" cannot be seen by the bench or by software.
+     - minor
+     - For a write that clears or disables the last enabled set bit, ``reg_irq`` is low from the edge where that write's ``reg_ack`` rises. The rise is bounded from port events (``interface.rst``, Revision 1.1). The level is registered from the next values of the bits and enables, and a register access is acknowledged one ``clk`` cycle after it takes effect.
+     - the bench's per-cause checks in ``test=registers`` and the ``reg_irq`` monitor in every run (``tb/README.rst`` of the patched bench)
+   * - E4
+     - Release 1.0 buffers its ports at placement, which an ECO on the routed database does not rerun, so the synchronizer flop would drive the south pin directly.
+     - minor
+     - A port buffer of the same master as that of ``reg_ack`` drives ``reg_irq``, placed by the pin.
+     - sign-off's electrical check on the ECO layout
+   * - E5
+     - "Only the nets of changed pins are routed again" cannot hold: incremental detailed routing also moves neighbouring wires and clock trunks.
+     - minor
+     - The ECO claims unchanged placement, not unchanged metal. It removes the wires of the nets whose pins changed, and the frozen check counts every rerouted net against a bound recorded before the run.
+     - the frozen check's figures (``runs/11_revision_1_1.rst``)
