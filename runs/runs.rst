@@ -214,7 +214,16 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 0
      - 0
      - 473,439
+   * - ``11_revision_1_1`` (revision 1.1 ECO on release 1.0)
+     - af0bca1
+     - ECO, sign-off of both, PASS, own checks 7 of 7 and 8 of 8
+     - +0.282
+     - 0
+     - +0.092
+     - not counted
+     - 0
+     - 475,727
 
-``signoff.csv`` holds the figures of the whole ``10_readback`` run with the congestion ECO (commit 2f75505), written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of release 1.0 (``sfb``) from the whole ``10_readback`` run with the congestion ECO (commit 2f75505), which the ``11_revision_1_1`` run found again, and those of revision 1.1 (``sfb_1_1``) from that run, written by the sign-off command's ``--record``.
 
 The flow's own stage figures use the platform's nominal extraction and estimated parasitics before routing. The sign-off rows use the command's own extraction at the slow and fast corners with 5% derates.
