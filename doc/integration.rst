@@ -6,7 +6,7 @@ This page is for the chip team that places ``sfb`` twice on the payload processo
 Hand-off set
 ------------
 
-``make handoff`` rebuilds the set from a clean checkout into ``build/handoff/``. It needs a ``make signoff`` run first, because the per-tap currents come from the sign-off run's grid analysis.
+``make handoff`` rebuilds the set of revision 1.1, from the ECO layout, into ``build/handoff/``, and ``make handoff-1.0`` the set of release 1.0 into ``build/handoff_1_0/``. Both need a ``make signoff`` run first, because the per-tap currents come from the sign-off run's grid analysis. The files are the same for both revisions, and those of revision 1.1 have ``reg_irq``.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +135,11 @@ The signal pins keep their bus order and stand at least 1.92 um apart, 20 um cle
      - Metal2
      - x 38.72 to 289.04
      - x 39.84 to 287.52, 108 pins
+   * - ``reg_irq`` (revision 1.1)
+     - south
+     - Metal2
+     - one pitch after ``reg_rdata[31]``
+     - x 289.44
 
 The chip owns TopMetal2 over the block, the metal fill of every layer (``README.rst``, Metal density, gives what it must add) and the supply straps that feed the ten taps.
 
@@ -188,6 +193,56 @@ The prototype rebuilds white noise at about 62 dB SNR through an analysis bank o
 Test
 ----
 
-Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 on ``clk`` (486 flops in chains 0 to 4, 485 in chains 5 and 6) and chain 7 on ``reg_clk`` (94 flops), 3,494 flops in all, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high (``scripts/scan_shift_sim`` in the whole run on commit 2f75505). ``test_mode`` keeps every SRAM disabled. The chain order is ``scan_chains.txt`` of the layout folder.
+Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 on ``clk`` (486 flops in chains 0 to 4, 485 in chains 5 and 6) and chain 7 on ``reg_clk`` (94 flops), 3,494 flops in all, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high (``scripts/scan_shift_sim`` in the whole run on commit 2f75505). Revision 1.1 appends its flops at the chains' ends: 487 flops in each of chains 0 to 6 and 96 in chain 7, 3,505 in all (the same check in the run on commit af0bca1). ``test_mode`` keeps every SRAM disabled. The chain order is ``scan_chains.txt`` of the layout folder.
 
 The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 15 macros at once. The sequence is: raise ``mbist_mode`` and hold it; the block stops the engine, waits for the register port to be idle and runs the march; ``mbist_done`` then rises and ``mbist_fail`` is valid, and ``MBIST_FAIL`` gives the failing macros; drop ``mbist_mode`` to leave, after which the engine stays stopped and must be loaded and started again. In the bench's mbist run, with the engine already stopped, 2,533 ``clk`` cycles passed from raising ``mbist_mode`` to ``mbist_done`` (``bench_mbist_cycles`` of the whole run on commit 2f75505, ``runs/signoff.csv``), about 18.4 us at 7.272 ns.
+
+Changes in revision 1.1
+-----------------------
+
+Revision 1.1 adds the interrupt output ``reg_irq`` and is made as a functional ECO on the release 1.0 layout (``eco/README.rst``). The chip sees the changes below. Figures of both revisions come from the whole ``make signoff`` run on commit af0bca1 (``runs/11_revision_1_1.rst``), which rebuilt release 1.0 with the figures of its recorded run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - revision 1.1
+   * - pins
+     - 157, 108 of them signals on the south edge
+     - 158, ``reg_irq`` added on Metal2 at x 289.44 um on the south edge, every other pin in place
+   * - registers
+     - ``ID`` 0x5FB0_0001, 0x000B and 0x000C unmapped
+     - ``ID`` 0x5FB0_0002, ``EVENT`` at 0x000B, ``IRQ_ENABLE`` at 0x000C (``interface.rst``)
+   * - register access
+     - acknowledged in the cycle that it takes effect
+     - acknowledged one ``clk`` cycle later
+   * - scan chains
+     - 486, 486, 486, 486, 486, 485, 485 and 94 flops
+     - 487 in chains 0 to 6 and 96 in chain 7
+   * - cells
+     - 30,434, 473,439 um2
+     - 30,634, 475,727 um2: 280 added, 80 removed, none moved or resized
+   * - nets routed again
+     - none
+     - 479 routed again after their pins changed, 758 rerouted in all of 31,109
+   * - worst setup slack, slow corner
+     - +0.521 ns
+     - +0.282 ns
+   * - worst hold slack, fast corner
+     - +0.092 ns
+     - +0.092 ns
+   * - power at the peak workload
+     - 31.21 mW
+     - 31.25 mW
+   * - static drop at 1.25 times the peak power
+     - 0.229% VDD, 0.304% VSS
+     - 0.229% VDD, 0.305% VSS
+   * - largest tap current at 1.25 times
+     - 8.45 mA
+     - 8.44 mA
+   * - ``clk`` insertion, slow and fast
+     - 1.991 and 0.865 ns
+     - 1.997 and 0.868 ns
+
+``reg_irq`` is a level on ``reg_clk`` from a flop through a port buffer. Its budget is half the ``reg_clk`` period outside the block (20 ns), which leaves 18.0 ns of slack at the slow corner. Its register sits 0.005 ns from the mean ``reg_clk`` arrival. The chip should ignore it while ``test_mode`` is high, since it carries scan data in shift.

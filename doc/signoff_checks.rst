@@ -191,6 +191,11 @@ Hand-off views
 
 Hold arcs, the early clock-to-output groups, other table points, the register port, scan, reset and BIST ports, the models' pin capacitances and the netlist are not compared, and the script says so in ``note`` lines. The block's clock-to-output at 0.020 pF lies about 1% above the table's value, because the table's load index starts at the port net's own capacitance.
 
+Revision 1.1
+------------
+
+``scripts/signoff_checks --eco`` runs the same scripts on the ECO layout of revision 1.1, with its patched sources in ``build/eco/src/``, its layout in ``build/eco/layout/`` and its sign-off run in ``build/signoff/sfb_1_1/``. The reset check then takes ``--irq``, which connects ``reg_irq`` in its testbench and judges it like the other outputs, and runs on the ECO layout's netlist instead of the synthesized one, since the ECO copies gates into the layout. The clock report gives the offset of the ``reg_irq`` register from the mean ``reg_clk`` arrival, as a figure only, because ``reg_irq`` has half a ``reg_clk`` period of budget. Because the ECO appends flops to the scan chains, ``scripts/check_floorplan.py`` runs on the ECO layout and its chain list as an eighth check, which ends with ``8 passed, 0 failed``.
+
 Bad inputs
 ----------
 
@@ -208,6 +213,9 @@ Bad inputs
    * - ``xprop_reset``
      - ``xprop_reset/sfb.sv``: an ``sfb`` whose ``mbist_done`` flop has no reset
      - ``mbist_done is x`` from the first sample on, 411 unknown samples of 1719
+   * - ``xprop_reset --irq``
+     - ``xprop_reset_irq/sfb.sv``: an ``sfb`` of revision 1.1 whose ``reg_irq`` flop has no reset
+     - ``reg_irq is x``, 75 unknown samples of 1794
    * - ``grid_current.py``
      - ``grid_current/``: one tap feeding 200 mA into a 10 um strap, a 33-cut TopVia1 array and a 3 um Metal5 strap
      - TopMetal1 and the tap at 25 mA/um, TopVia1 at 7.6 mA a cut, Metal5 at 41.7 mA/um
