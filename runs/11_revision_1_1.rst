@@ -144,6 +144,24 @@ The own checks passed 7 of 7 on release 1.0 and 8 of 8 on revision 1.1, where th
      - 3,494 flops, chains of 486 and 485, and 94
      - 3,505 flops, seven chains of 487, and 96
 
+Release 1.1 rebuild
+-------------------
+
+Release 1.1 is commit 12e977a. A fresh clone of it, with an empty ``HOME``, ``build/`` on a new empty folder and a read-only copy of the locked limits beside it, ran ``make signoff handoff THREADS=10`` and then ``signoff run signoff/sfb_1_1.toml -j 10 --release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS sfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   7 passed, 0 failed
+   SIGNOFF PASS sfb_1_1: 31 passed; not applicable: rebuilt, levels, faults
+   8 passed, 0 failed
+   release 1.0: sign-off exit 0, own checks exit 0; revision 1.1: sign-off exit 0, own checks exit 0
+   make exit 0 after 2519 s
+   SIGNOFF PASS sfb_1_1: 31 passed; not applicable: rebuilt, levels, faults
+   release exit 0 after 666 s
+
+The record check passed in all three runs (25 of 25 figures for ``sfb_1_1`` in the release run). The final DEF and GDS of both revisions are those of the run on commit af0bca1 (GDS sha256 edcb45a8d6b4 for release 1.0 and 81d61d2dca39 for revision 1.1). The release run left the kit's extra DRC rules out, as the command does above 10,000 cells, and the ``make signoff`` run of the same build ran them and passed. The hand-off set as built in ``build/handoff/``: ``sfb.gds``, ``sfb.lef`` (158 pins, ``reg_irq`` among them), ``sfb.v``, ``sfb_slow.lib`` and ``sfb_fast.lib`` (each with ``pin("reg_irq")``), ``sfb_slow.spef``, ``sfb_fast.spef``, ``sfb_func.sdc``, ``sfb_shift.sdc``, ``sfb_mbist.sdc``, ``sfb_tap_currents.csv``, ``sfb_rail_currents.csv`` and ``sfb_grid_density.csv``. ``.ci/run`` in another fresh clone of 12e977a with an empty ``HOME`` gave 6 passed, 0 failed in 425 s.
+
 Failed or unchecked
 -------------------
 

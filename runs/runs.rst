@@ -223,6 +223,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - not counted
      - 0
      - 475,727
+   * - ``11_revision_1_1`` (release 1.1, clean rebuild)
+     - 12e977a
+     - clean rebuild and release sign-off, PASS, own checks 7 of 7 and 8 of 8
+     - +0.282
+     - 0
+     - +0.092
+     - not counted
+     - 0
+     - 475,727
 
 ``signoff.csv`` holds the figures of release 1.0 (``sfb``) from the whole ``10_readback`` run with the congestion ECO (commit 2f75505), which the ``11_revision_1_1`` run found again, and those of revision 1.1 (``sfb_1_1``) from that run, written by the sign-off command's ``--record``.
 
