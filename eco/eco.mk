@@ -39,7 +39,7 @@ $(ECO_OUT)/cones.txt: $(ECO_NETLIST) eco/cones.py eco/registers.txt
 	python3 eco/cones.py --netlist $(ECO_NETLIST) --registers eco/registers.txt --out $@
 
 $(ECO_OUT)/eco.inputs.sha256: $(ECO_OUT)/cones.txt $(OUT_DIR)/final.odb FORCE
-	$(call content_stamp,$@,$(ECO_OUT)/cones.txt $(OUT_DIR)/final.odb $(OUT_DIR)/scan_chains.txt eco/eco.tcl $(FLOW_SHARED) $(ECO_SDC_FILES),$(LAYOUT_VERSION))
+	$(call content_stamp,$@,$(ECO_OUT)/cones.txt $(OUT_DIR)/final.odb $(OUT_DIR)/scan_chains.txt eco/eco.tcl eco/common.tcl $(FLOW_SHARED) $(ECO_SDC_FILES),$(LAYOUT_VERSION))
 
 $(ECO_OUT)/eco.odb: $(ECO_OUT)/eco.inputs.sha256
 	$(ECO_ENV) RELEASE_DB=$(OUT_DIR)/final.odb RELEASE_CHAINS=$(OUT_DIR)/scan_chains.txt ECO_CONES=$(ECO_OUT)/cones.txt \

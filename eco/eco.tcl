@@ -12,102 +12,7 @@ set block [ord::get_db_block]
 set cone_file [required_env ECO_CONES]
 set release_chains [required_env RELEASE_CHAINS]
 set eco_rounds 3
-
-# Each cell's place and master, and each net's pins, before the change
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $states
-}
-
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc load_count {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name in the database"
-  }
-  return $inst
-}
-
-proc connect {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "[$inst getName] has no pin $pin"
-  }
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-}
-
-proc new_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
-}
-
-proc new_inst {master_name name} {
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no master $master_name"
-  }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  if {$inst eq "NULL"} {
-    error "cannot create $name: the name is taken"
-  }
-  lappend ::new_cells $name
-  return $inst
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # Mean place of the placed cells on the nets of an instance
 proc connected_centre {inst} {
@@ -141,17 +46,6 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
-# Release cells keep their places: they are fixed while the new ones are legalized.
-proc fix_release_cells {} {
-  set fixed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before_cells [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-      lappend fixed $inst
-    }
-  }
-  return $fixed
-}
 
 proc legalize_new_cells {} {
   set fixed [fix_release_cells]
@@ -244,27 +138,13 @@ proc sibling_flops {name} {
   error "no release flop shares a module with $name"
 }
 
-# The clock port that a leaf net hangs from, through buffers and inverters only
-proc clock_root {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-      return "behind $master"
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return ""
-}
 
 # Snapshot of the release layout
 remove_fillers
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+  odb::dbMarkerCategory_destroy $category
+}
 set before_cells [cell_states]
 set before_pins [net_pins]
 set new_cells {}
@@ -607,7 +487,22 @@ puts "ECO: [llength $new_cells] cells added, [llength $removed_cells] removed, [
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $out_dir/eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+
+# The router writes no report and stores no marker when no gcell edge is over its adjusted capacity.
+set category [$block findMarkerCategory "Global route"]
+if {$category eq "NULL" || [$category getMarkerCount] == 0} {
+  set file [open $out_dir/eco_congestion.rpt w]
+  puts $file "no gcell edge over the adjusted capacity: the route stored no congestion marker"
+  close $file
+  set overflow 0
+} elseif {![file exists $out_dir/eco_congestion.rpt]} {
+  error "the router stored [$category getMarkerCount] congestion markers and wrote no report"
+} else {
+  set overflow [route_overflow $out_dir/eco_congestion.rpt]
+}
+puts "ECO: the incremental global route leaves $overflow tracks over the adjusted capacity"
 
 read_modes 1
 source $platform_dir/setRC.tcl
@@ -645,5 +540,5 @@ read_extracted eco
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/eco_hold.rpt
 write_figures eco [list cells_added [llength $new_cells] cells_removed [llength $removed_cells] \
-  nets_touched [llength $touched] router_violations $violations antenna_violations $antenna_nets]
+  nets_touched [llength $touched] overflow $overflow router_violations $violations antenna_violations $antenna_nets]
 save_stage eco
