@@ -28,7 +28,7 @@ The sign-off command judges most of the block, but it does not flush the scan ch
      - density of each metal over the die and over the kit deck's windows, measured for the chip's fill
      - ``build/layout/sfb.gds``
    * - ``check_views.py``
-     - the LEF abstract against the DEF and the GDS, the supply taps against ``doc/integration.rst``, the Liberty models' setup and clock-to-output against the block's own timing, and each mode's hand-off constraints
+     - the LEF abstract against the DEF and the GDS, the supply taps against ``doc/integration.rst``, the Liberty models' setup, hold and clock-to-output arcs of ``clk`` and ``reg_clk`` against the block's own timing, and each mode's hand-off constraints
      - ``build/layout/views/``, ``build/layout/final.def``, ``final.odb``, ``sfb.gds``, ``doc/integration.rst``
 
 Scan shift
@@ -186,10 +186,49 @@ Hand-off views
 
 * the LEF's macro name, origin and size with the DEF's die area, the GDS's prBoundary and the top cell's extent, and every LEF pin with the DEF's pins (name, direction, use, layer and rectangle within 0.005 um) and with the GDS's pin shapes and labels
 * the ten supply pins of the LEF and the DEF with the tap table of ``doc/integration.rst``, and that table with the rule of kW/6 and 6 um
-* each Liberty model's ``setup_rising`` at the 26 ``sb_*`` inputs, at clock and data slew 0, with the period less the block's worst setup slack from that port (input delay, driving cell and clock uncertainty left out), and the late clock-to-output arc at ``out_*`` and ``sb_ready`` at clock slew 0 and the SDC's 0.020 pF with the block's arrival at the port, each within 2% at its own corner
+* the timing arcs of each Liberty model with the block's own timing at that model's corner, for the ports of both clocks (table below), each within 2%
 * each mode's hand-off constraints: no ``source`` line, read back on the final database with no warning, and the same setup and hold slack as the project's SDC of that mode within 0.5 ps, both sessions with the flow's final parasitics (``final.spef``) read first, as the session that wrote the file read them, because the port delays follow the register nearest the mean clock arrival
 
-Hold arcs, the early clock-to-output groups, other table points, the register port, scan, reset and BIST ports, the models' pin capacitances and the netlist are not compared, and the script says so in ``note`` lines. The block's clock-to-output at 0.020 pF lies about 1% above the table's value, because the table's load index starts at the port net's own capacitance.
+.. list-table:: Ports whose model arcs are compared
+   :header-rows: 1
+
+   * - clock
+     - inputs (setup and hold)
+     - outputs (clock to output)
+   * - ``clk``
+     - the 26 ``sb_*`` inputs
+     - ``out_*`` and ``sb_ready`` (21)
+   * - ``reg_clk``
+     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]`` and ``reg_wdata[31:0]`` (50)
+     - ``reg_ack``, ``reg_rdata[31:0]`` and, in revision 1.1, ``reg_irq`` (34)
+
+Every arc is read at clock and data slew 0. The setup of a model (``setup_rising``) is compared with the period less the block's worst setup slack from that port, and its hold (``hold_rising``) with the negated worst hold slack, both with input delay 0 and with the driving cell and the clock uncertainty left out. The late clock-to-output arc (the group without ``sdf_cond``) is read at the SDC's 0.020 pF and compared with the block's arrival at the port, without derate. A block figure must come from a path to or from a register of the same clock.
+
+The ports of each clock are also compared by name with the LEF. A model that lacks a LEF pin, or has a port that the LEF lacks, fails, so ``reg_irq`` must be in both models whenever the LEF has it. Where the LEF has no ``reg_irq`` (release 1.0), the script says so in a ``note`` line and compares ``reg_ack`` and ``reg_rdata`` alone. The early clock-to-output groups, other table points, the scan, reset and BIST ports (with the reset setup arcs of ``rst_n`` and ``reg_rst_n``), the models' pin capacitances and the netlist are not compared, and the script says so in ``note`` lines.
+
+.. list-table:: Worst deviation of the models from the block, slow and fast corner
+   :header-rows: 1
+
+   * - arcs
+     - release 1.0
+     - revision 1.1
+   * - ``clk`` setup and hold (52 each)
+     - 0.00% and 0.00%
+     - 0.00% and 0.00%
+   * - ``clk`` clock to output (42)
+     - 0.97% and 0.89%
+     - 0.97% and 0.89%
+   * - ``reg_clk`` setup (100)
+     - 0.01% and 0.01%
+     - 0.01% and 0.01%
+   * - ``reg_clk`` hold (100)
+     - 0.01% and 0.02%
+     - 0.01% and 0.03%
+   * - ``reg_clk`` clock to output (66 in 1.0, 68 in 1.1)
+     - 0.52% and 0.53%
+     - 0.52% and 0.53%
+
+The block's clock-to-output at 0.020 pF lies 0.4% to 1% above the table's value, because the table's load index starts at the port net's own capacitance. In revision 1.1 the model gives ``reg_irq`` 1.2374 ns (rise) and 1.1878 ns (fall) at the slow corner, against 1.2439 ns and 1.1929 ns on the block. The bad input for this part is written by ``tests/cases/bad/check_views_irq/make_model.py``. It copies the views of revision 1.1 into the build folder with both ``reg_irq`` delay groups of the slow model 10% longer, and the check then fails with ``slow reg_clk clock_to_output over 2%: reg_irq rise: Liberty 1.3611 ns, block 1.2439 ns (+9.4%)`` and the same for the fall arc.
 
 Revision 1.1
 ------------
@@ -231,3 +270,137 @@ Bad inputs
    * - ``check_views.py``
      - ``check_views/make_taps.py`` writes the final DEF's tap table with the third south tap 1 um east
      - ``tap table row not in the DEF: VSS south``, and that tap 7.000 um from 3W/6
+
+Revision 1.2
+------------
+
+Revision 1.2 is a physical ECO on the routed database of revision 1.1, whose ``build/eco/layout/final.def`` is the start. It puts decap cells into clear filler sites, and about 50 clusters of spare cells with their tie cells into clear sites near the points of a pattern. Two scripts check the result against the start, ``check_decap_fill.py`` and ``check_spares.py``. Both read the DEFs with Python's standard library and the kit's LEFs under ``$PDK_ROOT/ihp-sg13g2/libs.ref``, print ``FIGURE`` lines, and end with a ``PASS`` line only when every check holds. A missing file, a line they cannot read, a section that holds a different number of statements than its header says, or an unknown via or master makes them fail.
+
+The checks use these terms:
+
+* A site is one 0.48 um column of a core row, as the DEF's ``ROW`` statements lay them out, and a row is 3.78 um high. The fillers are ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``. The decaps are ``sg13g2_decap_4`` (4 sites) and ``sg13g2_decap_8`` (7 sites).
+* A site is clear when no Metal1 or Via1 shape of a signal net comes within 0.22 um of its 0.48 x 3.78 um box. That is the kit's Metal1 spacing for shapes 0.3 um wide or more, as the supply plates of the decap cells are. Signal nets are those of the DEF's ``NETS`` section, so the supply grid in ``SPECIALNETS`` does not count. The shapes are the routed Metal1 wires with their width and end extensions (half the width unless the DEF gives one), the Metal1 ``RECT`` patches, and the Metal1 shapes and cuts of every via whose bottom layer is Metal1. The via geometry comes from the DEF's ``VIAS`` section or from the kit's ``sg13g2_tech.lef``. Distance is Euclidean at the corners, and a shape exactly 0.22 um away leaves the site clear.
+* Spare cells and their tie cells are named ``spare_cNN_...``, where ``cNN`` is the cluster (for example ``spare_c07_flop0``, ``spare_c07_nand2_1`` and ``spare_c07_tielo0``). The tie cells are ``sg13g2_tielo`` and ``sg13g2_tiehi``. The point of a cluster is the mean of its cells' centres.
+* The standard cells are all components except the SRAMs (``RM_IHPSG13_*``), the fillers and the decaps. Spare and tie cells are standard cells too, so they count in the share's denominator.
+
+Decap fill
+~~~~~~~~~~
+
+``check_decap_fill.py --start START.def --final FINAL.def`` places every component of both DEFs on the sites of their rows and fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - fillers kept
+     - a site that a filler held in the start is empty in the final, or held by something other than a filler, a decap or a ``spare_`` cell, or the two DEFs have different rows
+   * - sites held
+     - a site of a row is empty or held by more than one component, or a cell stands off the rows or off the site grid (the rows are already cut around the SRAMs)
+   * - clear runs
+     - four or more consecutive clear sites of a row are held by fillers alone, counted in sites
+
+The clear sites are worked out on the final DEF's own routing. The figures are the decap cells of each master, ``decap_sites`` and their share of the start's filler sites, the filler sites before and after, ``filler_sites_clear`` and ``filler_sites_not_clear`` in the final, the number of clear filler runs of four sites or more and the longest run. ``decap_sites_not_clear`` is printed for information and is not judged.
+
+Revision 1.1 has no decaps, so run with its DEF as both start and final the first two checks pass and the clear runs fail. It takes 7 s.
+
+.. list-table:: ``check_decap_fill.py`` with the 1.1 DEF as start and final
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sites
+     - 668,087
+   * - filler sites
+     - 405,892
+   * - clear filler sites
+     - 328,444
+   * - filler sites that are not clear
+     - 77,448
+   * - clear filler runs of 4 sites or more
+     - 8,209 (321,349 sites)
+   * - longest clear filler run
+     - 1,410 sites (``ROW_60`` from x = 1118.40 um)
+
+We checked the shape reading against OpenROAD's own reading of the same DEF. Its wire iterator gives 243,788 Metal1 and Via1 shapes for the signal nets, and the script finds each of them with the same coordinates, plus the 15,445 Metal1 ``RECT`` patches that the iterator leaves out. A separate distance test on 20,000 random filler sites agreed with the script's clear flag on every one.
+
+``tests/cases/bad/decap_fill/make_defs.py DEF OUT`` writes ``filler_removed.def``, which is the DEF less its first filler. With ``--filled`` it also writes ``filled.def``, in which every clear stretch of filler sites is taken by ``sg13g2_decap_8`` and then ``sg13g2_decap_4`` as far as they fit and the rest is refilled with fillers. The check passes on the ``filled.def`` of the 1.1 DEF (10 s): 42,158 ``decap_8`` and 4,270 ``decap_4`` hold 312,186 sites, which is 76.9% of the start's filler sites, and the longest clear filler run left is 3 sites. A fill that passes cannot cover much less, because it may leave at most three clear filler sites together.
+
+Spare cells
+~~~~~~~~~~~
+
+``check_spares.py --def FINAL.def [--start START.def]`` fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - spare names
+     - a ``spare_`` cell is not named ``spare_cNN_...``, or is a filler, a decap or an SRAM
+   * - reach
+     - the centre of a standard cell lies more than 150 um (Manhattan) from the point of every cluster, or there is no cluster
+   * - share
+     - spare and tie cells are more than 3% of the standard cells
+   * - tied inputs
+     - an input pin of a spare cell other than a tie cell is on no net, or on a net that is not driven by exactly one spare tie cell of its own cluster
+   * - tie loads and tie nets
+     - a tie net has more than 8 loads, or reaches a port or a pin of a cell that is not a spare
+   * - open outputs
+     - an output pin of a spare cell other than a tie cell is on a net with any other pin (a net that holds the output alone counts as open)
+   * - start (``--start``)
+     - the start has a ``spare_`` cell, or a component of the start other than a filler is missing from the final or has another master
+
+Pin directions come from the kit's ``sg13g2_stdcell.lef``, and supply pins are skipped. The figures are the largest distance and its cell, the number of clusters, spare cells, tie cells and standard cells, the share, the number of tie nets and their largest load, and with ``--start`` the start's cells lost and moved. Moved cells are only counted. On the 1.1 DEF the check fails as it should, because there is no cluster, and it finds 30,634 standard cells and every cell of the start in place (4 s).
+
+Spare flops off the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are ``sg13g2_sdfrbpq_1`` cells named ``spare_*`` and sit on no scan chain, with their scan inputs tied. ``check_floorplan.py`` (for the chains) and ``scan_shift_sim`` accept them only when they are named as an exclusion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - meaning
+   * - ``--exclude-prefix PREFIX``
+     - scan flops whose names begin with PREFIX must be off the chains
+   * - ``--exclude-count N``
+     - exactly N such flops must be found off the chains
+
+The two options go together. The check fails when the number of flops with the prefix off the chains differs from N, when a flop with the prefix is in a chain, or, as before, when any other scan flop is off the chains. ``check_floorplan.py`` also leaves the excluded flops out of its scan-enable check, since their ``SCE`` is tied. Without the options both scripts behave exactly as before. The 1.1 DEF passes ``check_floorplan.py`` with ``--exclude-prefix spare_ --exclude-count 0`` and fails with a count of 2. A copy of that DEF with two spare flops and a ``tielo`` for each, kept in the build folder only, fails without the options (``2 scan flops are in no chain``) and passes with a count of 2. The netlist in ``tests/cases/bad/chains/`` passes ``scan_shift_sim`` with a count of 1, all eight chains shifting after two cycles.
+
+``scripts/signoff_checks --bad`` runs these inputs as well, which adds about 23 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - seen failing with
+   * - ``check_decap_fill.py``
+     - ``filler_removed.def`` written by ``decap_fill/make_defs.py`` from the 1.1 DEF, against that DEF
+     - ``sites held: 8 sites are empty``, and ``fillers kept`` for the same 8 sites
+   * - ``check_decap_fill.py``
+     - the 1.1 DEF as its own final
+     - ``clear runs: 8209 runs of 4 or more clear sites hold fillers alone (321349 sites)``
+   * - ``check_spares.py``
+     - ``untied.def`` from ``spares/make_defs.py`` (two clusters among 400 cells), with ``SCE`` of ``spare_c01_flop0`` on no net
+     - ``tied inputs: spare_c01_flop0 SCE is on no net``
+   * - ``check_spares.py``
+     - ``tie9.def``, one more spare ``nand2`` on the ``tielo`` net of ``c00``
+     - ``tie loads: spare_c00_lo of spare_c00_tielo0 has 9 loads``
+   * - ``check_spares.py``
+     - ``far.def``, one cell 200 um north of ``c00``
+     - ``reach``, the farthest ``u_far`` at 200.8 um
+   * - ``check_spares.py --start``
+     - ``lost.def`` against ``start.def``, which still has ``u_logic_17``
+     - ``start cells kept: u_logic_17 of the start is not in the final``
+   * - ``check_floorplan.py``
+     - the 1.1 DEF with ``--exclude-prefix spare_ --exclude-count 2``
+     - ``0 scan flops named spare_* are off the chains, expected 2``
+   * - ``scan_shift_sim``
+     - ``chains/netlist.v``, eight chains of two flops and one tied spare flop, with ``--exclude-count 2``
+     - ``1 scan flops named spare_* are off the chains, expected 2``
+
+``spares/make_defs.py`` also writes ``good.def``, on which the check passes with a largest distance of 127.7 um and a share of 2.44%.

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds a DEF of sfb and the layout settings to the floorplan and scan targets of the specification.
 
-Usage: check_floorplan.py [--stage grid|place] [--chains FILE] [--settings FILE] DEF
+Usage: check_floorplan.py [--stage grid|place] [--chains FILE] [--settings FILE]
+                          [--exclude-prefix PREFIX --exclude-count N] DEF
 
 Exit status 0 only when every check passes; a missing or unreadable input fails.
 """
@@ -470,7 +471,7 @@ def check_layers(design, report):
                   + (f", and {FORBIDDEN_LAYER} is used" if forbidden else f", nothing on {FORBIDDEN_LAYER}"))
 
 
-def check_scan(design, lef, chain_text, report):
+def check_scan(design, lef, chain_text, report, exclude=None):
     components = design["components"]
     nets = design["nets"]
     masters = lef["macros"]
@@ -562,6 +563,18 @@ def check_scan(design, lef, chain_text, report):
 
     in_chains = [flop for order in chains.values() for flop in order]
     scan_flops = {name for name in flops if "SCD" in masters[components[name]["master"]]["pins"]}
+    # Flops named as an exclusion (spare flops) must all stay off the chains, and their count is given.
+    excluded = set()
+    if exclude:
+        prefix, expected = exclude
+        named = {name for name in scan_flops if name.replace("\\", "").startswith(prefix)}
+        excluded = named - set(in_chains)
+        chained = sorted(named & set(in_chains))
+        if len(excluded) != expected:
+            faults.append(f"{len(excluded)} scan flops named {prefix}* are off the chains, expected {expected}")
+        if chained:
+            faults.append(f"{len(chained)} scan flops named {prefix}* are in a chain, such as {chained[0]}")
+        scan_flops -= excluded
     if len(in_chains) != len(set(in_chains)):
         faults.append("a flop stands in two chains")
     if set(in_chains) != scan_flops:
@@ -577,7 +590,8 @@ def check_scan(design, lef, chain_text, report):
         if order and "stage1_q" in order[-1]:
             faults.append(f"chain {chain} ends on the synchronizer stage {order[-1]}")
     report.result("scan chains", not faults, "; ".join(faults[:6]) or
-                  f"8 chains, 0 to 6 on clk with {min(lengths)} to {max(lengths)} flops, 7 on reg_clk with {len(chains[REG_CLK_CHAIN])}")
+                  f"8 chains, 0 to 6 on clk with {min(lengths)} to {max(lengths)} flops, 7 on reg_clk with {len(chains[REG_CLK_CHAIN])}"
+                  + (f", {len(excluded)} flops named {exclude[0]}* off the chains as expected" if exclude else ""))
 
     # Scan enable on every flop, and buffer trees within the fanout limit
     faults = []
@@ -620,7 +634,12 @@ def main():
     parser.add_argument("--stage", choices=("grid", "place"), default="place")
     parser.add_argument("--chains", default=None, help="chain list; default scan_chains.txt beside the DEF")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl"))
+    parser.add_argument("--exclude-prefix", help="scan flops with this name prefix (spare flops) must be off the chains")
+    parser.add_argument("--exclude-count", type=int, help="how many flops --exclude-prefix must find off the chains")
     arguments = parser.parse_args()
+    if (arguments.exclude_prefix is None) != (arguments.exclude_count is None):
+        parser.error("--exclude-prefix and --exclude-count go together")
+    exclude = (arguments.exclude_prefix, arguments.exclude_count) if arguments.exclude_prefix is not None else None
 
     report = Report()
     try:
@@ -637,7 +656,7 @@ def main():
         check_layers(design, report)
         if arguments.stage == "place":
             chains = arguments.chains or os.path.join(os.path.dirname(arguments.def_file), "scan_chains.txt")
-            check_scan(design, lef, read_text(chains, "chain list"), report)
+            check_scan(design, lef, read_text(chains, "chain list"), report, exclude)
         else:
             print("note  placement and scan chains: not checked before placement")
     except CheckError as error:

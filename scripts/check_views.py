@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Hand-off views of sfb against the final layout and each other. Runs in KLayout's Python.
 
-The models are compared at ideal drive, where the clk and data pins see slew 0, the first index of every table.
-Setup (setup_rising at clock and data slew 0) is the data arrival from the port at input delay 0 with the late
-derate, less the capture clock's latency with the early derate, plus the flop's setup, worst over the endpoints and
-without clock uncertainty. On the block that is the period less the worst slack from the port, with input delay and
-uncertainty 0. Clock to output (rising_edge without sdf_cond, the late group) at clock slew 0 and the SDC's load,
-read linearly between load indices as a timer does, is the arrival at the port of a clk rise at the clk pin, with no
-derate.
+The models are compared at ideal drive, where the clock and data pins see slew 0, the first index of every table,
+for the ports of clk and of reg_clk alike. Setup (setup_rising at clock and data slew 0) is the data arrival from the
+port at input delay 0 with the late derate, less the capture clock's latency with the early derate, plus the flop's
+setup, worst over the endpoints and without clock uncertainty. On the block that is the period less the worst slack
+from the port, with input delay and uncertainty 0. Hold (hold_rising) is the capture clock's latency with the late
+derate plus the flop's hold, less the data arrival with the early derate, which on the block is the negated worst
+hold slack from the port. Clock to output (rising_edge without sdf_cond, the late group) at clock slew 0 and the
+SDC's load, read linearly between load indices as a timer does, is the arrival at the port of a clock rise at the
+clock pin, with no derate.
 """
 
 import argparse
@@ -26,6 +28,12 @@ PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 LAYER_MAP = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map")
 CORNERS = ["slow", "fast"]
 MODES = ["func", "shift", "mbist"]
+# Ports of each clock, where a name ending in * stands for every port that begins with it
+INTERFACES = [
+    ("clk", ["sb_*"], ["out_*", "sb_ready"]),
+    ("reg_clk", ["reg_req", "reg_write", "reg_addr*", "reg_wdata*"], ["reg_ack", "reg_rdata*", "reg_irq"]),
+]
+CONSTRAINT_ARCS = [("setup", "setup_rising"), ("hold", "hold_rising")]
 GEOMETRY_UM = 0.005
 TIMING_SHARE = 0.02
 # Written constraints round delays to 0.1 ps, so their slacks may move by a few tenths of a picosecond.
@@ -590,9 +598,17 @@ def table_value(table, templates, point):
     return total, " ".join(f"{variable} {wanted:g}" for variable, _, wanted in axes)
 
 
-def timing_groups(pin, kind):
+def timing_groups(pin, clock, kind):
     return [group for group in pin.children("timing")
-            if group.attributes.get("related_pin") == "clk" and group.attributes.get("timing_type") == kind]
+            if group.attributes.get("related_pin") == clock and group.attributes.get("timing_type") == kind]
+
+
+def matches(name, patterns):
+    return any(name.startswith(pattern[:-1]) if pattern.endswith("*") else name == pattern for pattern in patterns)
+
+
+def interface_pins(pins, patterns, direction):
+    return sorted(name for name, pin in pins.items() if matches(name, patterns) and pin.attributes.get("direction") == direction)
 
 
 # Timing sessions of the layout tool
@@ -611,7 +627,7 @@ def run_session(args, environment, log):
     for line in lines:
         if line.startswith(("[INFO", "read ", "generated-by", done)):
             continue
-        if re.match(r"(SETUP|CLOCK_TO_OUTPUT|SLACK|DROPPED_DRIVERS) ", line):
+        if re.match(r"(SETUP|HOLD|CLOCK_TO_OUTPUT|SLACK|DROPPED_DRIVERS) ", line):
             results.append(line.split())
         else:
             unexpected.append(line.strip())
@@ -750,90 +766,103 @@ def compare_taps(results, lef, layout, table):
     results.figure("tap_offset_error_um", f"{worst:.3f}")
 
 
-def compare_timing(results, args, corner, load):
+def compare_timing(results, args, corner, load, lef):
     library_path = os.path.join(args.views, f"sfb_{corner}.lib")
     spef = os.path.join(args.views, f"sfb_{corner}.spef")
     sdc = os.path.join(args.constraints, "func.sdc")
     for path, what in ((library_path, "Liberty"), (spef, "SPEF"), (sdc, "SDC"), (args.database, "database")):
         require(path, what)
     library = parse_liberty(library_path)
-    lines = run_session(args, {"CORNER": corner, "TASK": "model", "SPEF": os.path.abspath(spef), "SDC": os.path.abspath(sdc)},
+    interfaces = " ".join(f"{{{clock} {{{' '.join(inputs)}}} {{{' '.join(outputs)}}}}}" for clock, inputs, outputs in INTERFACES)
+    lines = run_session(args, {"CORNER": corner, "TASK": "model", "SPEF": os.path.abspath(spef), "SDC": os.path.abspath(sdc),
+                               "INTERFACES": interfaces},
                         os.path.join(args.out, f"model_{corner}.log"))
-    block = {(words[0], words[1], words[2]): words[3:] for words in lines if words[0] in ("SETUP", "CLOCK_TO_OUTPUT")}
+    block = {tuple(words[:4]): words[4:] for words in lines if words[0] in ("SETUP", "HOLD", "CLOCK_TO_OUTPUT")}
     dropped = [words for words in lines if words[0] == "DROPPED_DRIVERS"]
     if dropped:
         results.note(f"{corner}: the SDC's driving cells ({dropped[0][1]} set_driving_cell) left out, for ideal drive as in the views")
 
-    inputs = sorted(name for name, pin in library["pins"].items()
-                    if name.startswith("sb_") and pin.attributes.get("direction") == "input")
-    outputs = sorted(name for name, pin in library["pins"].items()
-                     if (name.startswith("out_") or name == "sb_ready") and pin.attributes.get("direction") == "output")
-    if not inputs or not outputs:
-        raise CheckError(f"{library_path} has no sb_* inputs or no out_* and sb_ready outputs")
-    session_ports = {(kind, port) for kind, port, _ in block}
-    unmatched = sorted(port for kind, port in session_ports if port not in inputs + outputs)
-    results.fail_list(f"{corner}: block port not in the Liberty", unmatched)
-
-    deviations = {"setup": [], "clock_to_output": []}
+    deviations = {}
     wrong = []
-    point_setup = None
+    point_constraint = None
     point_output = None
-    for port in inputs:
-        arcs = timing_groups(library["pins"][port], "setup_rising")
-        if len(arcs) != 1:
-            wrong.append(f"{port} has {len(arcs)} setup arcs to clk, expected one")
+    for clock, input_patterns, output_patterns in INTERFACES:
+        inputs = interface_pins(library["pins"], input_patterns, "input")
+        outputs = interface_pins(library["pins"], output_patterns, "output")
+        for kind in [kind for kind, _ in CONSTRAINT_ARCS] + ["clock_to_output"]:
+            deviations[(clock, kind)] = []
+        if not inputs or not outputs:
+            results.fail(f"{corner}: {library_path} has no {clock} inputs ({' '.join(input_patterns)}) "
+                         f"or no outputs ({' '.join(output_patterns)})")
             continue
-        for edge, table_name in (("rise", "rise_constraint"), ("fall", "fall_constraint")):
-            tables = arcs[0].children(table_name)
-            figure = block.get(("SETUP", port, edge))
-            if len(tables) != 1 or figure is None or figure[0] == "none":
-                wrong.append(f"{port} {edge}: no {table_name} or no timed path to a clk register, so setup cannot be matched")
+
+        # Ports against the abstract and the block
+        lef_ports = {name for name in lef["pins"] if matches(name, input_patterns + output_patterns)}
+        results.fail_list(f"{corner}: LEF pin not among the Liberty's {clock} ports", sorted(lef_ports - set(inputs + outputs)))
+        results.fail_list(f"{corner}: Liberty {clock} port not in the LEF", sorted(set(inputs + outputs) - lef_ports))
+        session_ports = {port for _, name, port, _ in block if name == clock}
+        results.fail_list(f"{corner}: block port not in the Liberty", sorted(session_ports - set(inputs + outputs)))
+
+        # Setup and hold
+        for port in inputs:
+            for kind, timing_type in CONSTRAINT_ARCS:
+                arcs = timing_groups(library["pins"][port], clock, timing_type)
+                if len(arcs) != 1:
+                    wrong.append(f"{port} has {len(arcs)} {kind} arcs to {clock}, expected one")
+                    continue
+                for edge, table_name in (("rise", "rise_constraint"), ("fall", "fall_constraint")):
+                    tables = arcs[0].children(table_name)
+                    figure = block.get((kind.upper(), clock, port, edge))
+                    if len(tables) != 1 or figure is None or figure[0] == "none":
+                        wrong.append(f"{port} {edge}: no {table_name} or no timed path to a {clock} register, so {kind} cannot be matched")
+                        continue
+                    value, point_constraint = table_value(tables[0], library["templates"],
+                                                          {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0})
+                    deviations[(clock, kind)].append((port, edge, value, float(figure[0])))
+
+        # Clock to output
+        for port in outputs:
+            arcs = timing_groups(library["pins"][port], clock, "rising_edge")
+            late = [arc for arc in arcs if "sdf_cond" not in arc.attributes]
+            if len(arcs) == 2 and len(late) == 1 and library["early_in_sdf_cond"]:
+                arc = late[0]
+            elif len(arcs) == 1:
+                arc = arcs[0]
+            else:
+                wrong.append(f"{port}: {len(arcs)} rising_edge arcs from {clock}, and the late one cannot be told")
                 continue
-            value, point_setup = table_value(tables[0], library["templates"],
-                                             {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0})
-            deviations["setup"].append((port, edge, value, float(figure[0])))
-    for port in outputs:
-        arcs = timing_groups(library["pins"][port], "rising_edge")
-        late = [arc for arc in arcs if "sdf_cond" not in arc.attributes]
-        if len(arcs) == 2 and len(late) == 1 and library["early_in_sdf_cond"]:
-            arc = late[0]
-        elif len(arcs) == 1:
-            arc = arcs[0]
-        else:
-            wrong.append(f"{port}: {len(arcs)} rising_edge arcs from clk, and the late one cannot be told")
-            continue
-        for edge, table_name in (("rise", "cell_rise"), ("fall", "cell_fall")):
-            tables = arc.children(table_name)
-            figure = block.get(("CLOCK_TO_OUTPUT", port, edge))
-            if len(tables) != 1 or figure is None or figure[0] == "none":
-                wrong.append(f"{port} {edge}: no {table_name} or no path from a clk register, so the delay cannot be matched")
-                continue
-            if figure[2] != "0":
-                wrong.append(f"{port} {edge}: the block's worst path starts at the port {figure[1]}, not at a register")
-                continue
-            value, point_output = table_value(tables[0], library["templates"],
-                                              {"input_net_transition": 0.0, "total_output_net_capacitance": load})
-            deviations["clock_to_output"].append((port, edge, value, float(figure[0])))
+            for edge, table_name in (("rise", "cell_rise"), ("fall", "cell_fall")):
+                tables = arc.children(table_name)
+                figure = block.get(("CLOCK_TO_OUTPUT", clock, port, edge))
+                if len(tables) != 1 or figure is None or figure[0] == "none":
+                    wrong.append(f"{port} {edge}: no {table_name} or no path from a {clock} register, so the delay cannot be matched")
+                    continue
+                if figure[2] != "0":
+                    wrong.append(f"{port} {edge}: the block's worst path starts at the port {figure[1]}, not at a register")
+                    continue
+                value, point_output = table_value(tables[0], library["templates"],
+                                                  {"input_net_transition": 0.0, "total_output_net_capacitance": load})
+                deviations[(clock, "clock_to_output")].append((port, edge, value, float(figure[0])))
     results.fail_list(f"{corner}: cannot match", wrong)
 
-    for kind, items in deviations.items():
-        results.figure(f"{kind}_arcs_{corner}", len(items))
+    for (clock, kind), items in deviations.items():
+        results.figure(f"{clock}_{kind}_arcs_{corner}", len(items))
         if not items:
-            results.fail(f"{corner}: no {kind} arc compared")
+            results.fail(f"{corner}: no {clock} {kind} arc compared")
             continue
         shares = [(abs(value - figure) / abs(figure) if figure else math.inf, port, edge, value, figure)
                   for port, edge, value, figure in items]
         share, port, edge, value, figure = max(shares)
-        results.figure(f"{kind}_worst_deviation_{corner}_pct", f"{100 * share:.2f}")
-        results.figure(f"{kind}_worst_deviation_{corner}_ns", f"{max(abs(item[3] - item[4]) for item in shares):.4f}")
-        results.note(f"{corner} {kind}: {len(items)} arcs, the furthest {port} {edge} with {value:.4f} ns in the "
+        results.figure(f"{clock}_{kind}_worst_deviation_{corner}_pct", f"{100 * share:.2f}")
+        results.figure(f"{clock}_{kind}_worst_deviation_{corner}_ns", f"{max(abs(item[3] - item[4]) for item in shares):.4f}")
+        results.note(f"{corner} {clock} {kind}: {len(items)} arcs, the furthest {port} {edge} with {value:.4f} ns in the "
                      f"Liberty and {figure:.4f} ns on the block")
         over = [f"{port} {edge}: Liberty {value:.4f} ns, block {figure:.4f} ns ({100 * share:+.1f}%)"
                 for share, port, edge, value, figure in sorted(shares, reverse=True) if share > TIMING_SHARE]
-        results.fail_list(f"{corner} {kind} over {100 * TIMING_SHARE:.0f}%", over)
+        results.fail_list(f"{corner} {clock} {kind} over {100 * TIMING_SHARE:.0f}%", over)
     results.note(f"{corner}: sfb_{corner}.spef was read onto the final database without a warning, its values not compared")
-    if point_setup:
-        results.note(f"{corner}: setup read at {point_setup}, clock uncertainty and drive left out on both sides")
+    if point_constraint:
+        results.note(f"{corner}: setup and hold read at {point_constraint}, clock uncertainty and drive left out on both sides")
     if point_output:
         results.note(f"{corner}: clock to output read at {point_output} pF, linear between load indices, "
                      "late group (no sdf_cond), no derate on either side")
@@ -896,10 +925,14 @@ def main():
     except CheckError as error:
         results.fail(f"taps: {error}")
 
+    for clock, inputs, outputs in INTERFACES:
+        for name in [name for name in inputs + outputs if not name.endswith("*") and name not in lef["pins"]]:
+            results.note(f"{name} is absent from the LEF, so no {clock} arc of it was looked for in the models")
+
     load = sdc_load(args.constraints)
     for corner in CORNERS:
         try:
-            compare_timing(results, args, corner, load)
+            compare_timing(results, args, corner, load, lef)
         except CheckError as error:
             results.fail(f"{corner} timing: {error}")
     try:
@@ -909,8 +942,8 @@ def main():
 
     results.note("GDS pins carry no direction or use, so those were compared between the LEF and the DEF only")
     results.note("LEF antenna figures and obstructions, and sfb.v were not compared")
-    results.note("hold arcs, the early (sdf_cond) clock-to-output groups and table points off ideal slew were not compared")
-    results.note("reg_* ports, scan_in, scan_out, rst_n, mbist_done and mbist_fail, and all reg_clk arcs were not compared")
+    results.note("the early (sdf_cond) clock-to-output groups and table points off ideal slew were not compared")
+    results.note("scan_in, scan_out, rst_n, reg_rst_n, mbist_done and mbist_fail were not compared")
     results.note("clock tree, pulse width, period and pin capacitance entries of the models, and internal timing, were not compared")
 
     results.figure("run_time_s", f"{time.time() - started:.0f}")
@@ -923,7 +956,7 @@ def main():
     if results.failures:
         return 1
     print("PASS views: LEF, DEF and GDS agree, the taps match the integration notes, the models are within "
-          f"{100 * TIMING_SHARE:.0f}% of the block at both corners, and each mode's constraints read back alike")
+          f"{100 * TIMING_SHARE:.0f}% of the block on clk and reg_clk at both corners, and each mode's constraints read back alike")
     return 0
 
 

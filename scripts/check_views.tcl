@@ -60,39 +60,59 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 puts "DROPPED_DRIVERS $dropped_drivers"
 
-# Setup at the link inputs
-# The model leaves clock uncertainty to the chip, so the figure must leave it out too.
-set period [get_property [get_clocks clk] period]
-set_clock_uncertainty -setup 0 [get_clocks clk]
-set inputs [get_ports -filter "direction == input" {sb_*}]
-set_input_delay 0 -clock clk $inputs
-foreach port $inputs {
-  foreach edge {rise fall} {
-    set path [worst_path [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1] clk]
-    if {$path eq ""} {
-      puts "SETUP [get_full_name $port] $edge none"
-      continue
+# Ports of each clock, as check_views.py lists them
+set interfaces $::env(INTERFACES)
+
+# Setup and hold at the inputs
+# The model leaves clock uncertainty to the chip, so the figures must leave it out too.
+foreach interface $interfaces {
+  lassign $interface clock input_patterns
+  set period [get_property [get_clocks $clock] period]
+  set_clock_uncertainty 0 [get_clocks $clock]
+  set inputs [get_ports -quiet -filter "direction == input" $input_patterns]
+  if {[llength $inputs]} {
+    set_input_delay 0 -clock $clock $inputs
+  }
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      set path [worst_path [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1] $clock]
+      if {$path eq ""} {
+        puts "SETUP $clock [get_full_name $port] $edge none"
+      } else {
+        puts [format "SETUP %s %s %s %.5f %s" $clock [get_full_name $port] $edge \
+          [expr {$period - [get_property $path slack]}] [get_full_name [get_property $path endpoint]]]
+      }
+      set path [worst_path [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1] $clock]
+      if {$path eq ""} {
+        puts "HOLD $clock [get_full_name $port] $edge none"
+      } else {
+        puts [format "HOLD %s %s %s %.5f %s" $clock [get_full_name $port] $edge \
+          [expr {-[get_property $path slack]}] [get_full_name [get_property $path endpoint]]]
+      }
     }
-    puts [format "SETUP %s %s %.5f %s" [get_full_name $port] $edge [expr {$period - [get_property $path slack]}] \
-      [get_full_name [get_property $path endpoint]]]
   }
 }
 
 # Clock to output
 # The model's clock-to-output arcs carry no derate, since the chip's derates scale them as any cell's, so none is applied here.
 unset_timing_derate
-set outputs [get_ports -filter "direction == output" {out_* sb_ready}]
-set_output_delay 0 -clock clk $outputs
-foreach port $outputs {
-  foreach edge {rise fall} {
-    set path [worst_path [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1] clk]
-    if {$path eq ""} {
-      puts "CLOCK_TO_OUTPUT [get_full_name $port] $edge none"
-      continue
+foreach interface $interfaces {
+  lassign $interface clock input_patterns output_patterns
+  set outputs [get_ports -quiet -filter "direction == output" $output_patterns]
+  if {[llength $outputs]} {
+    set_output_delay 0 -clock $clock $outputs
+  }
+  foreach port $outputs {
+    foreach edge {rise fall} {
+      set path [worst_path [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1] $clock]
+      if {$path eq ""} {
+        puts "CLOCK_TO_OUTPUT $clock [get_full_name $port] $edge none"
+        continue
+      }
+      set start [get_full_name [get_property $path startpoint]]
+      puts [format "CLOCK_TO_OUTPUT %s %s %s %.5f %s %d" $clock [get_full_name $port] $edge [get_property $path arrival] \
+        $start [llength [get_ports -quiet $start]]]
     }
-    set start [get_full_name [get_property $path startpoint]]
-    puts [format "CLOCK_TO_OUTPUT %s %s %.5f %s %d" [get_full_name $port] $edge [get_property $path arrival] $start \
-      [llength [get_ports -quiet $start]]]
   }
 }
 puts "DONE $corner $task"

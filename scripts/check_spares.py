@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Spare cell clusters of a revision 1.2 DEF: reach, share and tie nets, and with --start what the ECO kept."""
+
+import argparse
+import re
+import sys
+import time
+from collections import defaultdict
+
+import check_decap_fill as layout
+
+REACH_UM = 150.0
+SHARE_PCT = 3.0
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
+MAX_TIE_LOADS = 8
+SPARE_NAME = re.compile(r"^spare_c(\d+)_\S+$")
+SHOWN = 6
+
+
+def read_connections(design):
+    nets = {}
+    for words in design["sections"]["NETS"]:
+        if len(words) < 3 or words[0] != "-":
+            raise layout.CheckError(f"{design['path']}: cannot read net {' '.join(words[:4])!r}")
+        terminals = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            if index + 3 >= len(words) or words[index + 3] != ")":
+                raise layout.CheckError(f"{design['path']}: net {words[1]} has a connection that cannot be read")
+            terminals.append((words[index + 1], words[index + 2]))
+            index += 4
+        if words[index] not in ("+", ";"):
+            raise layout.CheckError(f"{design['path']}: net {words[1]} has {words[index]!r} after its connections")
+        nets[words[1]] = terminals
+    return nets
+
+
+def centre(component, lef):
+    box = layout.component_box(component, lef)
+    return ((box[0] + box[2]) / 2000, (box[1] + box[3]) / 2000)
+
+
+def fail_list(results, what, items):
+    for item in items[:SHOWN]:
+        results.fail(f"{what}: {item}")
+    if len(items) > SHOWN:
+        results.fail(f"{what}: {len(items) - SHOWN} more")
+
+
+def check(def_path, start_path, results):
+    final = layout.read_def(def_path, sections=("COMPONENTS", "NETS"))
+    components = layout.read_components(final)
+    nets = read_connections(final)
+    start_components = None
+    if start_path:
+        start_components = layout.read_components(layout.read_def(start_path, sections=("COMPONENTS",)))
+    lef = layout.load_lefs(c["master"] for c in components.values())
+
+    # Standard cells, spare cells and clusters
+    cells = {name: component for name, component in components.items()
+             if layout.kind_of(name, component["master"]) in (layout.CELL, layout.SPARE)}
+    spares = {name: component for name, component in components.items() if layout.plain(name).startswith(layout.SPARE_PREFIX)}
+    clusters = defaultdict(list)
+    misnamed = set()
+    for name, component in spares.items():
+        match = SPARE_NAME.match(layout.plain(name))
+        if not match or layout.kind_of(name, component["master"]) != layout.SPARE:
+            misnamed.add(name)
+        else:
+            clusters[match.group(1)].append(name)
+    fail_list(results, "spare names", [f"{name} ({spares[name]['master']}) is not named spare_cNN_ or is no logic cell"
+                                       for name in sorted(misnamed)])
+    ties = {name for name in spares if spares[name]["master"] in TIE_CELLS and name not in misnamed}
+    logic = set(spares) - ties - misnamed
+    cluster_of = {name: number for number, members in clusters.items() for name in members}
+    if not clusters:
+        results.fail("clusters: the DEF has no spare_cNN_ cells")
+
+    # Reach of the clusters
+    points = {}
+    for number, members in clusters.items():
+        centres = [centre(components[name], lef) for name in members]
+        points[number] = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+    worst = (0.0, None, None)
+    far = []
+    if points:
+        for name, component in cells.items():
+            x, y = centre(component, lef)
+            distance, number = min((abs(x - px) + abs(y - py), number) for number, (px, py) in points.items())
+            if distance > worst[0]:
+                worst = (distance, name, number)
+            if distance > REACH_UM:
+                far.append((distance, name))
+    if far:
+        far.sort(reverse=True)
+        results.fail(f"reach: cells beyond {REACH_UM:g} um of every cluster: {len(far)}, the farthest {far[0][1]} "
+                     f"at {far[0][0]:.1f} um")
+    results.figure("largest_distance_um", f"{worst[0]:.1f}")
+    results.figure("largest_distance_cell", f"{worst[1]} (cluster c{worst[2]})" if worst[1] else "none")
+
+    # Share
+    share = 100 * len(spares) / len(cells) if cells else 100.0
+    if share > SHARE_PCT:
+        results.fail(f"share: {len(spares)} spare and tie cells are {share:.2f}% of the {len(cells)} standard cells, "
+                     f"more than {SHARE_PCT:g}%")
+    results.figure("clusters", len(clusters))
+    results.figure("spare_cells", len(logic))
+    results.figure("tie_cells", len(ties))
+    results.figure("standard_cells", len(cells))
+    results.figure("spare_share_pct", f"{share:.2f}")
+
+    # Tie nets
+    pin_net = {}
+    for net, terminals in nets.items():
+        for terminal in terminals:
+            pin_net[terminal] = net
+
+    def way(owner, pin):
+        if owner == "PIN" or owner not in components:
+            return None
+        return lef["macros"][components[owner]["master"]]["pins"].get(pin, (None, None))[0]
+
+    untied, foreign, crowded, driven = [], [], [], []
+    tie_nets = {}
+    for name in sorted(ties):
+        for pin, (direction, use) in lef["macros"][spares[name]["master"]]["pins"].items():
+            if direction == "OUTPUT" and (name, pin) in pin_net:
+                tie_nets[pin_net[(name, pin)]] = (name, pin)
+    for net, (tie, tie_pin) in sorted(tie_nets.items()):
+        loads = [terminal for terminal in nets[net] if terminal != (tie, tie_pin)]
+        if len(loads) > MAX_TIE_LOADS:
+            crowded.append(f"{net} of {tie} has {len(loads)} loads")
+        for owner, pin in loads:
+            if owner == "PIN" or not layout.plain(owner).startswith(layout.SPARE_PREFIX):
+                foreign.append(f"{net} of {tie} reaches {'port' if owner == 'PIN' else 'cell'} {owner} {pin}")
+    for name in sorted(logic):
+        for pin, (direction, use) in lef["macros"][spares[name]["master"]]["pins"].items():
+            if use in ("POWER", "GROUND"):
+                continue
+            net = pin_net.get((name, pin))
+            if direction == "INPUT":
+                if net is None:
+                    untied.append(f"{name} {pin} is on no net")
+                    continue
+                drivers = [owner for owner, other in nets[net] if way(owner, other) == "OUTPUT"]
+                if len(drivers) != 1 or drivers[0] not in ties or cluster_of[drivers[0]] != cluster_of[name]:
+                    untied.append(f"{name} {pin} is on {net}, driven by {', '.join(drivers) or 'nothing'}, "
+                                  f"not by one tie cell of c{cluster_of[name]}")
+            elif direction == "OUTPUT" and net is not None and len(nets[net]) > 1:
+                driven.append(f"{name} {pin} drives {net} ({len(nets[net]) - 1} other pins)")
+    fail_list(results, "tied inputs", untied)
+    fail_list(results, "tie loads", crowded)
+    fail_list(results, "tie nets", foreign)
+    fail_list(results, "open outputs", driven)
+    results.figure("tie_nets", len(tie_nets))
+    results.figure("most_tie_loads", max((len(nets[net]) - 1 for net in tie_nets), default=0))
+
+    # The start's cells kept
+    if start_components is not None:
+        early = sorted(name for name in start_components if layout.plain(name).startswith(layout.SPARE_PREFIX))
+        fail_list(results, "start", [f"{name} is a spare cell in the start" for name in early])
+        lost, changed, moved = [], [], 0
+        for name, component in start_components.items():
+            if component["master"] in layout.FILLERS:
+                continue
+            now = components.get(name)
+            if now is None:
+                lost.append(name)
+            elif now["master"] != component["master"]:
+                changed.append(f"{name} is {now['master']}, was {component['master']}")
+            elif (now["x"], now["y"], now["orient"]) != (component["x"], component["y"], component["orient"]):
+                moved += 1
+        fail_list(results, "start cells kept", [f"{name} of the start is not in the final" for name in lost] + changed)
+        results.figure("start_cells_lost", len(lost))
+        results.figure("start_cells_moved", moved)
+    return len(clusters), worst[0], share
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF after the ECO")
+    parser.add_argument("--start", help="routed DEF before the ECO (revision 1.1)")
+    args = parser.parse_args()
+    started = time.time()
+    results = layout.Results()
+    summary = None
+    try:
+        summary = check(args.def_file, args.start, results)
+    except layout.CheckError as error:
+        results.fail(f"check: {error}")
+    except Exception as error:
+        results.fail(f"check: {type(error).__name__}: {error}")
+
+    results.figure("run_time_s", f"{time.time() - started:.1f}")
+    for name, value in results.figures:
+        print(f"FIGURE {name} {value}")
+    for text in results.failures:
+        print(f"FAIL {text}")
+    if results.failures or summary is None:
+        return 1
+    clusters, distance, share = summary
+    print(f"PASS spares: {clusters} clusters within {distance:.1f} um of every cell, {share:.2f}% of the cells, "
+          f"every spare input on a tie of its cluster" + (", the start's cells kept" if args.start else ""))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
