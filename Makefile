@@ -38,7 +38,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE LAYOUT_TOOL DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -101,7 +101,7 @@ $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc): $(OUT_DIR)/views
 	MODE=$* $(call LAYOUT_VIEWS_RUN,flow/sdc_views.tcl,$(OUT_DIR)/views_sdc_$*.log) > /dev/null || { tail -20 $(OUT_DIR)/views_sdc_$*.log; exit 1; }
 
 # The set for the chip: GDS, LEF, Liberty, netlist, parasitics, constraints, and per-tap currents from sign-off.
-# handoff gives revision 1.1 from the ECO layout, handoff-1.0 the release 1.0 set.
+# handoff gives revision 1.2 with its spare cell table and decap figures, handoff-1.1 and handoff-1.0 the earlier sets.
 # $(call handoff_set,LAYOUT,CHECKS,FOLDER)
 define handoff_set
 	rm -rf $(3)
@@ -115,8 +115,14 @@ define handoff_set
 	cp $(2)/grid_current/layers.csv $(3)/sfb_grid_density.csv
 endef
 
-handoff: eco-gds eco-views
-	$(call handoff_set,$(ECO_OUT),$(BUILD)/checks/eco,$(BUILD)/handoff)
+handoff: spare-gds spare-views spare-decap
+	$(call handoff_set,$(SPARE_OUT),$(BUILD)/checks/spare,$(BUILD)/handoff)
+	cp $(SPARE_OUT)/spare_cells.csv $(BUILD)/handoff/sfb_spare_cells.csv
+	cp $(SPARE_OUT)/spare_reach.csv $(BUILD)/handoff/sfb_spare_reach.csv
+	cp $(SPARE_OUT)/decap_regions.csv $(BUILD)/handoff/sfb_decap.csv
+
+handoff-1.1: eco-gds eco-views
+	$(call handoff_set,$(ECO_OUT),$(BUILD)/checks/eco,$(BUILD)/handoff_1_1)
 
 handoff-1.0: gds views
 	$(call handoff_set,$(OUT_DIR),$(BUILD)/checks,$(BUILD)/handoff_1_0)
@@ -158,7 +164,7 @@ signoff-early: $(OUT_DIR)/place.odb
 check-floorplan: $(OUT_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(OUT_DIR)/place.def
 
-CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench
+CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench spare-lock
 
 ci:
 	@passed=0; failed=0; \
@@ -168,20 +174,22 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.0 and the ECO of revision 1.1 on it, each through the command and then the project's own checks, whatever
-# the verdicts; any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
-# moves the figures.
+# Release 1.0, the ECO of revision 1.1 on it and that of revision 1.2 on revision 1.1, each through the command and
+# then the project's own checks, whatever the verdicts; any failure fails the target. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views spare-gds spare-views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); release=$$?; scripts/signoff_checks; release_own=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); eco=$$?; scripts/signoff_checks --eco; eco_own=$$?; \
-	echo "release 1.0: sign-off exit $$release, own checks exit $$release_own; revision 1.1: sign-off exit $$eco, own checks exit $$eco_own"; \
-	test $$release -eq 0 -a $$release_own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); spare=$$?; scripts/signoff_checks --spare; spare_own=$$?; \
+	echo "release 1.0: sign-off exit $$release, own checks exit $$release_own; revision 1.1: sign-off exit $$eco, own checks exit $$eco_own; revision 1.2: sign-off exit $$spare, own checks exit $$spare_own"; \
+	test $$release -eq 0 -a $$release_own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0 -a $$spare -eq 0 -a $$spare_own -eq 0
 
 clean:
-	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco
+	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/spare
 
 include eco/eco.mk
+include eco/decap_spare.mk
 
 FORCE:
 

@@ -2,6 +2,8 @@
 """Picture of a DEF of sfb: standard cells coloured by unit, the SRAMs, and the Metal5 and TopMetal1 straps."""
 
 import argparse
+import csv
+import io
 import math
 import os
 import re
@@ -24,6 +26,7 @@ COLLARS = "u_*_ram* collars"
 OTHER = "other (clock tree, buffers)"
 UNTRACED = "not traced"
 MARKED = (0, 0, 0)
+DECAP = (238, 214, 150)
 COLOURS = {
     "u_input_link": (230, 159, 0),
     "u_merge_gain": (204, 121, 167),
@@ -74,6 +77,8 @@ def parse_arguments():
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--congestion", help="global router's congestion report, drawn as red boxes")
     parser.add_argument("--mark", help="plan of an ECO stage, whose added cells are drawn on top in black")
+    parser.add_argument("--spares", help="spare cell table of revision 1.2, whose cells are drawn on top in black")
+    parser.add_argument("--decap", help="decap list of revision 1.2, whose cells are drawn under the logic")
     parser.add_argument("--cell-lef", default=CELL_LEF)
     parser.add_argument("--sram-lef-dir", default=SRAM_LEF_DIR)
     return parser.parse_args()
@@ -352,7 +357,23 @@ def read_marked(path):
     return names
 
 
-def draw(layout, masters, macros, colouring, congestion, width, title, marked=None):
+def read_placed(path, what):
+    """Cells of a table with name, master, x_um and y_um columns, and orient where it has one."""
+    text = read_text(path, what)
+    rows = list(csv.DictReader(io.StringIO(text)))
+    if not rows or not {"name", "master", "x_um", "y_um"} <= set(rows[0]):
+        raise PictureError(f"{path} has no name, master, x_um and y_um columns")
+    cells = []
+    for row in rows:
+        try:
+            cells.append((row["name"], row["master"], float(row["x_um"]), float(row["y_um"]), row.get("orient", "N"),
+                          row.get("cluster", "")))
+        except ValueError:
+            raise PictureError(f"{path}: cannot read the place of {row['name']}")
+    return cells
+
+
+def draw(layout, masters, macros, colouring, congestion, width, title, marked=None, spares=None, decaps=None):
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
     margin = 6
     scale = (width - 2 * margin) / (die_x1 - die_x0)
@@ -375,6 +396,11 @@ def draw(layout, masters, macros, colouring, congestion, width, title, marked=No
         entries.append(("congestion", CONGESTION, f"congested gcells {len(congestion)}"))
     if marked:
         entries.append(("marked", MARKED, f"cells added by the revision 1.1 patch {len(marked):,}"))
+    if decaps:
+        entries.append(("decap", DECAP, f"decap cells {len(decaps):,}"))
+    if spares:
+        clusters = len({cluster for *_, cluster in spares})
+        entries.append(("spares", MARKED, f"spare and tie cells {len(spares):,} in {clusters} clusters"))
     columns = 3
     legend_top = margin + die_height + 30
     canvas = Canvas(width, legend_top + 20 * math.ceil(len(entries) / columns) + margin)
@@ -383,6 +409,8 @@ def draw(layout, masters, macros, colouring, congestion, width, title, marked=No
     site_height = {name: box[1] for name, box in masters.items() if box[2] == ["SITE"]}
     for site, x, y, length in layout["rows"]:
         canvas.fill(*pixels((x, y, x + length, y + site_height.get(site, 3.78))), ROW_COLOUR)
+    for name, master, x, y, orient, _ in decaps or []:
+        canvas.fill(*pixels(cell_box(masters, master, x, y, orient)), DECAP)
     for unit, (name, master, x, y, orient) in colouring:
         canvas.fill(*pixels(cell_box(masters, master, x, y, orient)), COLOURS[unit])
 
@@ -406,6 +434,12 @@ def draw(layout, masters, macros, colouring, congestion, width, title, marked=No
             x0, y0, x1, y1 = pixels(cell_box(masters, master, x, y, orient))
             grow = max(0.0, 2.0 - (x1 - x0)) / 2
             canvas.fill(x0 - grow, y0 - grow, x1 + grow, y1 + grow, MARKED)
+
+    # Spare cells, at least three pixels wide
+    for name, master, x, y, orient, _ in spares or []:
+        x0, y0, x1, y1 = pixels(cell_box(masters, master, x, y, orient))
+        grow = max(0.0, 3.0 - (x1 - x0)) / 2
+        canvas.fill(x0 - grow, y0 - grow, x1 + grow, y1 + grow, MARKED)
 
     # Congestion and names
     for box in congestion or []:
@@ -447,6 +481,8 @@ def main():
         macros, fill, colouring, anonymous, rounds = classify(layout, masters)
         congestion = read_congestion(arguments.congestion) if arguments.congestion else None
         marked = read_marked(arguments.mark) if arguments.mark else None
+        spares = read_placed(arguments.spares, "spare cell table") if arguments.spares else None
+        decaps = read_placed(arguments.decap, "decap list") if arguments.decap else None
     except PictureError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
@@ -455,7 +491,7 @@ def main():
     traced = anonymous - counts[UNTRACED]
     title = (f"{layout['design']} {os.path.basename(arguments.def_path)}: {len(colouring):,} cells, "
              f"{anonymous:,} unnamed ones given the unit of their neighbours")
-    canvas = draw(layout, masters, macros, colouring, congestion, arguments.width, title, marked)
+    canvas = draw(layout, masters, macros, colouring, congestion, arguments.width, title, marked, spares, decaps)
     os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
     canvas.write_png(out)
 

@@ -1,0 +1,111 @@
+# Revision 1.2: decap and spare cells as a physical ECO on the layout of revision 1.1
+include = "signoff/sfb.limits.toml"
+name = "sfb_1_2"
+design = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/syn/sfb_synth.v"
+def = "build/spare/layout/final.def"
+gds = "build/spare/layout/sfb.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/src/constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["build/eco/src/constraints/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan version after the floorplan and stitches the chains by placement; the ECO appends the new flops to the chains"
+
+[[crossing]]
+modes = ["shift"]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+reason = "test_mode bypasses both reset synchronizers in shift, so the tester drives every reset pin straight from the port"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset is asserted asynchronously and released through sfb_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport_reg.request", "u_regport_core.core_ack", "u_regport_core.core_busy"]
+reason = "four-phase request and acknowledge of the register port, and the core's busy level, each through sfb_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport_reg.reg_alive", "u_regport_core.core_alive"]
+reason = "each domain's reset level, seen by the other side through sfb_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport_core.irq_level"]
+to = ["u_regport_reg.u_irq_sync.stage1_q"]
+reason = "the interrupt level, registered in the clk domain and taken to reg_clk through sfb_sync2, whose second flop drives reg_irq"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_mode"]
+to = ["u_mbist_mode_sync.stage1_q"]
+reason = "the test request is a level from the tester with no clock, taken into the clk domain through sfb_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport_reg.hold_addr", "u_regport_reg.hold_wdata", "u_regport_reg.hold_write"]
+to = ["u_regport_core.access_addr", "u_regport_core.access_wdata", "u_regport_core.access_write"]
+reason = "holding registers with no reset, copied by the core when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport_core.core_rdata"]
+to = ["u_regport_reg.reg_rdata"]
+reason = "read data holding register with no reset, copied by the reg_clk side when its synchronized acknowledge rises"
+
+[frozen]
+start = "build/eco/layout/final.def"
+keep = ["placement", "clock_tree", "logic", "outline", "pins", "pin_order"]
+except = ["spare_*"]
+reason = "revision 1.1 is frozen but for the spare clusters: the spare cells and their tie cells, with the tie nets, are new and take only clear filler sites"
+
+# Figures of the stage's plan (build/spare/layout/eco_plan.txt), recorded before the run: 832 spare and tie cells
+# added in 52 clusters with 208 tie nets, no cell of revision 1.1 removed, moved or resized. The router moves
+# revision 1.1 wires aside where a tie net needs their tracks, so the bound on rerouted nets is the 208 tie nets and
+# one revision 1.1 net for each of them.
+[[goal]]
+figure = "cells_added"
+max = 832
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 416
