@@ -51,10 +51,6 @@ foreach row [$block getRows] {
 }
 set rows [lsort -integer -index 1 [lsort -integer -index 0 $rows]]
 set row_count [llength $rows]
-for {set r 0} {$r < $row_count} {incr r} {
-  set occupied($r) [string repeat 0 [lindex $rows $r 2]]
-  set clear($r) [string repeat 1 [lindex $rows $r 2]]
-}
 
 # Sites of a row that overlap a span of x
 proc site_span {r x_low x_high} {
@@ -91,48 +87,6 @@ proc rows_at {y_low y_high} {
   return $found
 }
 
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach r [rows_at [$box yMin] [expr {[$box yMin] + 1}]] {
-    lassign [site_span $r [$box xMin] [$box xMax]] first last
-    mark occupied $r $first $last 1
-  }
-}
-
-# Signal Metal1 and Via1 near a site take it out of the clear ones.
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
-set signal_shapes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      if {[[$via getBottomLayer] getName] ne "Metal1"} {
-        continue
-      }
-    } elseif {[[$shape getTechLayer] getName] ne "Metal1"} {
-      continue
-    }
-    incr signal_shapes
-    set x_low [expr {[$shape xMin] - $clearance}]
-    set x_high [expr {[$shape xMax] + $clearance}]
-    foreach r [rows_at [expr {[$shape yMin] - $clearance}] [expr {[$shape yMax] + $clearance}]] {
-      lassign [site_span $r $x_low $x_high] first last
-      mark clear $r $first $last 0
-    }
-  }
-}
-
 # Runs of free clear sites, a list of {first length} for each row
 proc clear_runs {r} {
   set runs {}
@@ -146,15 +100,69 @@ proc clear_runs {r} {
   return $runs
 }
 
-set free_sites 0
-set clear_sites 0
-for {set r 0} {$r < $row_count} {incr r} {
-  incr free_sites [regexp -all {0} $occupied($r)]
-  set runs($r) [clear_runs $r]
-  foreach run $runs($r) {
-    incr clear_sites [lindex $run 1]
+# Free sites, and free sites that are clear, of every row from the database as it stands; returns the counts of free
+# sites, clear ones and signal shapes
+proc read_sites {} {
+  set block [ord::get_db_block]
+  for {set r 0} {$r < $::row_count} {incr r} {
+    set ::occupied($r) [string repeat 0 [lindex $::rows $r 2]]
+    set ::clear($r) [string repeat 1 [lindex $::rows $r 2]]
   }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach r [rows_at [$box yMin] [expr {[$box yMin] + 1}]] {
+      lassign [site_span $r [$box xMin] [$box xMax]] first last
+      mark occupied $r $first $last 1
+    }
+  }
+
+  # Signal Metal1 and Via1 near a site take it out of the clear ones.
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set signal_shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "Metal1"} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ne "Metal1"} {
+        continue
+      }
+      incr signal_shapes
+      set x_low [expr {[$shape xMin] - $::clearance}]
+      set x_high [expr {[$shape xMax] + $::clearance}]
+      foreach r [rows_at [expr {[$shape yMin] - $::clearance}] [expr {[$shape yMax] + $::clearance}]] {
+        lassign [site_span $r $x_low $x_high] first last
+        mark clear $r $first $last 0
+      }
+    }
+  }
+
+  set free_sites 0
+  set clear_sites 0
+  for {set r 0} {$r < $::row_count} {incr r} {
+    incr free_sites [regexp -all {0} $::occupied($r)]
+    set ::runs($r) [clear_runs $r]
+    foreach run $::runs($r) {
+      incr clear_sites [lindex $run 1]
+    }
+  }
+  return [list $free_sites $clear_sites $signal_shapes]
 }
+
+lassign [read_sites] free_sites clear_sites signal_shapes
 puts [format "Spares: %d filler sites, %d clear (%.1f%%), %d signal Metal1 and Via1 shapes" $free_sites $clear_sites \
   [expr {100.0 * $clear_sites / $free_sites}] $signal_shapes]
 
@@ -383,40 +391,47 @@ if {$share > $max_share} {
 set decap_widths [lmap master $decap_cells {expr {[[[ord::get_db] findMaster $master] getWidth] / $site_width}}]
 lassign $decap_widths wide narrow
 set decap_count [dict create sg13g2_decap_8 0 sg13g2_decap_4 0]
-set decap_sites 0
 set decap_rows {}
-for {set r 0} {$r < $row_count} {incr r} {
-  lassign [lindex $rows $r] x y count orient
-  foreach run $runs($r) {
-    lassign $run first length
-    set best_gate 0
-    set best_cover 0
-    set best {0 0}
-    for {set a 0} {$a * $wide <= $length} {incr a} {
-      set b [expr {($length - $a * $wide) / $narrow}]
-      set gate [expr {2 * $a + $b}]
-      set cover [expr {$a * $wide + $b * $narrow}]
-      if {$gate > $best_gate || ($gate == $best_gate && $cover > $best_cover)} {
-        set best_gate $gate
-        set best_cover $cover
-        set best [list $a $b]
+
+proc place_decaps {} {
+  set block [ord::get_db_block]
+  lassign $::decap_widths wide narrow
+  set sites 0
+  for {set r 0} {$r < $::row_count} {incr r} {
+    lassign [lindex $::rows $r] x y count orient
+    foreach run $::runs($r) {
+      lassign $run first length
+      set best_gate 0
+      set best_cover 0
+      set best {0 0}
+      for {set a 0} {$a * $wide <= $length} {incr a} {
+        set b [expr {($length - $a * $wide) / $narrow}]
+        set gate [expr {2 * $a + $b}]
+        set cover [expr {$a * $wide + $b * $narrow}]
+        if {$gate > $best_gate || ($gate == $best_gate && $cover > $best_cover)} {
+          set best_gate $gate
+          set best_cover $cover
+          set best [list $a $b]
+        }
       }
-    }
-    set site $first
-    foreach master $decap_cells number $best width $decap_widths {
-      for {set i 0} {$i < $number} {incr i} {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] decap_${r}_$site]
-        $inst setOrient $orient
-        $inst setLocation [expr {$x + $site * $site_width}] $y
-        $inst setPlacementStatus FIRM
-        dict incr decap_count $master
-        lappend decap_rows [list [$inst getName] $master [microns [expr {$x + $site * $site_width}]] [microns $y]]
-        incr site $width
+      set site $first
+      foreach master $::decap_cells number $best width $::decap_widths {
+        for {set i 0} {$i < $number} {incr i} {
+          set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] decap_${r}_$site]
+          $inst setOrient $orient
+          $inst setLocation [expr {$x + $site * $::site_width}] $y
+          $inst setPlacementStatus FIRM
+          dict incr ::decap_count $master
+          lappend ::decap_rows [list [$inst getName] $master [microns [expr {$x + $site * $::site_width}]] [microns $y]]
+          incr site $width
+        }
       }
+      incr sites $best_cover
     }
-    incr decap_sites $best_cover
   }
+  return $sites
 }
+set decap_sites [place_decaps]
 puts "Spares: decap [dict get $decap_count sg13g2_decap_8] x decap_8 and [dict get $decap_count sg13g2_decap_4] x decap_4,\
   $decap_sites of $clear_sites clear sites"
 
@@ -445,13 +460,6 @@ close $file
 set file [open $out_dir/spare_cells.csv w]
 puts $file "name,master,cluster,x_um,y_um,orient"
 foreach row $spare_rows {
-  puts $file [join $row ,]
-}
-close $file
-
-set file [open $out_dir/decap_cells.csv w]
-puts $file "name,master,x_um,y_um"
-foreach row $decap_rows {
   puts $file [join $row ,]
 }
 close $file
@@ -586,6 +594,40 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
 }
+
+# Wires that the router moved aside can leave more filler sites clear. Decap takes those too, and the router and the
+# antenna check run once more over them. The flow's filler removal would take the decap cells as well, since they are
+# spacers too.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $filler_cells} {
+    odb::dbInst_destroy $inst
+  }
+}
+lassign [read_sites] free_after clear_after
+set late_sites [place_decaps]
+incr decap_sites $late_sites
+puts "Spares: the route left $clear_after clear filler sites, and decap takes $late_sites of them"
+filler_placement $filler_cells
+check_placement
+global_connect
+detailed_route -output_drc $out_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+set violations [detailed_route_num_drvs]
+check_antennas -report_file $out_dir/eco_antennas.rpt
+set antenna_nets [ant::antenna_violation_count]
+puts "Spares: after the late decap, $violations router violations, $antenna_nets antenna nets"
+
+set file [open $out_dir/eco_plan.txt a]
+puts $file "decap_late_sites $late_sites"
+puts $file "decap_8_final [dict get $decap_count sg13g2_decap_8]"
+puts $file "decap_4_final [dict get $decap_count sg13g2_decap_4]"
+puts $file "decap_sites_final $decap_sites"
+close $file
+set file [open $out_dir/decap_cells.csv w]
+puts $file "name,master,x_um,y_um"
+foreach row $decap_rows {
+  puts $file [join $row ,]
+}
+close $file
 
 # New cells take the placed state of the rest.
 foreach inst [$block getInsts] {
