@@ -72,7 +72,7 @@ $(1): $(OUT_DIR)/$(1).odb
 $(OUT_DIR)/$(1).inputs.sha256: $(2) FORCE
 	$$(call content_stamp,$$@,$(2) flow/$(1).tcl $(FLOW_SHARED) $(SDC_FILES),$(LAYOUT_VERSION) $(SYN_PARAMETERS))
 
-$(OUT_DIR)/$(1).odb: $(OUT_DIR)/$(1).inputs.sha256 $(2)
+$(OUT_DIR)/$(1).odb: $(OUT_DIR)/$(1).inputs.sha256
 	$$(call LAYOUT_RUN,flow/$(1).tcl,$(OUT_DIR)/$(1).log,$(OUT_DIR)/$(1).run.json) > /dev/null || { tail -30 $(OUT_DIR)/$(1).log; exit 1; }
 endef
 
