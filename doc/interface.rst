@@ -375,7 +375,7 @@ Interrupt level
    * - a write of ``IRQ_ENABLE`` in the same cycle as a bit sets
      - the new enables apply to the new bits in that cycle
 
-To hold the falling bound, a register access (and any access refused in its decode cycle) is acknowledged one ``clk`` cycle after its register write takes effect; in revision 1.0 it was acknowledged in the same cycle. The interrupt level leaves its register in the same ``clk`` edge as the write's effect, so it crosses one ``clk`` cycle ahead of the acknowledge, and both pass two-flop synchronizers on the same ``reg_clk`` edges. The constraints bound the interrupt's crossing to half the delay allowed to the acknowledge's, so the order holds in the layout (``constraints/crossings.sdc`` after the patch).
+A register access (and any access refused in its decode cycle) is acknowledged one ``clk`` cycle after its register write takes effect; in revision 1.0 it was acknowledged in the same cycle. The interrupt level leaves its register in the same ``clk`` edge as the write's effect, so it crosses one ``clk`` cycle ahead of the acknowledge, and the constraints bound the interrupt's crossing to half the delay allowed to the acknowledge's (``constraints/crossings.sdc`` after the patch). The falling bound itself rests on the acknowledge's extra ``reg_clk`` stage: ``reg_irq`` is the second flop of its synchronizer, while ``reg_ack`` is registered one edge after the second flop of its own. Each first flop takes a change at the first or the second ``reg_clk`` edge after it, so ``reg_irq`` has changed by the edge where ``reg_ack`` rises even without the lead, which then serves as margin that the ports do not show (``tb/README.rst`` of the patched bench, the mutants of revision 1.1).
 
 Resets
 ~~~~~~

@@ -118,3 +118,20 @@ max = 80
 [[goal]]
 figure = "nets_rerouted"
 max = 958
+
+# The bench again with the latency model of sfb_sync2 (tb/README.rst after the patch), run by the coverage check.
+# input_errors stays out, because its same-cycle sweep needs the fixed latency of the zero-delay synchronizer.
+[[extra_bench]]
+top = "sfb_tb"
+files = ["build/eco/src/tb/sfb_tb_pkg.sv", "build/eco/src/tb/sfb_tb.sv"]
+defines = ["SFB_SYNC2_LATENCY_MODEL"]
+plusargs = [
+  "+verilator+seed+11 +seed=11 +test=stop",
+  "+verilator+seed+12 +seed=12 +test=stop",
+  "+verilator+seed+13 +seed=13 +test=stop",
+  "+verilator+seed+11 +seed=11 +test=registers",
+  "+verilator+seed+12 +seed=12 +test=registers",
+  "+verilator+seed+11 +seed=11 +test=mbist",
+  "+verilator+seed+11 +seed=11 +test=full_load",
+  "+verilator+seed+11 +seed=11 +test=resets +cold_start"
+]

@@ -80,6 +80,23 @@ from = ["u_regport_core.core_rdata"]
 to = ["u_regport_reg.reg_rdata"]
 reason = "read data holding register with no reset, copied by the reg_clk side when its synchronized acknowledge rises"
 
+# The bench again with the latency model of sfb_sync2 (tb/README.rst after the patch), run by the coverage check.
+# input_errors stays out, because its same-cycle sweep needs the fixed latency of the zero-delay synchronizer.
+[[extra_bench]]
+top = "sfb_tb"
+files = ["build/eco/src/tb/sfb_tb_pkg.sv", "build/eco/src/tb/sfb_tb.sv"]
+defines = ["SFB_SYNC2_LATENCY_MODEL"]
+plusargs = [
+  "+verilator+seed+11 +seed=11 +test=stop",
+  "+verilator+seed+12 +seed=12 +test=stop",
+  "+verilator+seed+13 +seed=13 +test=stop",
+  "+verilator+seed+11 +seed=11 +test=registers",
+  "+verilator+seed+12 +seed=12 +test=registers",
+  "+verilator+seed+11 +seed=11 +test=mbist",
+  "+verilator+seed+11 +seed=11 +test=full_load",
+  "+verilator+seed+11 +seed=11 +test=resets +cold_start"
+]
+
 [frozen]
 start = "build/eco/layout/final.def"
 keep = ["placement", "clock_tree", "logic", "outline", "pins", "pin_order"]
