@@ -47,6 +47,12 @@ spare-image: $(SPARE_OUT)/final.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(SPARE_OUT)/final.def --spares $(SPARE_OUT)/spare_cells.csv \
 	  --decap $(SPARE_OUT)/decap_cells.csv --out $(SPARE_OUT)/final_units.png
 
-# The M1.b trial: the release layout's fill with decap cells ahead of the filler cells, before the detailed route
-decap-trial: $(OUT_DIR)/route.odb
-	TRIAL_DIR=$(BUILD)/trial_decap $(call LAYOUT_RUN,eco/decap_trial.tcl,$(BUILD)/trial_decap/trial.log,$(BUILD)/trial_decap/trial.run.json)
+# The M1.b trials on release 1.0: decap cells ahead of the filler cells in the fill before the detailed route, and
+# decap cells in every filler run of four sites or more of the routed layout, each merged to GDS for the kit's DRC
+# (runs/12_decap_trial.rst gives the command)
+decap-trial: $(OUT_DIR)/route.odb $(OUT_DIR)/final.odb
+	mkdir -p $(BUILD)/trial_decap $(BUILD)/trial_decap_routed
+	TRIAL_DIR=$(BUILD)/trial_decap $(call LAYOUT_RUN,eco/decap_trial.tcl,$(BUILD)/trial_decap/decap_trial.log,$(BUILD)/trial_decap/decap_trial.run.json) > /dev/null
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/trial_decap/decap_trial.def --out $(BUILD)/trial_decap/sfb_decap.gds
+	TRIAL_DIR=$(BUILD)/trial_decap_routed $(call LAYOUT_RUN,eco/decap_trial_routed.tcl,$(BUILD)/trial_decap_routed/decap_routed.log,$(BUILD)/trial_decap_routed/decap_routed.run.json) > /dev/null
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/trial_decap_routed/decap_routed.def --out $(BUILD)/trial_decap_routed/sfb_decap_routed.gds

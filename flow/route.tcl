@@ -199,7 +199,8 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 20
 check_placement
 global_connect
 
-# Filler cells only: decap cells break M1.b beside the rails.
+# Filler cells only, as released. Decap cells placed here pass the kit's DRC (runs/12_decap_trial.rst), and revision
+# 1.2 adds them to the routed layout.
 filler_placement $filler_cells
 check_placement
 global_connect

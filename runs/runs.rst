@@ -232,6 +232,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - not counted
      - 0
      - 475,727
+   * - ``12_decap_trial`` (decap in the release fill, two trials)
+     - f175098
+     - trial layouts through the kit's DRC deck: A (decap before the route) no new marker, B (decap into the routed layout) 11,258 M1.b
+     - not timed
+     -
+     -
+     - 0
+     - 0 (A), 11,368 (B)
+     - 473,439
 
 ``signoff.csv`` holds the figures of release 1.0 (``sfb``) from the whole ``10_readback`` run with the congestion ECO (commit 2f75505), which the ``11_revision_1_1`` run found again, and those of revision 1.1 (``sfb_1_1``) from that run, written by the sign-off command's ``--record``.
 
