@@ -39,7 +39,7 @@ $(SPARE_OUT)/decap_regions.csv: $(SPARE_OUT)/final.odb eco/decap_figures.py
 	python3 eco/decap_figures.py --decap $(SPARE_OUT)/decap_cells.csv --def $(SPARE_OUT)/final.def --out $@
 
 # The locked limits of revision 1.2, for CI
-spare-lock:
+spare-lock: eco-sources
 	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --only lock --out $(BUILD)/signoff/spare_lock
 
 # The layout of revision 1.2 by unit, with the spare clusters and the decap cells drawn on top
