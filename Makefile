@@ -38,7 +38,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE LAYOUT_TOOL DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: check-bad all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -163,6 +163,10 @@ signoff-early: $(OUT_DIR)/place.odb
 
 check-floorplan: $(OUT_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(OUT_DIR)/place.def
+
+# Each own check on the input that it must fail on, after make signoff (some inputs derive from its layouts)
+check-bad:
+	scripts/signoff_checks --bad
 
 CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench spare-lock
 

@@ -238,7 +238,7 @@ Revision 1.1
 Bad inputs
 ----------
 
-``scripts/signoff_checks --bad`` runs each script on an input that it must fail on, and passes only when each fails for the expected reason. The inputs are small files in ``tests/cases/bad/``, apart from the clock report's.
+``make check-bad`` (``scripts/signoff_checks --bad``, with the layout tool that the make include names) runs each script on an input that it must fail on, and passes only when each fails for the expected reason. The inputs are small files in ``tests/cases/bad/``, apart from the clock report's.
 
 .. list-table::
    :header-rows: 1
