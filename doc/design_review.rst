@@ -177,3 +177,48 @@ Revision 1.1 (``reg_irq``, ``EVENT`` and ``IRQ_ENABLE``, made as a functional EC
      - minor
      - The ECO claims unchanged placement, not unchanged metal. It removes the wires of the nets whose pins changed, and the frozen check counts every rerouted net against a bound recorded before the run.
      - the frozen check's figures (``runs/11_revision_1_1.rst``)
+
+Revision 1.2
+------------
+
+Revision 1.2 (decap and spare cells, made as a physical ECO on the revision 1.1 layout) was reviewed from its plan before the stage was written. The stage and its figures are in ``doc/floorplan.rst`` (Revision 1.2) and the run is recorded in ``runs/13_revision_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The frozen check compares only cells with signal pins, so decap and filler cells never appear in it. An exception that names them matches no change and fails the check, and the table has a single reason.
+     - serious
+     - ``spare_*`` is the one exception, with one reason. ``scripts/check_decap_fill.py`` shows that no filler was removed outside a decap or spare footprint and that no site is left empty.
+     - sign-off's frozen check on the 1.2 layout, and the decap-fill check, which fails on a layout with one filler removed (``scripts/signoff_checks --bad``)
+   * - F2
+     - A square grid at a 150 um pitch puts 72 to 87 clusters over the rows. At 15 spare and 5 tie cells each that is 3.5% to 4.3% of 30,634 cells, over the 3% cap.
+     - serious
+     - The pattern follows the bands: two staggered rows a band, placed so that a band's edges and middle line are reached alike, and a greedy cover for the open ends and the spine's gaps, 52 clusters in all. Tie cells count toward the cap, and a cluster is 12 spare and 4 tie cells (2.64%).
+     - ``scripts/check_spares.py`` on the 1.2 layout, with the largest distance from a cell to a cluster and the share
+   * - F3
+     - A spare scan flop needs 35 contiguous sites. A revision 1.1 Metal1 wire over them becomes a short or a spacing marker, or a reroute outside the recorded bound.
+     - serious
+     - Spare cells take only clear sites, by the same query as decap, and their reroutes count in the same bound.
+     - DRC and routing checks on the 1.2 layout, and the frozen figures against the recorded bound
+   * - F4
+     - ``nets_rerouted`` counts every net whose shapes differ, new nets included, so about 200 tie nets exceed a bound set for decap reroutes alone.
+     - minor
+     - The goal is the tie-net count plus a bound on rerouted revision 1.1 nets, both recorded before the run.
+     - the frozen figures in ``runs/13_revision_1_2.rst``
+   * - F5
+     - With 4- and 7-site cells a 6-site run holds 4 sites of decap, so a fill target of 90% of the area is unreachable, and counted in decap footprints any fill meets it.
+     - minor
+     - The target is that no run of four or more clear sites holds filler alone, counted in sites, and the decap is given in nF with its droop.
+     - ``scripts/check_decap_fill.py`` on the 1.2 layout, which fails on the revision 1.1 layout (``scripts/signoff_checks --bad``)
+   * - F6
+     - The kit's gate oxide differs between the nmos and the pmos, and the pmos is 70% of a decap's gate, so an nmos-only figure reads about 9% low.
+     - minor
+     - The capacitance is worked out per device type, from the process specification's thickness for each well, and marked as an oxide-capacitance upper bound.
+     - the derivation in ``doc/floorplan.rst`` (Revision 1.2, Decap)

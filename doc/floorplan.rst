@@ -187,3 +187,77 @@ Pictures and the spine study
 ``scripts/layout_picture.py`` draws the DEF of any stage as a PNG about 900 pixels wide (``make image`` for the final layout, ``make image-congestion`` for the placement with the global router's overflowing gcells as red boxes). Standard cells take the colour of their unit, the 15 SRAMs are filled grey-blue with their wrapper's name, the Metal5 straps are thin dark lines and the TopMetal1 straps blue outlines. Fill cells, the rails and the signal wires are not drawn. Synthesis keeps hierarchical names only for flops, clock gates and the wrappers' tie cells, so about 21,000 cells have a bare name such as ``_22662_``. The script gives each of them the unit that most of its neighbours carry, one ring of neighbours per round, leaving out nets of more than 32 cells and the clock, reset and scan pins. Tried by hiding the names of a fifth of the named cells (nearly all flops), 86% got their own unit back and most others went to the unit next door. The borders between units are therefore approximate and the legend's counts are estimates.
 
 ``scripts/spine_crossings.py`` (``make spine-crossings``) counts the nets whose pins lie on both sides of a line through the spine, by the units of the driver and the sinks, with the same kind of unit guess. It is a study of the placement, not a check.
+
+Revision 1.2: decap and spare cells
+-----------------------------------
+
+Revision 1.2 puts decap cells and clusters of spare cells into the filler sites of the routed revision 1.1 layout. Nothing of revision 1.1 moves, and the stage (``eco/decap_spare.tcl``, ``make spare-layout``) only removes fill, places the new cells and routes the new tie nets.
+
+Clear sites
+~~~~~~~~~~~
+
+A decap cell has wide Metal1 fingers from both rails into the cell, and a spare cell has its own pins, so neither may go where a routed signal wire of revision 1.1 runs through a filler site on Metal1 or lands a Via1 there. We call a filler site clear when no Metal1 or Via1 shape of a signal net lies within 0.22 um of the site's box (0.48 x 3.78 um). That is the kit's Metal1 spacing for a line wider than 0.3 um with a parallel run over 1.0 um (*SG13G2 Layout Rules*, section 5.16 "Metal1", rule M1.e), which the decap fingers (0.725 um and 0.935 um wide) need, against 0.18 um (M1.b) for narrow lines. The stage finds the clear sites by query of the routed database before it changes anything. On the revision 1.1 layout it reads 149,648 signal Metal1 and Via1 shapes, and of the 405,892 filler sites 328,444 are clear (80.9%). The own check ``scripts/check_decap_fill.py`` reads the same rule from the DEF, with the Metal1 patches that the database query does not return, and counts the same 328,444.
+
+Decap
+~~~~~
+
+The kit's ``sg13g2_decap_8`` (7 sites) and ``sg13g2_decap_4`` (4 sites) each hold one low-voltage PMOS and one NMOS as MOS capacitors between VDD and VSS, 1 um long. The gate areas come from the kit's cell netlists and the oxide thicknesses from *SG13G2 Process Specification*, section 2.16 "Layer Thickness Values" (target ``TGOXNW`` 2.45 nm for the PMOS in NWell and ``TGOXPW`` 2.65 nm for the NMOS in PWell, with a permittivity of 3.9 as in its section 4 "Attachment A: Measurement Conditions"). The capacitance below is the oxide capacitance of the drawn gate, C = 3.9 eps0 A / tox. It is an upper bound, because poly depletion and the inversion layer put capacitance in series, and a small-signal simulation of the cells with the kit's models at 1.2 V gave 91% of it (35.5 fF for a ``decap_8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - PMOS gate
+     - NMOS gate
+     - PMOS
+     - NMOS
+     - upper bound
+   * - ``sg13g2_decap_8``
+     - 2 x 1.00 x 1 um
+     - 2 x 0.42 x 1 um
+     - 28.19 fF
+     - 10.95 fF
+     - 39.13 fF
+   * - ``sg13g2_decap_4``
+     - 1 x 1.00 x 1 um
+     - 1 x 0.42 x 1 um
+     - 14.09 fF
+     - 5.47 fF
+     - 19.57 fF
+
+Each run of clear sites that the spare cells leave free takes the mix of the two cells with the most gate, and then the most sites, so no run of four or more clear sites is left with filler alone. A ``decap_8`` has twice the gate of a ``decap_4`` in 7 sites against 8, so a run of 8 sites takes one ``decap_8`` and a run of 12 takes a ``decap_8`` and a ``decap_4``.
+
+The peak workload of revision 1.1 draws 31.25 mW at 1.2 V, so one ``clk`` cycle of 7.272 ns takes Q = P T / V = 189.4 pC. If the block's decap alone supplied that charge, the supply would droop by Q / C. For scale, all of the 1.1 filler area as ``decap_8`` would be 57,984 cells, 2.27 nF and 83 mV. Before the route the stage places 35,575 ``decap_8`` and 15,377 ``decap_4`` in 310,533 sites. The route moves some revision 1.1 wires aside and leaves two more runs of 13 clear sites at the spine, which take six more ``decap_4`` after it. The block then holds 35,575 ``decap_8`` and 15,383 ``decap_4`` in 310,557 sites, which is 1.693 nF and a droop of 112 mV (9.3% of the supply), in the whole sign-off run of ``runs/13_revision_1_2.rst``. A layout that places decap before its detailed route, as the trial on release 1.0 did (``runs/12_decap_trial.rst``), takes 51,869 ``decap_8`` and 5,758 ``decap_4`` (2.14 nF), because the router then keeps its Metal1 off them. Revision 1.2 keeps the routed wires of revision 1.1 and gets 79% of that. The grid and the package deliver most of each cycle's charge and the logic's own capacitance is not counted, so the figure tells the chip how much decoupling it must add over the block rather than what the block will see. ``eco/decap_figures.py`` gives the decap by region for the chip (``doc/integration.rst``).
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds what a small late fix of this block would use: two scan flops of the block's own master ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_a21oi_1``, and one ``sg13g2_buf_4``, the clock tree's leaf master, so that a later change can hang its flops on a leaf of their own. Their 29 inputs, flop clocks, resets, scan enables and scan inputs included, are tied low by four ``sg13g2_tielo`` cells of at most eight loads each, and every output is left open. A spare flop therefore holds its reset value, and it is on no scan chain. The 16 cells take 144 sites (69 um of row).
+
+Every standard cell must lie within 150 um (Manhattan) of a cluster's centre, and the spare and tie cells may take at most 3% of the placed cells, which allows about 58 clusters of 16. The points follow the bands. Two staggered rows of points in a band of height h, at a distance d inside its edges and a pitch P, reach a cell on the band's edge within d + P/2 and one on its middle line within h/2 - d + P/4. Both equal the reach R when d = (h - R)/3 and P = 2 (R - d). We plan with R = 140 um, which leaves 10 um for the spread of a cluster's cells around its point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - rows inside the edges
+     - columns
+     - pitch
+     - points
+   * - lower band (R4 to R3)
+     - 287.28 um
+     - 49.09 um
+     - 10
+     - 177.6 um
+     - 20
+   * - upper band (R2 to R1)
+     - 327.84 um
+     - 62.61 um
+     - 12
+     - 148.0 um
+     - 24
+
+The band rows leave 1,445 cells out of reach beside the open ends of the macro rows (the south-west corner beside R4, the west channel, the east ends of R2 and R3) and in the spine's gaps. A greedy cover on 10 um bins of those cells adds eight points, each where it reaches the most of them. Each cluster's cells then go into the clear sites nearest its point, the widest first, with every cell of revision 1.1 fixed. On the revision 1.1 layout that gives 52 clusters of 832 cells (624 spare and 208 tie cells), 2.64% of the 31,466 standard cells, with every cell within 145.4 um of a cluster's centre and a cluster's cells at most 55 um from it.
+
+For a metal-only change the stage also lists, for each cluster, the nearest ``clk`` leaf, ``reg_clk`` leaf, scan-enable net and reset nets of either clock that have room for one more load, with the distance from the cluster's centre to the nearest pin of that net (``spare_reach.csv`` in the hand-off set). The ``clk`` leaf, scan-enable net and ``clk`` reset are within 268 um of every cluster. The ``reg_clk`` nets serve only the register port in the lower band's west end, so they are up to 1,760 um away.

@@ -6,7 +6,7 @@ This page is for the chip team that places ``sfb`` twice on the payload processo
 Hand-off set
 ------------
 
-``make handoff`` rebuilds the set of revision 1.1, from the ECO layout, into ``build/handoff/``, and ``make handoff-1.0`` the set of release 1.0 into ``build/handoff_1_0/``. Both need a ``make signoff`` run first, because the per-tap currents come from the sign-off run's grid analysis. The files are the same for both revisions, and those of revision 1.1 have ``reg_irq``.
+``make handoff`` rebuilds the set of revision 1.2, from its layout, into ``build/handoff/``. ``make handoff-1.1`` writes the set of revision 1.1 into ``build/handoff_1_1/`` and ``make handoff-1.0`` that of release 1.0 into ``build/handoff_1_0/``. Each needs a ``make signoff`` run first, because the per-tap currents come from the sign-off run's grid analysis. The files below are in every set, those of revisions 1.1 and 1.2 have ``reg_irq``, and revision 1.2 adds the spare and decap tables (Revision 1.2, below).
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +246,163 @@ Revision 1.1 adds the interrupt output ``reg_irq`` and is made as a functional E
      - 1.997 and 0.868 ns
 
 ``reg_irq`` is a level on ``reg_clk`` from a flop through a port buffer. Its budget is half the ``reg_clk`` period outside the block (20 ns), which leaves 18.0 ns of slack at the slow corner. Its register sits 0.005 ns from the mean ``reg_clk`` arrival. The chip should ignore it while ``test_mode`` is high, since it carries scan data in shift.
+
+Revision 1.2
+------------
+
+Revision 1.2 adds decap cells and 52 clusters of spare cells to the routed layout of revision 1.1 (``doc/floorplan.rst``, Revision 1.2). Function, ports, registers, constraints and timing intent are those of revision 1.1, and no cell of revision 1.1 moved or changed master. Its hand-off set adds three tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``sfb_spare_cells.csv``
+     - every spare and tie cell: name, master, cluster, lower-left corner in um, orientation
+   * - ``sfb_spare_reach.csv``
+     - for each cluster, the nearest ``clk`` leaf, ``reg_clk`` leaf, scan-enable net and reset net of each clock that has room for one more load, with its distance from the cluster's centre
+   * - ``sfb_decap.csv``
+     - decap cells and capacitance by region (macro rows R1 to R4 and the zones between them, by sixths of the width), and the block's total
+
+Decap
+~~~~~
+
+The block holds 35,575 ``sg13g2_decap_8`` and 15,383 ``sg13g2_decap_4`` cells between VDD and VSS, 1.693 nF by the oxide-capacitance upper bound (about 91% of that by simulation of the cells). One ``clk`` cycle at the peak workload takes 189.4 pC (31.25 mW at 1.2 V over 7.272 ns). If the block's decap alone supplied that charge, the supply would droop by 112 mV, so the chip's grid, package and its own decoupling must carry most of each cycle's charge. The decap leaks 34 uW at the typical corner, which the power, drop and current figures of revision 1.2 include. Decap sits wherever the logic and its wires leave room:
+
+.. list-table:: Decap by region, pF (``sfb_decap.csv``)
+   :header-rows: 1
+
+   * - region
+     - x 0 to W/6
+     - W/6 to W/3
+     - W/3 to W/2
+     - W/2 to 2W/3
+     - 2W/3 to 5W/6
+     - 5W/6 to W
+     - total
+   * - R1 (north macro row)
+     - 52
+     - 0
+     - 0
+     - 0
+     - 0
+     - 36
+     - 88
+   * - R2 to R1 (upper band)
+     - 133
+     - 79
+     - 125
+     - 112
+     - 57
+     - 84
+     - 590
+   * - R2
+     - 51
+     - 0
+     - 0
+     - 0
+     - 0
+     - 31
+     - 82
+   * - R3 to R2 (spine)
+     - 7
+     - 0
+     - 0
+     - 0
+     - 2
+     - 6
+     - 15
+   * - R3
+     - 47
+     - 0
+     - 4
+     - 0
+     - 22
+     - 62
+     - 134
+   * - R4 to R3 (lower band)
+     - 162
+     - 62
+     - 71
+     - 74
+     - 135
+     - 199
+     - 702
+   * - R4 (south macro row)
+     - 66
+     - 0
+     - 0
+     - 0
+     - 0
+     - 16
+     - 81
+   * - all
+     - 517
+     - 141
+     - 199
+     - 186
+     - 216
+     - 434
+     - 1693
+
+The bands between the macro rows hold about four fifths of it. The macro rows hold decap only at their ends, and the spine (R3 to R2) only in its gaps.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Every standard cell lies within 150 um of a cluster's centre. A cluster holds two scan flops with reset (``sg13g2_sdfrbpq_1``), two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_a21oi_1``, one ``sg13g2_buf_4`` (the clock tree's leaf master) and four ``sg13g2_tielo``. Every spare input sits on one of the cluster's tie nets (``spare_cNN_tieK``) and every spare output is open, so each spare flop holds 0 under its reset and is on no scan chain. A change that uses spares keeps every base layer:
+
+1. Take the cluster nearest the logic to change from ``sfb_spare_cells.csv``.
+2. Cut the inputs that the change needs off their tie net, and wire them and the outputs to the logic, on the metal and via layers only. A tie net may keep any of its loads.
+3. Give a spare flop its clock from the ``clk`` or ``reg_clk`` leaf of ``sfb_spare_reach.csv``, or hang it on the cluster's ``sg13g2_buf_4`` as a leaf of its own fed from a parent net with room, its reset from the reset net listed for its clock, and its scan enable from the listed scan-enable net. Its scan input can stay tied, and the chain checks then name it as an exclusion.
+4. Route the changed nets incrementally, and sign off with a frozen table that keeps ``base_layers`` (the same cells in the same places, fill and decap too), so that only metal and via masks change.
+
+A change that needs new cells rather than spares must take sites from decap cells, since only 88,107 filler sites of one to three sites are left.
+
+Changes in revision 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of revision 1.1 come from the whole ``make signoff`` run on commit af0bca1 (``runs/11_revision_1_1.rst``) and those of revision 1.2 from the whole run recorded in ``runs/13_revision_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1.1
+     - revision 1.2
+   * - standard cells
+     - 30,634, 475,727 um2
+     - 31,466, 488,841 um2: 832 spare and tie cells added in 52 clusters, none removed, moved or resized
+   * - decap
+     - none
+     - 35,575 ``decap_8`` and 15,383 ``decap_4`` in 310,557 sites, 1.693 nF (upper bound)
+   * - filler sites
+     - 405,892
+     - 88,107
+   * - nets
+     - 31,109
+     - 31,317: 208 tie nets added, 109 nets of revision 1.1 rerouted with short Metal2 jogs
+   * - pins, registers, scan chains
+     - 158 pins, chains of 487 (x7) and 96
+     - unchanged; the 104 spare flops are on no chain
+   * - worst setup slack, slow corner
+     - +0.282 ns
+     - +0.281 ns
+   * - worst hold slack, fast corner
+     - +0.092 ns
+     - +0.092 ns
+   * - power at the peak workload
+     - 31.25 mW (leakage 7 uW)
+     - 31.29 mW (leakage 42 uW, 34 uW of it decap)
+   * - static drop at 1.25 times the peak power
+     - 0.229% VDD, 0.305% VSS
+     - 0.226% VDD, 0.294% VSS
+   * - largest tap current at 1.25 times
+     - 8.44 mA
+     - 8.37 mA
+   * - ``clk`` insertion, slow and fast
+     - 1.997 and 0.868 ns
+     - 1.998 and 0.868 ns
+   * - Metal1 density of the die
+     - 26.1%
+     - 35.6%

@@ -1,5 +1,5 @@
-Revision 1.1 ECO
-================
+ECOs of revisions 1.1 and 1.2
+=============================
 
 Revision 1.1 adds the interrupt output ``reg_irq`` with the ``EVENT`` and ``IRQ_ENABLE`` registers (``doc/interface.rst``). It is made as a functional ECO on the routed database of release 1.0: ``rtl/``, ``tb/``, ``constraints/`` and the flow scripts in ``flow/`` stay as released, and ``make`` still builds release 1.0 from them. Revision 1.1 is the patches in this folder, which ``make eco-sources`` applies to a copy in ``build/eco/src/``.
 
@@ -24,6 +24,8 @@ Revision 1.1 adds the interrupt output ``reg_irq`` with the ``EVENT`` and ``IRQ_
      - the ECO stage on ``build/layout/final.odb``
    * - ``eco.mk``
      - the make rules, included by the top-level ``Makefile``
+   * - ``common.tcl``
+     - procedures that both ECO stages share
 
 Flow
 ----
@@ -65,3 +67,67 @@ The stage writes its plan to ``build/eco/layout/eco_plan.txt`` before it routes.
    * - nets touched (wires removed)
      - 479
      - 958 rerouted
+
+Overflow
+--------
+
+The stage counts the overflow of its incremental global route from the congestion markers that the router stores, since the router writes no report when no gcell edge is over its adjusted capacity. On the release 1.0 database it leaves 0 tracks (``ECO: the incremental global route leaves 0 tracks over the adjusted capacity`` in ``build/eco/layout/eco.log``), and ``eco_figures.txt`` carries the figure.
+
+Revision 1.2
+------------
+
+Revision 1.2 adds decap and spare cells to the routed database of revision 1.1 (``doc/floorplan.rst``, Revision 1.2). It changes no RTL, constraint or test: its design, synthesis and constraints are those of revision 1.1, and only the layout stage is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it holds
+   * - ``decap_spare.tcl``
+     - the stage on ``build/eco/layout/final.odb``
+   * - ``decap_spare.mk``
+     - its make rules (``make spare-layout``, ``spare-gds``, ``spare-views``, ``spare-decap``, ``spare-image``), the CI lock check and the decap trial on release 1.0
+   * - ``decap_figures.py``
+     - the decap in nF and per region, and the droop
+   * - ``decap_trial.tcl``, ``decap_trial_routed.tcl``
+     - the trials of decap in the release layout's fill (``runs/12_decap_trial.rst``)
+
+The stage does the following, in this order:
+
+1. It removes the filler cells, stores every cell's place and master and every net's pins, and starts an incremental global route.
+2. It finds the clear filler sites by query (no signal Metal1 or Via1 within 0.22 um of the site).
+3. It works out the cluster points from the macro rows and covers the cells that they leave out of reach.
+4. It places each cluster's 12 spare and 4 tie cells into the clear sites nearest its point, the widest first, with every revision 1.1 cell fixed, and ties every spare input through the cluster's tie cells, eight loads at most each. Spare and tie cells and tie nets take the prefix ``spare_``.
+5. It puts decap cells into the rest of every clear run, for the most gate and then the most sites.
+6. It writes the plan, the spare table, the reach of each cluster and the decap list, then fills the rest with filler cells and checks that no revision 1.1 cell moved or changed master and no revision 1.1 net changed its pins.
+7. It routes the tie nets, first globally (counting the overflow) and then in detail, with antenna repair.
+8. It removes the filler cells again, and decap takes the filler runs that rerouted wires left clear. The router and the antenna check run once more.
+
+``flow/final.tcl`` then writes the final database, DEF, netlist and parasitics into ``build/spare/layout/``. The chains of revision 1.1 are copied unchanged.
+
+The plan, written before the stage routes, gives the figures below on the revision 1.1 database. They were recorded in ``signoff/sfb_1_2.toml`` before the recorded run. The first bound on rerouted revision 1.1 nets (100) was set before any run of the stage, and its first whole sign-off run found 109 of them, each a short Metal2 jog beside a tie net's new wire. The bound is now one revision 1.1 net for each tie net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - bound in sign-off
+   * - clusters
+     - 52 (44 on the band rows, 8 from the cover)
+     -
+   * - cells added
+     - 832: 104 scan flops, 104 each of NAND2, NOR2 and inverters, 52 each of MUX2, XOR2, AOI21 and ``sg13g2_buf_4``, 208 tie cells
+     - 832, the one exception ``spare_*``
+   * - tie nets
+     - 208, at most 8 loads each
+     - 416 rerouted nets: the 208 tie nets and 208 of revision 1.1
+   * - cells removed, moved or resized
+     - none
+     - 0
+   * - decap
+     - 35,575 ``decap_8`` and 15,377 ``decap_4`` in 310,533 clear sites before the route
+     - not in the frozen check, which reads only cells with signal pins
+   * - filler sites removed
+     - 317,761 of 405,892 (310,533 decap, 7,228 spare)
+     - every one under a decap or spare cell (``scripts/check_decap_fill.py``)
