@@ -404,3 +404,32 @@ The two options go together. The check fails when the number of flops with the p
      - ``1 scan flops named spare_* are off the chains, expected 2``
 
 ``spares/make_defs.py`` also writes ``good.def``, on which the check passes with a largest distance of 127.7 um and a share of 2.44%.
+
+On the revision 1.2 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/signoff_checks --spare`` runs the whole set on ``build/spare/layout`` after the sign-off command. The four-state reset check reads the revision 1.2 netlist, in which every spare flop has its reset tied active. The grid current reads the sign-off run's own grid analysis, whose power holds the decap cells' leakage (34 uW at the typical corner). The chain checks take the spare flops as an exclusion, with a count of two for each cluster that the stage's plan lists. In the recorded run (``runs/13_revision_1_2.rst``) all ten passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - revision 1.2
+   * - scan shift
+     - 3,609 scan flops, 104 of them excluded, seven chains of 487 and one of 96
+   * - four-state reset
+     - 1,794 samples of the control outputs on the RTL and on the netlist, none unknown
+   * - grid current at 1.25 times the peak power
+     - 0.226% drop on VDD and 0.294% on VSS, worst segment 30.5% of the DC limit, largest tap 8.37 mA
+   * - clock report
+     - ``clk`` insertion 1.998 ns slow and 0.868 ns fast, port registers within 0.084 ns of the mean, the ``reg_irq`` register within 0.005 ns
+   * - floorplan and chains
+     - passed with the exclusion
+   * - decap fill
+     - 0 fillers lost, 0 empty sites, longest clear filler run 3 sites, 310,557 decap sites
+   * - spare clusters
+     - 52 clusters, 145.4 um largest distance, 2.64%, 208 tie nets of at most 8 loads
+   * - TopMetal2, metal density
+     - nothing above TopMetal1; Metal1 35.6% with the decap, the rest as in revision 1.1
+   * - hand-off views
+     - ``clk`` and ``reg_clk`` arcs of both models within 0.9% of the block, 158 pins
