@@ -345,7 +345,7 @@ The block holds 35,575 ``sg13g2_decap_8`` and 15,383 ``sg13g2_decap_4`` cells be
      - 434
      - 1693
 
-The bands between the macro rows hold about four fifths of it. The macro rows hold decap only at their ends, and the spine (R3 to R2) only in its gaps.
+The two bands hold three quarters of it. The macro rows and the spine hold decap only beside their ends and in a few gaps, where they have rows at all.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -357,7 +357,7 @@ Every standard cell lies within 150 um of a cluster's centre. A cluster holds tw
 3. Give a spare flop its clock from the ``clk`` or ``reg_clk`` leaf of ``sfb_spare_reach.csv``, or hang it on the cluster's ``sg13g2_buf_4`` as a leaf of its own fed from a parent net with room, its reset from the reset net listed for its clock, and its scan enable from the listed scan-enable net. Its scan input can stay tied, and the chain checks then name it as an exclusion.
 4. Route the changed nets incrementally, and sign off with a frozen table that keeps ``base_layers`` (the same cells in the same places, fill and decap too), so that only metal and via masks change.
 
-A change that needs new cells rather than spares must take sites from decap cells, since only 88,107 filler sites of one to three sites are left.
+A change that needs new cells rather than spares will mostly have to take its sites from decap cells. The 88,107 filler sites left are the 77,444 that lie near signal wires and runs of one to three clear sites.
 
 Changes in revision 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
