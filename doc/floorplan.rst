@@ -261,3 +261,61 @@ Every standard cell must lie within 150 um (Manhattan) of a cluster's centre, an
 The band rows leave 1,445 cells out of reach beside the open ends of the macro rows (the south-west corner beside R4, the west channel, the east ends of R2 and R3) and in the spine's gaps. A greedy cover on 10 um bins of those cells adds eight points, each where it reaches the most of them. Each cluster's cells then go into the clear sites nearest its point, the widest first, with every cell of revision 1.1 fixed. On the revision 1.1 layout that gives 52 clusters of 832 cells (624 spare and 208 tie cells), 2.64% of the 31,466 standard cells, with every cell within 145.4 um of a cluster's centre and a cluster's cells at most 55 um from it.
 
 For a metal-only change the stage also lists, for each cluster, the nearest ``clk`` leaf, ``reg_clk`` leaf, scan-enable net and reset nets of either clock that have room for one more load, with the distance from the cluster's centre to the nearest pin of that net (``spare_reach.csv`` in the hand-off set). The ``clk`` leaf, scan-enable net and ``clk`` reset are within 268 um of every cluster. The ``reg_clk`` nets serve only the register port in the lower band's west end, so they are up to 1,760 um away.
+
+The stage writes the list below (``spare_reach.csv``) in the recorded run of ``runs/13_revision_1_2.rst``. Each entry is the net and its distance in um from the cluster's centre to the net's nearest pin.
+
+.. csv-table:: Nearest nets with room for one more load
+   :header: cluster, "centre (um)", ``clk`` leaf, ``reg_clk`` leaf, scan enable, ``clk`` reset, ``reg_clk`` reset
+
+   c00, "64, 180", clknet_leaf_9_clk 149, clknet_leaf_2_reg_clk 200, net855 149, net4259 123, net262 166
+   c01, "240, 179", clknet_leaf_23_clk 16, clknet_leaf_6_reg_clk 51, net844 16, net6109 16, net2358 84
+   c02, "418, 174", clknet_leaf_121_clk 8, clknet_leaf_10_reg_clk 15, net827 8, net181 26, net2361 15
+   c03, "594, 178", clknet_leaf_162_clk 38, clknet_leaf_11_reg_clk 18, net851 20, net176 38, net2359 34
+   c04, "778, 180", clknet_leaf_178_clk 3, clknet_leaf_12_reg_clk 52, net805 2, net126 3, net5914 19
+   c05, "954, 176", clknet_leaf_189_clk 28, clknet_leaf_12_reg_clk 223, net1351 28, net5998 96, net5914 193
+   c06, "1134, 179", clknet_leaf_193_clk 9, clknet_leaf_12_reg_clk 406, net1345 13, net4080 22, net5914 376
+   c07, "1307, 182", clknet_leaf_197_clk 33, clknet_leaf_12_reg_clk 581, net1269 30, net771 33, net5914 550
+   c08, "1483, 180", clknet_leaf_220_clk 40, clknet_leaf_12_reg_clk 757, net1255 42, net728 42, net5914 724
+   c09, "1662, 180", clknet_leaf_224_clk 28, clknet_leaf_12_reg_clk 935, net1221 28, net721 28, net5914 903
+   c10, "153, 369", clknet_leaf_16_clk 41, clknet_leaf_2_reg_clk 300, net1397 41, net186 41, net262 267
+   c11, "322, 369", clknet_leaf_39_clk 24, clknet_leaf_7_reg_clk 186, net1441 33, net4689 8, eco_reg_clk_reset_0 161
+   c12, "511, 367", clknet_leaf_146_clk 3, clknet_leaf_11_reg_clk 205, net1378 26, net3848 20, eco_reg_clk_reset_0 137
+   c13, "684, 367", clknet_leaf_168_clk 43, clknet_leaf_12_reg_clk 207, net790 4, net3836 4, net2360 185
+   c14, "861, 374", clknet_leaf_175_clk 8, clknet_leaf_12_reg_clk 295, net1303 8, net6778 8, net4399 283
+   c15, "1044, 370", clknet_leaf_187_clk 6, clknet_leaf_12_reg_clk 474, net1359 12, net4068 22, net4399 462
+   c16, "1214, 367", clknet_leaf_1_clk 64, clknet_leaf_12_reg_clk 641, net1362 33, net3798 80, net4399 629
+   c17, "1397, 370", clknet_leaf_217_clk 65, clknet_leaf_12_reg_clk 828, net1264 10, net3796 58, net4399 816
+   c18, "1576, 365", clknet_leaf_222_clk 71, clknet_leaf_12_reg_clk 1001, net6192 12, net3807 51, net4399 989
+   c19, "1751, 369", clknet_leaf_226_clk 50, clknet_leaf_12_reg_clk 1180, net1231 50, net3774 50, net4399 1168
+   c20, "57, 741", clknet_leaf_89_clk 7, clknet_leaf_2_reg_clk 768, net6114 13, net473 8, net262 735
+   c21, "205, 735", clknet_leaf_99_clk 24, clknet_leaf_2_reg_clk 618, net983 7, net505 16, net262 608
+   c22, "352, 735", clknet_leaf_48_clk 58, clknet_leaf_7_reg_clk 572, net951 9, net436 9, eco_reg_clk_reset_0 497
+   c23, "497, 736", clknet_leaf_138_clk 22, clknet_leaf_11_reg_clk 588, net875 12, net435 22, eco_reg_clk_reset_0 492
+   c24, "648, 734", clknet_leaf_229_clk 26, clknet_leaf_11_reg_clk 551, net6172 17, net429 26, net2360 551
+   c25, "796, 735", clknet_leaf_235_clk 50, clknet_leaf_12_reg_clk 592, net1050 8, net3884 6, net4399 580
+   c26, "944, 740", clknet_leaf_238_clk 47, clknet_leaf_12_reg_clk 745, net1058 35, net4064 45, net4399 734
+   c27, "1089, 739", clknet_leaf_242_clk 31, clknet_leaf_12_reg_clk 889, net1106 19, net4096 31, net4399 877
+   c28, "1242, 738", clknet_leaf_246_clk 19, clknet_leaf_12_reg_clk 1041, net1120 19, net87 19, net4399 1029
+   c29, "1384, 732", clknet_leaf_200_clk 4, clknet_leaf_12_reg_clk 1177, net1208 4, net637 19, net4399 1165
+   c30, "1535, 742", clknet_leaf_262_clk 12, clknet_leaf_12_reg_clk 1338, net6154 12, net646 12, net4399 1326
+   c31, "1681, 734", clknet_leaf_3_clk 54, clknet_leaf_12_reg_clk 1476, net1219 43, net646 141, net4399 1464
+   c32, "130, 941", clknet_leaf_81_clk 76, clknet_leaf_2_reg_clk 894, net1004 73, net133 97, net262 861
+   c33, "274, 936", clknet_leaf_66_clk 11, clknet_leaf_6_reg_clk 773, net1018 11, net264 4, eco_reg_clk_reset_0 775
+   c34, "427, 941", clknet_leaf_45_clk 36, clknet_leaf_10_reg_clk 742, net883 22, net121 53, eco_reg_clk_reset_0 645
+   c35, "578, 940", clknet_leaf_4_sram_clock 118, clknet_leaf_11_reg_clk 778, net881 8, net197 175, net2359 766
+   c36, "723, 944", clknet_leaf_232_clk 37, clknet_leaf_12_reg_clk 763, net904 20, net197 25, net4399 763
+   c37, "871, 941", clknet_leaf_232_clk 105, clknet_leaf_12_reg_clk 872, net1070 65, net50 65, net4399 860
+   c38, "1018, 941", clknet_leaf_244_clk 32, clknet_leaf_12_reg_clk 1019, net1075 32, net59 32, net4399 1007
+   c39, "1163, 940", clknet_leaf_244_clk 104, clknet_leaf_12_reg_clk 1164, net1171 2, net615 2, net4399 1152
+   c40, "1311, 939", clknet_leaf_249_clk 47, clknet_leaf_12_reg_clk 1311, net1197 6, net34 64, net4399 1299
+   c41, "1453, 945", clknet_leaf_251_clk 33, clknet_leaf_12_reg_clk 1458, net1170 30, net6673 39, net4399 1446
+   c42, "1614, 942", clknet_leaf_264_clk 42, clknet_leaf_12_reg_clk 1617, net6202 25, net600 42, net4399 1605
+   c43, "1759, 940", clknet_leaf_3_clk 144, clknet_leaf_12_reg_clk 1760, net1158 18, net600 189, net4399 1748
+   c44, "1436, 503", clknet_leaf_215_clk 3, clknet_leaf_12_reg_clk 999, net1243 3, net700 18, net4399 987
+   c45, "1285, 523", clknet_leaf_206_clk 8, clknet_leaf_12_reg_clk 869, net1292 8, net3828 26, net4399 857
+   c46, "1657, 536", clknet_leaf_219_clk 101, clknet_leaf_12_reg_clk 1254, net1233 6, net557 92, net4399 1242
+   c47, "195, 45", clknet_leaf_19_clk 80, clknet_leaf_3_reg_clk 9, net836 28, net268 63, net151 9
+   c48, "132, 525", clknet_leaf_83_clk 11, clknet_leaf_2_reg_clk 476, net1400 11, net6007 11, net262 443
+   c49, "702, 533", clknet_leaf_168_clk 98, clknet_leaf_12_reg_clk 356, net1307 98, net4096 141, net4399 362
+   c50, "1770, 804", clknet_leaf_3_clk 190, clknet_leaf_12_reg_clk 1635, net1162 8, net647 264, net4399 1623
+   c51, "34, 19", clknet_leaf_19_clk 268, clknet_leaf_3_reg_clk 197, net836 191, net4259 223, net5666 80
