@@ -125,6 +125,8 @@ The final DEFs of release 1.0 and revision 1.1 are those of release 1.1, and the
 
 The drop is slightly lower with the decap, although the leakage rises by 34 uW. The grid analysis counts the cells' supply pin shapes as part of the grid, and the decap cells add Metal1 fingers on both rails along most of each row, but no run compared the two grids segment by segment. The worst segment of revision 1.2 is the VSS finger of ``decap_403_889`` (a ``decap_4`` at 445.92, 971.46 um), 0.28 um wide, at 30.5% of the DC limit, where revision 1.1's worst was a Metal5 strap at 21.0% (``grid_current/layers.csv`` of each). Both are well under the 70% allowed.
 
+Equivalence compared the revision 1.2 netlist with the synthesis of the patched revision 1.1 RTL and passed with no allowance for the spare flops, which drive nothing that the check compares (its ``points.txt`` lists no unproved point). The structure check passed with the open spare outputs and the tie nets as they are, and needed no entry either.
+
 The project's own checks on revision 1.2 (``scripts/signoff_checks --spare``) passed 10 of 10: the scan shift with the 104 spare flops named as an exclusion, the four-state reset check on the 1.2 netlist, the grid current with the decap's leakage in sign-off's power, the clock report, the floorplan and chain check with the exclusion, the decap fill, the spare clusters, TopMetal2, the metal density and the hand-off views with the ``reg_clk`` arcs.
 
 Carried items
