@@ -139,7 +139,7 @@ Carried items
 Release rebuild
 ---------------
 
-A fresh clone of commit 8935158 (the release commit of 1.2), with an empty home folder, ``build/`` on a new empty folder and a read-only copy of the lock beside it, ran ``make signoff handoff THREADS=10`` and then ``signoff run signoff/sfb_1_2.toml -j 10 --release``::
+A fresh clone of commit 80c6a40 (the release commit of 1.2), with an empty home folder, ``build/`` on a new empty folder and a read-only copy of the lock beside it, ran ``make signoff handoff THREADS=10`` and then ``signoff run signoff/sfb_1_2.toml -j 10 --release``::
 
    SIGNOFF PASS sfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
    7 passed, 0 failed
@@ -154,7 +154,7 @@ A fresh clone of commit 8935158 (the release commit of 1.2), with an empty home 
 
 The record check passed in all three runs (25 of 25 items each), so the clean build's figures lie within 2% of the recorded ones. The coverage check of revision 1.1 in this build ran the latency model's eight entries, and each ended with ``BENCH PASS``. That of revision 1.2 has the same entries in its configuration and passed, but the release run that followed emptied its folder, so its logs were not read. The final DEFs of all three equal those of the recorded run, and the GDS hashes are edcb45a8d6b4, 81d61d2dca39 and 120887533baf. The release run left the kit's extra DRC rules out (``note: the kit's extra rules were not run: this is a release of over 10,000 cells``), and the ``make signoff`` run of the same build ran them and passed. ``build/handoff/`` holds ``sfb.gds``, ``sfb.lef`` (158 pins), ``sfb.v``, ``sfb_slow.lib`` and ``sfb_fast.lib`` (each with ``pin("reg_irq")``), ``sfb_slow.spef``, ``sfb_fast.spef``, ``sfb_func.sdc``, ``sfb_shift.sdc``, ``sfb_mbist.sdc``, ``sfb_tap_currents.csv``, ``sfb_rail_currents.csv``, ``sfb_grid_density.csv``, ``sfb_spare_cells.csv`` (832 cells), ``sfb_spare_reach.csv`` (52 clusters) and ``sfb_decap.csv`` (1.6931 nF in all). The view check passed on the set as part of the own checks.
 
-``.ci/run`` in a fresh clone of the same commit with an empty home folder passed 7 of 7 steps in 454 s, the lock check of revision 1.2 among them.
+``.ci/run`` in a fresh clone of commit 8935158, which changes only a comment of ``.ci/run``, with an empty home folder passed 7 of 7 steps in 454 s, the lock check of revision 1.2 among them.
 
 Not checked, and weaknesses
 ---------------------------

@@ -251,7 +251,7 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 0
      - 488,841
    * - ``13_revision_1_2`` (release 1.2, clean rebuild)
-     - 8935158
+     - 80c6a40
      - clean rebuild and release sign-off, PASS, own checks 7, 8 and 10 of 10
      - +0.281
      - 0
