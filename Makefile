@@ -194,6 +194,7 @@ clean:
 
 include eco/eco.mk
 include eco/decap_spare.mk
+include eco/rev1_3/rev1_3.mk
 
 FORCE:
 

@@ -409,3 +409,68 @@ Cases of the 1.0 bench notes that now raise events
 - A swap requested while the engine clears its history or is stopping is pending, and ``EVENT.swap_done`` is set when the standby map takes over: at the next frame-start event if the engine runs by then, or when it reaches stopped.
 - A swap still pending when the engine reaches stopped is taken then, and sets ``EVENT.swap_done`` in that cycle.
 - ``ERR.unmapped`` is set by reads and by writes of unmapped addresses alike (0x000D to 0x0FFF, and every address outside the memory windows).
+
+Revision 1.3: input-drop interrupt
+----------------------------------
+
+Revision 1.3 adds a third event, so that the processor learns of out-of-order samples without polling ``ORDER_DROPS``. Ports, pins, the other registers and their timing are those of revision 1.1. The change is made in metal alone through the spare cells of revision 1.2, and the patch in ``eco/rev1_3/`` goes on the patched sources of revision 1.1.
+
+.. list-table:: Registers changed in revision 1.3
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x5FB0_0003
+   * - 0x000B
+     - ``EVENT``
+     - R, W1C
+     - [0] swap_done and [1] block_lost as in revision 1.1. [2] input_drop: set in every ``clk`` cycle in which ``ORDER_DROPS`` would count (the registered ``order_drop`` pulse of the input link), also while the counter is saturated at 0xFFFF
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW, reset 0
+     - [3:0] enable ``ERR[3:0]``, [5:4] enable ``EVENT[1:0]``, [6] enables ``EVENT[2]``
+
+Bits [31:3] of ``EVENT`` and [31:7] of ``IRQ_ENABLE`` read as zero and ignore writes. A write of 1 to ``EVENT[2]`` clears it, and a drop in the same cycle wins, as for the other events.
+
+Interrupt level
+~~~~~~~~~~~~~~~
+
+``reg_irq`` = OR over i of (``ERR[i]`` and ``IRQ_ENABLE[i]``) OR OR over j < 2 of (``EVENT[j]`` and ``IRQ_ENABLE[4 + j]``) OR (``EVENT[2]`` and ``IRQ_ENABLE[6]``).
+
+The first six terms are formed as in revision 1.1, from the values that the bits and enables take at the end of the cycle. The new term is formed from the registered values of ``EVENT[2]`` and ``IRQ_ENABLE[6]``, so it reaches the core's level register one ``clk`` cycle later than the others. We accept the extra cycle because the term is built from spare gates far from the level register, and only one gate pair with its two wires can be added to that register's input within the clock period (``eco/rev1_3/README.rst``). The level is still a level. A set bit stays set until it is cleared, so no drop is lost.
+
+.. list-table:: Interrupt timing of ``EVENT[2]`` at the ports
+   :header-rows: 1
+
+   * - case
+     - bound
+   * - out-of-order sample, ``IRQ_ENABLE[6]`` set
+     - the sample leaves the skid buffer at the second ``clk`` edge after the edge that accepts it when the skid buffer is empty (as for the frame-start row of revision 1.1), ``order_drop`` is high after that edge, and ``ORDER_DROPS`` and ``EVENT[2]`` change at the third. ``reg_irq`` is high at most 4 ``clk`` cycles plus 3 ``reg_clk`` cycles after the edge that accepts the sample. Each cycle that the sample waits behind another one adds one ``clk`` cycle
+   * - out-of-order sample, ``IRQ_ENABLE[6]`` clear
+     - ``EVENT[2]`` is set as above and ``reg_irq`` does not change because of it
+   * - out-of-order sample while ``ORDER_DROPS`` is 0xFFFF
+     - the counter stays at 0xFFFF, and ``EVENT[2]`` is set and ``reg_irq`` rises as in the first row
+   * - ``EVENT[2]`` set inside the core by the ``clk`` edge E
+     - ``reg_irq`` is high at most 1 ``clk`` cycle plus 3 ``reg_clk`` cycles after E
+   * - write of ``IRQ_ENABLE`` that sets bit 6 while ``EVENT[2]`` is set
+     - ``reg_irq`` is high from the ``reg_clk`` edge where that write's ``reg_ack`` rises, at the latest
+   * - W1C of ``EVENT[2]``, or a write of ``IRQ_ENABLE`` that clears bit 6, when that term is the last enabled one set and no enabled bit sets meanwhile
+     - ``reg_irq`` is low from the ``reg_clk`` edge where that write's ``reg_ack`` rises
+   * - a drop and a W1C of ``EVENT[2]`` in the same ``clk`` cycle
+     - the bit stays set, so ``reg_irq`` stays high if bit 6 is enabled
+   * - a write of ``IRQ_ENABLE`` in the same ``clk`` cycle as ``EVENT[2]`` sets
+     - the new enable applies to the new bit, one ``clk`` cycle later than for the other bits
+
+The two write rows rest on the acknowledge's extra ``reg_clk`` stage alone. The write takes effect at a ``clk`` edge W, the register access's acknowledge rises at W + 1 (the settling cycle of revision 1.1), and the new term leaves the level register at W + 1 as well, so the level and the acknowledge cross in the same ``clk`` edge. ``reg_irq`` is the second flop of its synchronizer and ``reg_ack`` is registered one ``reg_clk`` edge after the second flop of its own. Even if the level is taken by its first flop one ``reg_clk`` edge after the acknowledge is taken by its own, ``reg_irq`` changes no later than the edge where ``reg_ack`` rises. For the other bits the level still leads the acknowledge by one ``clk`` cycle, as in revision 1.1.
+
+Resets, BIST and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+``EVENT[2]`` and ``IRQ_ENABLE[6]`` reset with ``rst_n``, like the other bits, and keep their values through ``reg_rst_n``. The reset table of revision 1.1 holds for them unchanged: with ``rst_n`` alone they clear and ``reg_irq`` is low within three ``reg_clk`` cycles, with ``reg_rst_n`` alone drops go on being recorded and ``reg_irq`` follows the core's level again within five ``reg_clk`` cycles of the release, and with both ``reg_irq`` is low until an enabled bit is set after both releases.
+
+In memory BIST the engine is held stopped, so no sample is taken and ``EVENT[2]`` cannot set. It keeps its value, and its W1C and its enable work as in functional mode. In scan shift the two new flops are on two of the ``clk`` chains, which then hold 3,507 flops, and ``reg_irq`` carries scan data as before.
