@@ -433,3 +433,104 @@ On the revision 1.2 layout
      - nothing above TopMetal1; Metal1 35.6% with the decap, the rest as in revision 1.1
    * - hand-off views
      - ``clk`` and ``reg_clk`` arcs of both models within 0.9% of the block, 158 pins
+
+Revision 1.3
+------------
+
+Revision 1.3 is a metal-only ECO on the final database of revision 1.2. Two new flops and 16 gates are mapped onto the spare cells, and only Metal1 to Metal5 and their vias change. No cell is added, removed, moved or resized, and every filler and decap stays where it is. ``scripts/signoff_checks --rev1_3`` runs the set of ``--spare`` on ``build/rev1_3/layout`` with the sources in ``build/rev1_3/src`` and the sign-off run in ``build/signoff/sfb_1_3``. In place of the two checks of revision 1.2 it runs three against the final layout of revision 1.2 in ``build/spare/layout``, which is the start of the change. The variables ``REV1_3_LAYOUT``, ``REV1_3_SIGNOFF`` and ``REV1_3_CHECKS`` point the run at another layout folder, sign-off folder and output folder.
+
+The two new flops take one spare flop each and join two ``clk`` chains, so 3,507 flops are on the chains and 2 x 52 - 2 = 102 spare flops stay off them. The chain checks get ``--exclude-count 102 --chained-count 2``. ``scan_shift_sim`` and ``check_floorplan.py`` then fail unless exactly 102 ``spare_`` flops are off the chains and exactly 2 are in them (``--chained-count`` is 0 by default, as for revision 1.2).
+
+Layers of the GDS
+~~~~~~~~~~~~~~~~~
+
+``compare_gds_layers.py --start START.gds --final FINAL.gds --out FOLDER`` runs in KLayout's Python and compares the two files layer by layer. The layer names come from the kit's ``sg13g2.lyp``. Each layer falls in one of three classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - layers
+     - when it differs
+   * - metal
+     - Metal1 to Metal5, TopMetal1, TopMetal2, Via1 to Via4, TopVia1 and TopVia2, in every datatype
+     - reported
+   * - marker
+     - ``TEXT`` and ``prBoundary``, which make no mask
+     - reported
+   * - base
+     - every other layer of the kit's table (Activ, GatPoly, Cont, pSD, NWell, DigiBnd and the rest)
+     - the check fails
+
+The hierarchies are compared first, with cells matched by name. A layer that no differing shape and no differing cell instance touches is equal after flattening, so it needs no XOR. Every other layer gets an XOR of the top cell's shapes in KLayout's deep mode, in four processes, and its area in um2 and the differing texts decide whether the layer differs. A moved cell is therefore compared on every layer that it holds. The script fails when a base layer differs or when the GDS holds a layer that the kit's table lacks. It prints one line a layer and the changed masks, and writes ``layers.csv`` and ``changed_layers.txt`` into the output folder.
+
+.. list-table:: ``compare_gds_layers.py`` on the GDS of revisions 1.1 and 1.2
+   :header-rows: 1
+
+   * - start and final
+     - result
+     - time
+   * - 1.2 and 1.2
+     - passes, 33 layers, none changed
+     - 2 s
+   * - 1.1 and 1.2
+     - fails on Activ, GatPoly, Cont, pSD and NWell (223,085 um2 of Activ), because the decap and spare cells were added
+     - 58 s
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+``check_spares.py --def FINAL.def --start START.def --used-table TABLE.csv`` reads the pins, nets and components of both DEFs. A spare cell is used when any of its inputs has left its tie net or its output drives a net with another pin. It fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - cells kept
+     - a component of the start is missing in the final, has another master, place or orientation, or the final has a component that the start lacks
+   * - unused spares
+     - an input of an unused spare is not on a tie net of its own cluster, or its output is on a net with another pin
+   * - used spares
+     - a pin of a used spare is on no net, an input is on a net without exactly one driver, or an output drives a net with no load
+   * - tie loads and tie nets
+     - a tie net has more than 8 loads, or reaches a port or a cell that is not a spare
+   * - changed nets
+     - a net whose pins differ from the start's, or that is new, has more than 8 loads (the release's fanout limit)
+
+Loads are the pins of a net other than its driver, which is a cell output or an input port. The table lists every spare and tie cell with its master, cluster, place, orientation, ``used`` (``yes``, ``no`` or ``tie``) and the net on each pin, and is written as the spare table of the hand-off set, with the used cells marked. On the 1.2 DEF as its own final the check passes with 624 spare cells, none used, and takes 3 s.
+
+Fill kept
+~~~~~~~~~
+
+``check_decap_fill.py --metal-only --start START.def --final FINAL.def`` runs the checks of revision 1.2 and also requires every filler and decap of the start to be in the final under the same name, with the same master, place and orientation. The final may hold no filler or decap that the start lacks. Clear filler runs are worked out on the final's own routing as before, but a run of four or more clear sites is printed as a ``note`` and not failed, because a metal-only change cannot place a decap. On the 1.2 DEF as its own final it counts 24,930 fillers and 50,958 decaps and the longest clear filler run is 3 sites. With the 1.1 DEF as start and final it passes and reports the 8,209 clear runs.
+
+Bad inputs
+~~~~~~~~~~
+
+``scripts/signoff_checks --bad`` runs these inputs as well. The generators write their files into ``build/checks/bad/`` from the layout of revision 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - seen failing with
+   * - ``compare_gds_layers.py``
+     - ``gds_layers/make_gds.py`` copies the 1.2 GDS with one ``sg13g2_nand2_1`` moved three sites east and one more placed
+     - ``base layers differ`` on Activ, GatPoly, Cont, pSD and NWell (4.75 um2 of Activ), in 26 s
+   * - ``check_spares.py --used-table``
+     - ``spares_1_3/make_defs.py`` writes ``good.def``, in which ``spare_c00_nand2_0`` takes a signal net on ``A`` and drives a cell input from ``Y``, and which passes. ``untied.def`` also takes ``A`` of ``spare_c01_inv0`` off its tie net
+     - ``used spares: spare_c01_inv0 A is on no net``
+   * - ``check_spares.py --used-table``
+     - ``fanout9.def``, in which ``spare_c00_nand2_0`` joins a net of 8 loads
+     - ``changed nets: _00427_ has 9 loads``
+   * - ``check_spares.py --used-table``
+     - ``moved.def``, with ``spare_c02_xor2`` one site east
+     - ``cells kept: spare_c02_xor2 is at (412320 181440) FS``
+   * - ``check_decap_fill.py --metal-only``
+     - ``decap_fill_1_3/make_defs.py`` writes ``decap_moved.def``, with the first decap one site east
+     - ``fillers and decaps kept``, and ``sites held`` for the site it left and the one it overlaps
+   * - ``check_decap_fill.py --metal-only``
+     - ``filler_removed.def``, the 1.2 DEF less its first filler
+     - ``FILLER_0_162 (sg13g2_fill_1) of the start is not in the final``

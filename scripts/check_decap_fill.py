@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Decap fill of a revision 1.2 DEF against the routed DEF it started from."""
+"""Decap fill of a revision 1.2 DEF against the routed DEF it started from, or with --metal-only the fill of a metal-only
+change kept as it was."""
 
 import argparse
 import bisect
@@ -21,6 +22,7 @@ SPARE_PREFIX = "spare_"
 CLEAR_UM = 0.22
 CLEAR_LAYERS = ("Metal1", "Via1")
 SHORTEST_RUN = 4
+RUNS_SHOWN = 10
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 NET_KEYS = {"USE", "SOURCE", "WEIGHT", "NONDEFAULTRULE", "PROPERTY", "ORIGINAL", "PATTERN", "ESTCAP",
             "FIXEDBUMP", "FREQUENCY", "XTALK"}
@@ -514,7 +516,7 @@ def mark_unclear(shapes, sites, clear):
 
 
 # Checks
-def check(start_path, final_path, results):
+def check(start_path, final_path, results, metal_only=False):
     start = read_def(start_path, sections=("COMPONENTS",))
     final = read_def(final_path)
     start_components = read_components(start)
@@ -542,6 +544,29 @@ def check(start_path, final_path, results):
             results.fail(f"fillers kept: {len(lost)} filler sites of the start are empty or held by another cell in the final, "
                          f"first {sites.where(row, site)}, held by {holders(final_components, lef, sites, row, site)}")
     results.figure("filler_sites_lost", len(lost))
+
+    # Fillers and decaps of a metal-only change, each as it was
+    if metal_only:
+        fill = {name: component for name, component in start_components.items()
+                if component["master"] in FILLERS | DECAPS}
+        now = {name: component for name, component in final_components.items()
+               if component["master"] in FILLERS | DECAPS}
+        changed = [f"{name} ({fill[name]['master']}) of the start is not in the final" for name in sorted(set(fill) - set(now))]
+        changed += [f"{name} ({now[name]['master']}) is new in the final" for name in sorted(set(now) - set(fill))]
+        for name in sorted(set(fill) & set(now)):
+            before, after = fill[name], now[name]
+            if after["master"] != before["master"]:
+                changed.append(f"{name} is {after['master']}, was {before['master']}")
+            elif (after["x"], after["y"], after["orient"]) != (before["x"], before["y"], before["orient"]):
+                changed.append(f"{name} ({after['master']}) is at ({after['x']} {after['y']}) {after['orient']}, "
+                               f"was at ({before['x']} {before['y']}) {before['orient']}")
+        if changed:
+            results.fail(f"fillers and decaps kept: {len(changed)} filler and decap cells differ from the start, "
+                         f"first {changed[0]}")
+        for kind, masters in (("filler", FILLERS), ("decap", DECAPS)):
+            results.figure(f"{kind}_cells_start", sum(1 for c in fill.values() if c["master"] in masters))
+            results.figure(f"{kind}_cells_final", sum(1 for c in now.values() if c["master"] in masters))
+        results.figure("filler_and_decap_cells_changed", len(changed))
 
     # Every site held once
     empty, twice = [], []
@@ -588,7 +613,13 @@ def check(start_path, final_path, results):
             length = 0
     long_runs = [run for run in runs if run[0] >= SHORTEST_RUN]
     longest = max(runs) if runs else (0, 0, 0)
-    if long_runs:
+    if long_runs and metal_only:
+        # A metal-only change cannot place a decap, so what the router cleared is reported for the next change.
+        results.note(f"clear runs: {len(long_runs)} runs of {SHORTEST_RUN} or more clear sites hold fillers alone "
+                     f"({sum(run[0] for run in long_runs)} sites), left as they are")
+        for length, row, site in sorted(long_runs, reverse=True)[:RUNS_SHOWN]:
+            results.note(f"clear run: {length} sites from {sites.where(row, site)}")
+    elif long_runs:
         results.fail(f"clear runs: {len(long_runs)} runs of {SHORTEST_RUN} or more clear sites hold fillers alone "
                      f"({sum(run[0] for run in long_runs)} sites), the longest {longest[0]} sites from {sites.where(longest[1], longest[2])}")
     results.figure("signal_shapes_metal1", sum(1 for shape in shapes if shape[0] == "Metal1"))
@@ -620,6 +651,7 @@ class Results:
     def __init__(self):
         self.figures = []
         self.failures = []
+        self.notes = []
 
     def figure(self, name, value):
         self.figures.append((name, value))
@@ -627,17 +659,22 @@ class Results:
     def fail(self, text):
         self.failures.append(text)
 
+    def note(self, text):
+        self.notes.append(text)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", required=True, help="routed DEF before the ECO (revision 1.1)")
+    parser.add_argument("--start", required=True, help="routed DEF before the ECO (revision 1.1, or 1.2 with --metal-only)")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="every filler and decap must be as in the start, and clear runs are reported, not failed")
     args = parser.parse_args()
     started = time.time()
     results = Results()
     summary = None
     try:
-        summary = check(args.start, args.final, results)
+        summary = check(args.start, args.final, results, args.metal_only)
     except CheckError as error:
         results.fail(f"check: {error}")
     except Exception as error:
@@ -646,11 +683,17 @@ def main():
     results.figure("run_time_s", f"{time.time() - started:.1f}")
     for name, value in results.figures:
         print(f"FIGURE {name} {value}")
+    for text in results.notes:
+        print(f"note {text}")
     for text in results.failures:
         print(f"FAIL {text}")
     if results.failures or summary is None:
         return 1
     decap_sites, clear_fillers, longest = summary
+    if args.metal_only:
+        print(f"PASS decap fill: every filler and decap cell as in the start, every site held once, {decap_sites} decap sites, "
+              f"longest clear filler run {longest} sites")
+        return 0
     print(f"PASS decap fill: every filler site kept or taken by a decap or spare cell, every site held once, "
           f"{decap_sites} decap sites, no clear filler run longer than {longest} sites")
     return 0

@@ -471,7 +471,7 @@ def check_layers(design, report):
                   + (f", and {FORBIDDEN_LAYER} is used" if forbidden else f", nothing on {FORBIDDEN_LAYER}"))
 
 
-def check_scan(design, lef, chain_text, report, exclude=None):
+def check_scan(design, lef, chain_text, report, exclude=None, chained_count=0):
     components = design["components"]
     nets = design["nets"]
     masters = lef["macros"]
@@ -572,8 +572,9 @@ def check_scan(design, lef, chain_text, report, exclude=None):
         chained = sorted(named & set(in_chains))
         if len(excluded) != expected:
             faults.append(f"{len(excluded)} scan flops named {prefix}* are off the chains, expected {expected}")
-        if chained:
-            faults.append(f"{len(chained)} scan flops named {prefix}* are in a chain, such as {chained[0]}")
+        if len(chained) != chained_count:
+            faults.append(f"{len(chained)} scan flops named {prefix}* are in a chain, expected {chained_count}"
+                          + (f", such as {chained[0]}" if chained else ""))
         scan_flops -= excluded
     if len(in_chains) != len(set(in_chains)):
         faults.append("a flop stands in two chains")
@@ -636,6 +637,8 @@ def main():
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl"))
     parser.add_argument("--exclude-prefix", help="scan flops with this name prefix (spare flops) must be off the chains")
     parser.add_argument("--exclude-count", type=int, help="how many flops --exclude-prefix must find off the chains")
+    parser.add_argument("--chained-count", type=int, default=0,
+                        help="how many flops --exclude-prefix must find in the chains (spare flops that a change uses)")
     arguments = parser.parse_args()
     if (arguments.exclude_prefix is None) != (arguments.exclude_count is None):
         parser.error("--exclude-prefix and --exclude-count go together")
@@ -656,7 +659,7 @@ def main():
         check_layers(design, report)
         if arguments.stage == "place":
             chains = arguments.chains or os.path.join(os.path.dirname(arguments.def_file), "scan_chains.txt")
-            check_scan(design, lef, read_text(chains, "chain list"), report, exclude)
+            check_scan(design, lef, read_text(chains, "chain list"), report, exclude, arguments.chained_count)
         else:
             print("note  placement and scan chains: not checked before placement")
     except CheckError as error:

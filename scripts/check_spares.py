@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Spare cell clusters of a revision 1.2 DEF: reach, share and tie nets, and with --start what the ECO kept."""
+"""Spare cell clusters of a revision 1.2 DEF: reach, share and tie nets, and with --start what the ECO kept. With --used-table,
+the metal-only change of revision 1.3 through the spares against the final DEF of revision 1.2."""
 
 import argparse
+import csv
 import re
 import sys
 import time
@@ -15,6 +17,9 @@ TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
 MAX_TIE_LOADS = 8
 SPARE_NAME = re.compile(r"^spare_c(\d+)_\S+$")
 SHOWN = 6
+# The release's fanout limit, which a net that the change touches must keep
+MAX_CHANGED_LOADS = 8
+ORIENT_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
 
 def read_connections(design):
@@ -176,16 +181,159 @@ def check(def_path, start_path, results):
     return len(clusters), worst[0], share
 
 
+def port_directions(design):
+    directions = {}
+    for words in design["sections"]["PINS"]:
+        if len(words) < 2 or words[0] != "-" or "DIRECTION" not in words:
+            raise layout.CheckError(f"{design['path']}: cannot read the direction of pin {' '.join(words[:4])!r}")
+        directions[words[1]] = words[words.index("DIRECTION") + 1]
+    return directions
+
+
+def check_metal_only(def_path, start_path, table_path, results):
+    sections = ("COMPONENTS", "NETS", "PINS")
+    final = layout.read_def(def_path, sections=sections)
+    start = layout.read_def(start_path, sections=sections)
+    components = layout.read_components(final)
+    start_components = layout.read_components(start)
+    nets = read_connections(final)
+    start_nets = read_connections(start)
+    ports = port_directions(final)
+    lef = layout.load_lefs([c["master"] for c in components.values()] + [c["master"] for c in start_components.values()])
+
+    # Every cell of the start in its place
+    kept = []
+    for name, component in sorted(start_components.items()):
+        now = components.get(name)
+        if now is None:
+            kept.append(f"{name} of the start is not in the final")
+        elif now["master"] != component["master"]:
+            kept.append(f"{name} is {now['master']}, was {component['master']}")
+        elif (now["x"], now["y"], now["orient"]) != (component["x"], component["y"], component["orient"]):
+            kept.append(f"{name} is at ({now['x']} {now['y']}) {now['orient']}, was at "
+                        f"({component['x']} {component['y']}) {component['orient']}")
+    kept += [f"{name} ({components[name]['master']}) is new in the final" for name in sorted(set(components) - set(start_components))]
+    fail_list(results, "cells kept", kept)
+    results.figure("cells_compared", len(start_components))
+    results.figure("cells_changed", len(kept))
+
+    # Spare and tie cells by cluster
+    spares = {}
+    for name, component in components.items():
+        match = SPARE_NAME.match(layout.plain(name))
+        if match and layout.kind_of(name, component["master"]) == layout.SPARE:
+            spares[name] = match.group(1)
+    ties = {name for name in spares if components[name]["master"] in TIE_CELLS}
+    logic = sorted(set(spares) - ties)
+    if not logic:
+        results.fail("clusters: the DEF has no spare_cNN_ cells")
+
+    def pins_of(name):
+        return {pin: direction for pin, (direction, use) in lef["macros"][components[name]["master"]]["pins"].items()
+                if use not in ("POWER", "GROUND")}
+
+    def is_driver(owner, pin):
+        if owner == "PIN":
+            return ports.get(pin) == "INPUT"
+        return lef["macros"][components[owner]["master"]]["pins"].get(pin, ("INOUT",))[0] == "OUTPUT"
+
+    def loads(net):
+        return [terminal for terminal in nets[net] if not is_driver(*terminal)]
+
+    pin_net = {terminal: net for net, terminals in nets.items() for terminal in terminals}
+    start_pin_net = {terminal: net for net, terminals in start_nets.items() for terminal in terminals}
+    tie_net_of = {}
+    for name in ties:
+        for pin, direction in pins_of(name).items():
+            if direction == "OUTPUT" and (name, pin) in pin_net:
+                tie_net_of[pin_net[(name, pin)]] = name
+
+    # Used and unused spares
+    table, unused_faults, used_faults = [], [], []
+    used_count = 0
+    for name in logic:
+        pins = pins_of(name)
+        cluster = spares[name]
+        left = [pin for pin, direction in pins.items() if direction == "INPUT"
+                and (pin_net.get((name, pin)) != start_pin_net.get((name, pin)) or pin_net.get((name, pin)) not in tie_net_of)]
+        driving = [pin for pin, direction in pins.items() if direction == "OUTPUT"
+                   and (name, pin) in pin_net and len(nets[pin_net[(name, pin)]]) > 1]
+        used = bool(left or driving)
+        used_count += used
+        for pin, direction in sorted(pins.items()):
+            net = pin_net.get((name, pin))
+            if used:
+                if net is None:
+                    used_faults.append(f"{name} {pin} is on no net")
+                elif direction == "OUTPUT" and not loads(net):
+                    used_faults.append(f"{name} {pin} drives {net}, which has no load")
+                elif direction != "OUTPUT" and sum(1 for terminal in nets[net] if is_driver(*terminal)) != 1:
+                    used_faults.append(f"{name} {pin} is on {net}, which has "
+                                       f"{sum(1 for terminal in nets[net] if is_driver(*terminal))} drivers")
+            elif direction == "INPUT":
+                tie = tie_net_of.get(net)
+                if net is None:
+                    unused_faults.append(f"{name} {pin} is on no net")
+                elif tie is None or spares[tie] != cluster:
+                    unused_faults.append(f"{name} {pin} is on {net}, which is no tie net of c{cluster}")
+            elif net is not None and len(nets[net]) > 1:
+                unused_faults.append(f"{name} {pin} drives {net}")
+        table.append((name, cluster, "yes" if used else "no", pins))
+    table += [(name, spares[name], "tie", pins_of(name)) for name in sorted(ties)]
+    fail_list(results, "unused spares", unused_faults)
+    fail_list(results, "used spares", used_faults)
+    results.figure("spare_cells", len(logic))
+    results.figure("used_spares", used_count)
+    results.figure("unused_spares", len(logic) - used_count)
+    for name, _, used, _ in table:
+        if used == "yes":
+            results.figure("used_spare", f"{name} {components[name]['master']}")
+
+    # Tie nets and every net that the change touched
+    crowded = [f"{net} of {tie} has {len(loads(net))} loads" for net, tie in sorted(tie_net_of.items())
+               if len(loads(net)) > MAX_TIE_LOADS]
+    foreign = [f"{net} of {tie} reaches {'port' if owner == 'PIN' else 'cell'} {owner} {pin}"
+               for net, tie in sorted(tie_net_of.items()) for owner, pin in nets[net]
+               if owner == "PIN" or not layout.plain(owner).startswith(layout.SPARE_PREFIX)]
+    fail_list(results, "tie loads", crowded)
+    fail_list(results, "tie nets", foreign)
+    changed = sorted(net for net, terminals in nets.items() if sorted(terminals) != sorted(start_nets.get(net, [])))
+    removed = sorted(set(start_nets) - set(nets))
+    heavy = [f"{net} has {len(loads(net))} loads" for net in changed if len(loads(net)) > MAX_CHANGED_LOADS]
+    fail_list(results, "changed nets", heavy)
+    results.figure("tie_nets", len(tie_net_of))
+    results.figure("most_tie_loads", max((len(loads(net)) for net in tie_net_of), default=0))
+    results.figure("changed_nets", len(changed))
+    results.figure("removed_nets", len(removed))
+    results.figure("most_changed_net_loads", max((len(loads(net)) for net in changed), default=0))
+
+    with open(table_path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["name", "master", "cluster", "x_um", "y_um", "orient", "used", "nets"])
+        for name, cluster, used, pins in table:
+            component = components[name]
+            writer.writerow([name, component["master"], f"spare_c{cluster}", component["x"] / 1000, component["y"] / 1000,
+                             ORIENT_NAMES[component["orient"]], used,
+                             " ".join(f"{pin}={pin_net.get((name, pin), '-')}" for pin in sorted(pins))])
+    return len(logic), used_count, len(changed)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="DEF after the ECO")
-    parser.add_argument("--start", help="routed DEF before the ECO (revision 1.1)")
+    parser.add_argument("--start", help="routed DEF before the ECO (revision 1.1, or 1.2 with --used-table)")
+    parser.add_argument("--used-table", help="metal-only change through the spares: write the spare table with a used column here")
     args = parser.parse_args()
+    if args.used_table and not args.start:
+        parser.error("--used-table needs --start")
     started = time.time()
     results = layout.Results()
     summary = None
     try:
-        summary = check(args.def_file, args.start, results)
+        if args.used_table:
+            summary = check_metal_only(args.def_file, args.start, args.used_table, results)
+        else:
+            summary = check(args.def_file, args.start, results)
     except layout.CheckError as error:
         results.fail(f"check: {error}")
     except Exception as error:
@@ -198,6 +346,11 @@ def main():
         print(f"FAIL {text}")
     if results.failures or summary is None:
         return 1
+    if args.used_table:
+        spare_cells, used, changed = summary
+        print(f"PASS spares: every cell of the start in place, {used} of {spare_cells} spare cells used and wired, "
+              f"the rest tied in their clusters, {changed} changed nets within {MAX_CHANGED_LOADS} loads, table in {args.used_table}")
+        return 0
     clusters, distance, share = summary
     print(f"PASS spares: {clusters} clusters within {distance:.1f} um of every cell, {share:.2f}% of the cells, "
           f"every spare input on a tie of its cluster" + (", the start's cells kept" if args.start else ""))
