@@ -38,7 +38,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE LAYOUT_TOOL DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: check-bad all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: check-bad all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.2 handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -101,7 +101,8 @@ $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc): $(OUT_DIR)/views
 	MODE=$* $(call LAYOUT_VIEWS_RUN,flow/sdc_views.tcl,$(OUT_DIR)/views_sdc_$*.log) > /dev/null || { tail -20 $(OUT_DIR)/views_sdc_$*.log; exit 1; }
 
 # The set for the chip: GDS, LEF, Liberty, netlist, parasitics, constraints, and per-tap currents from sign-off.
-# handoff gives revision 1.2 with its spare cell table and decap figures, handoff-1.1 and handoff-1.0 the earlier sets.
+# handoff gives revision 1.3 with the spare cell table, the used cells marked, and the changed masks; handoff-1.2,
+# handoff-1.1 and handoff-1.0 the earlier sets.
 # $(call handoff_set,LAYOUT,CHECKS,FOLDER)
 define handoff_set
 	rm -rf $(3)
@@ -115,11 +116,19 @@ define handoff_set
 	cp $(2)/grid_current/layers.csv $(3)/sfb_grid_density.csv
 endef
 
-handoff: spare-gds spare-views spare-decap
-	$(call handoff_set,$(SPARE_OUT),$(BUILD)/checks/spare,$(BUILD)/handoff)
-	cp $(SPARE_OUT)/spare_cells.csv $(BUILD)/handoff/sfb_spare_cells.csv
-	cp $(SPARE_OUT)/spare_reach.csv $(BUILD)/handoff/sfb_spare_reach.csv
-	cp $(SPARE_OUT)/decap_regions.csv $(BUILD)/handoff/sfb_decap.csv
+handoff: rev1_3-gds rev1_3-views spare-decap
+	$(call handoff_set,$(R13_OUT),$(BUILD)/checks/rev1_3,$(BUILD)/handoff)
+	for file in spare_cells.csv gds_layers/changed_layers.txt; do test -f $(BUILD)/checks/rev1_3/$$file || { echo "no $$file in $(BUILD)/checks/rev1_3: run make signoff first" >&2; exit 1; }; done
+	cp $(BUILD)/checks/rev1_3/spare_cells.csv $(BUILD)/handoff/sfb_spare_cells.csv
+	cp $(BUILD)/checks/rev1_3/gds_layers/changed_layers.txt $(BUILD)/handoff/sfb_changed_masks.txt
+	python3 eco/rev1_3/spares_left.py --spares $(BUILD)/checks/rev1_3/spare_cells.csv --regions $(SPARE_OUT)/decap_regions.csv \
+	  --out $(BUILD)/handoff/sfb_spares_left.csv
+
+handoff-1.2: spare-gds spare-views spare-decap
+	$(call handoff_set,$(SPARE_OUT),$(BUILD)/checks/spare,$(BUILD)/handoff_1_2)
+	cp $(SPARE_OUT)/spare_cells.csv $(BUILD)/handoff_1_2/sfb_spare_cells.csv
+	cp $(SPARE_OUT)/spare_reach.csv $(BUILD)/handoff_1_2/sfb_spare_reach.csv
+	cp $(SPARE_OUT)/decap_regions.csv $(BUILD)/handoff_1_2/sfb_decap.csv
 
 handoff-1.1: eco-gds eco-views
 	$(call handoff_set,$(ECO_OUT),$(BUILD)/checks/eco,$(BUILD)/handoff_1_1)
@@ -168,7 +177,7 @@ check-floorplan: $(OUT_DIR)/place.odb
 check-bad:
 	scripts/signoff_checks --bad
 
-CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench spare-lock
+CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench spare-lock rev1_3-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -178,19 +187,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.0, the ECO of revision 1.1 on it and that of revision 1.2 on revision 1.1, each through the command and
-# then the project's own checks, whatever the verdicts; any failure fails the target. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# Release 1.0, the ECO of revision 1.1 on it, that of revision 1.2 on revision 1.1 and that of revision 1.3 on
+# revision 1.2, each through the command and then the project's own checks, whatever the verdicts; any failure fails
+# the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: gds views eco-gds eco-views spare-gds spare-views
+signoff: gds views eco-gds eco-views spare-gds spare-views rev1_3-syn rev1_3-gds rev1_3-views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); release=$$?; scripts/signoff_checks; release_own=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); eco=$$?; scripts/signoff_checks --eco; eco_own=$$?; \
 	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); spare=$$?; scripts/signoff_checks --spare; spare_own=$$?; \
-	echo "release 1.0: sign-off exit $$release, own checks exit $$release_own; revision 1.1: sign-off exit $$eco, own checks exit $$eco_own; revision 1.2: sign-off exit $$spare, own checks exit $$spare_own"; \
-	test $$release -eq 0 -a $$release_own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0 -a $$spare -eq 0 -a $$spare_own -eq 0
+	signoff run $(R13_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); rev13=$$?; scripts/signoff_checks --rev1_3; rev13_own=$$?; \
+	echo "release 1.0: sign-off exit $$release, own checks exit $$release_own; revision 1.1: sign-off exit $$eco, own checks exit $$eco_own; revision 1.2: sign-off exit $$spare, own checks exit $$spare_own; revision 1.3: sign-off exit $$rev13, own checks exit $$rev13_own"; \
+	test $$release -eq 0 -a $$release_own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0 -a $$spare -eq 0 -a $$spare_own -eq 0 -a $$rev13 -eq 0 -a $$rev13_own -eq 0
 
 clean:
-	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/spare
+	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/spare $(BUILD)/rev1_3
 
 include eco/eco.mk
 include eco/decap_spare.mk

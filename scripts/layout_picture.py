@@ -27,6 +27,7 @@ OTHER = "other (clock tree, buffers)"
 UNTRACED = "not traced"
 MARKED = (0, 0, 0)
 DECAP = (238, 214, 150)
+USED = (220, 20, 30)
 COLOURS = {
     "u_input_link": (230, 159, 0),
     "u_merge_gain": (204, 121, 167),
@@ -79,6 +80,7 @@ def parse_arguments():
     parser.add_argument("--mark", help="plan of an ECO stage, whose added cells are drawn on top in black")
     parser.add_argument("--spares", help="spare cell table of revision 1.2, whose cells are drawn on top in black")
     parser.add_argument("--decap", help="decap list of revision 1.2, whose cells are drawn under the logic")
+    parser.add_argument("--used", help="spare cells that a metal-only change uses, drawn on top in red")
     parser.add_argument("--cell-lef", default=CELL_LEF)
     parser.add_argument("--sram-lef-dir", default=SRAM_LEF_DIR)
     return parser.parse_args()
@@ -373,7 +375,8 @@ def read_placed(path, what):
     return cells
 
 
-def draw(layout, masters, macros, colouring, congestion, width, title, marked=None, spares=None, decaps=None):
+def draw(layout, masters, macros, colouring, congestion, width, title, marked=None, spares=None, decaps=None,
+         used=None):
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
     margin = 6
     scale = (width - 2 * margin) / (die_x1 - die_x0)
@@ -401,6 +404,8 @@ def draw(layout, masters, macros, colouring, congestion, width, title, marked=No
     if spares:
         clusters = len({cluster for *_, cluster in spares})
         entries.append(("spares", MARKED, f"spare and tie cells {len(spares):,} in {clusters} clusters"))
+    if used:
+        entries.append(("used", USED, f"spare cells used by revision 1.3 {len(used):,}"))
     columns = 3
     legend_top = margin + die_height + 30
     canvas = Canvas(width, legend_top + 20 * math.ceil(len(entries) / columns) + margin)
@@ -440,6 +445,12 @@ def draw(layout, masters, macros, colouring, congestion, width, title, marked=No
         x0, y0, x1, y1 = pixels(cell_box(masters, master, x, y, orient))
         grow = max(0.0, 3.0 - (x1 - x0)) / 2
         canvas.fill(x0 - grow, y0 - grow, x1 + grow, y1 + grow, MARKED)
+
+    # Used spare cells, at least five pixels wide
+    for name, master, x, y, orient, _ in used or []:
+        x0, y0, x1, y1 = pixels(cell_box(masters, master, x, y, orient))
+        grow = max(0.0, 5.0 - (x1 - x0)) / 2
+        canvas.fill(x0 - grow, y0 - grow, x1 + grow, y1 + grow, USED)
 
     # Congestion and names
     for box in congestion or []:
@@ -483,6 +494,7 @@ def main():
         marked = read_marked(arguments.mark) if arguments.mark else None
         spares = read_placed(arguments.spares, "spare cell table") if arguments.spares else None
         decaps = read_placed(arguments.decap, "decap list") if arguments.decap else None
+        used = read_placed(arguments.used, "used spare cells") if arguments.used else None
     except PictureError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
@@ -491,7 +503,7 @@ def main():
     traced = anonymous - counts[UNTRACED]
     title = (f"{layout['design']} {os.path.basename(arguments.def_path)}: {len(colouring):,} cells, "
              f"{anonymous:,} unnamed ones given the unit of their neighbours")
-    canvas = draw(layout, masters, macros, colouring, congestion, arguments.width, title, marked, spares, decaps)
+    canvas = draw(layout, masters, macros, colouring, congestion, arguments.width, title, marked, spares, decaps, used)
     os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
     canvas.write_png(out)
 

@@ -49,7 +49,7 @@ The plan was written from ``make rev1_3-plan`` on the revision 1.2 final databas
      - ``spare_c12_xor2``
      - taps the register read of the ID (``_02571_``), breaks the bit's register term ``eco_02022`` off ``eco_24123/A1``
 
-That is 20 spare cells, 2 flops and 18 gates, in two clusters. The ID's bit 0 uses an XOR, since during a read of the ID the old term is always 1 (bit 0 of 0x5FB0_0002 is 0), so inverting it there is the same as clearing it. The other readback terms are cleared with AND-NOT gates, which hold for every input.
+That is 18 spare cells, 2 flops and 16 gates, in two clusters. The ID's bit 0 uses an XOR, since during a read of the ID the old term is always 1 (bit 0 of 0x5FB0_0002 is 0), so inverting it there is the same as clearing it. The other readback terms are cleared with AND-NOT gates, which hold for every input.
 
 The level term is built from the registered bit and enable, and only the AOI21 and its inverter stand between the old next-state net and the level register, as the timing section below requires. Cluster 2 is the cluster nearest the level register (116 um from its D pin).
 

@@ -134,6 +134,17 @@ foreach fields $lines {
   }
 }
 
+# Spare cells that the change uses, for the picture and the hand-off table
+set used_cells [lsort -unique [lmap text $spare_pins {lindex [split_pin $text] 0}]]
+set file [open $out_dir/spare_used.csv w]
+puts $file "name,master,x_um,y_um,orient,cluster"
+foreach name $used_cells {
+  set inst [find_inst $name]
+  lassign [$inst getLocation] x y
+  puts $file [join [list $name [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient] [join [lrange [split $name _] 0 1] _]] ,]
+}
+close $file
+
 # Clock, reset and scan enable of each new flop from the nearest revision 1.2 net of its kind with room for one more
 # load, counted again at each connection
 set level_flop [find_inst "u_regport_core.irq_level\$_DFF_PP0_"]

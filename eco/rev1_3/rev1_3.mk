@@ -73,7 +73,7 @@ $(foreach mode,$(VIEW_MODES),$(R13_OUT)/views/sfb_$(mode).sdc): $(R13_OUT)/views
 # The layout of revision 1.3 by unit, with the used spare cells marked
 rev1_3-image: $(R13_OUT)/final.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(R13_OUT)/final.def --spares $(SPARE_OUT)/spare_cells.csv \
-	  --mark $(R13_OUT)/eco_used.txt --out $(R13_OUT)/final_units.png
+	  --decap $(SPARE_OUT)/decap_cells.csv --used $(R13_OUT)/spare_used.csv --out $(R13_OUT)/final_units.png
 
 # Lock, design and bench of revision 1.3, for CI
 rev1_3-bench: rev1_3-sources
