@@ -141,7 +141,7 @@ The signal pins keep their bus order and stand at least 1.92 um apart, 20 um cle
      - one pitch after ``reg_rdata[31]``
      - x 289.44
 
-The chip owns TopMetal2 over the block, the metal fill of every layer (``README.rst``, Metal density, gives what it must add) and the supply straps that feed the ten taps.
+The chip owns TopMetal2 over the block, the metal fill of every layer (``doc/releases.rst``, Metal density, gives what it must add) and the supply straps that feed the ten taps.
 
 Clocks and resets
 -----------------
@@ -406,3 +406,18 @@ Figures of revision 1.1 come from the whole ``make signoff`` run on commit af0bc
    * - Metal1 density of the die
      - 26.1%
      - 35.6%
+
+Revision 1.3
+------------
+
+Revision 1.3 adds ``EVENT[2]`` input_drop with its enable ``IRQ_ENABLE[6]`` and reads the ID 0x5FB0_0003 (``doc/interface.rst``, Revision 1.3). It is a metal-only change on the final layout of revision 1.2: 18 spare cells in clusters 2 and 12 take the logic (``eco/rev1_3/README.rst``), and no cell was added, removed, moved or resized. Every filler and decap cell stands as in revision 1.2, and the power grid is untouched. Ports, pins, the other registers, constraints and timing intent are those of revision 1.2.
+
+For the chip
+~~~~~~~~~~~~
+
+- The interrupt service can read ``EVENT[2]`` and clear it by W1C. It is set for every sample that ``ORDER_DROPS`` counts, also at 0xFFFF.
+- ``IRQ_ENABLE[6]`` resets to 0, so software that wrote ``IRQ_ENABLE`` with bits [31:6] at 0 sees no change in ``reg_irq``. Software that writes ones above bit 5 enables the new interrupt.
+- The new term reaches ``reg_irq`` one ``clk`` cycle later than the other bits. A W1C of ``EVENT[2]`` or a write that clears ``IRQ_ENABLE[6]`` still has ``reg_irq`` low by the ``reg_clk`` edge where that write's ``reg_ack`` rises.
+- The masks to remake are those that the GDS comparison names (``sfb_changed_masks.txt``): Metal1 to Metal5 and Via1 to Via4. No layer below Metal1 and neither TopMetal layer differs from revision 1.2, so the base masks of revision 1.2 are reused.
+- The hand-off set is that of revision 1.2 with two changes. ``sfb_spare_cells.csv`` gains a ``used`` column (``yes`` for the 18 used spare cells, ``no`` for the 606 left, ``tie`` for the 208 tie cells) and the nets on each pin. ``sfb_changed_masks.txt`` and ``sfb_spares_left.csv`` (spare cells left unused by region and master) are new. ``sfb_spare_reach.csv`` and ``sfb_decap.csv`` of revision 1.2 still hold, except that the scan-enable net listed for cluster 12 (``net1378``) now has 8 loads and no room.
+- Scan chains 0 and 2 hold 488 flops, the other ``clk`` chains 487 and the ``reg_clk`` chain 96, 3,507 in all. The ATPG setup must take the new chain lists (``scan_chains.txt`` of the layout).

@@ -310,7 +310,7 @@ To change a map while running, write the standby map, set ``CTRL.swap``, and pol
 Revision 1.1: interrupt output
 ------------------------------
 
-Revision 1.1 adds one output, ``reg_irq``, and two registers, so that the processor need not poll the register port for errors and for the end of a map swap. Everything above holds for revision 1.1 except where this section says otherwise. Revision 1.0 is still built from the same sources (``README.rst``, releases); revision 1.1 is the patch in ``eco/``.
+Revision 1.1 adds one output, ``reg_irq``, and two registers, so that the processor need not poll the register port for errors and for the end of a map swap. Everything above holds for revision 1.1 except where this section says otherwise. Revision 1.0 is still built from the same sources (``doc/releases.rst``); revision 1.1 is the patch in ``eco/``.
 
 .. list-table:: Port added in revision 1.1
    :header-rows: 1

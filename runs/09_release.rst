@@ -20,7 +20,7 @@ Release 1.0 was rebuilt from a fresh clone of commit 3a288ec, with an empty home
 
 The own checks were ``scan_shift_sim``, ``xprop_reset``, ``grid_current``, ``clock_report``, ``check_topmetal2``, ``metal_density`` and ``check_views``, each passing. The routing stage's congestion ECO ran as in the working build: two rounds moved six cells and left no gcell edge over the kept adjustments (``runs/10_readback.rst``).
 
-The release run left the kit's extra DRC rules out, because the design has over 10,000 cells (its note: "the kit's extra rules were not run: this is a release of over 10,000 cells"). The first run had run them, and its ``drc`` passed in 1,034 s. Both runs left density out, since fill is the chip's (``README.rst``, Metal density). The three surviving mutants (8, 12 and 105) are equivalent at every port, with their arguments in ``tb/README.rst``. ``signoff/pending`` and ``tb/pending`` do not exist: nothing is open.
+The release run left the kit's extra DRC rules out, because the design has over 10,000 cells (its note: "the kit's extra rules were not run: this is a release of over 10,000 cells"). The first run had run them, and its ``drc`` passed in 1,034 s. Both runs left density out, since fill is the chip's (``doc/releases.rst``, Metal density). The three surviving mutants (8, 12 and 105) are equivalent at every port, with their arguments in ``tb/README.rst``. ``signoff/pending`` and ``tb/pending`` do not exist: nothing is open.
 
 Against the whole run on commit 2f75505 (``runs/10_readback.rst``), nothing differs. The final DEF of the clean build is byte for byte the same, the GDS has the same sha256 (``edcb45a8d6b4``), and the record check found every figure of ``runs/signoff.csv`` again.
 
