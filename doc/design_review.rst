@@ -222,3 +222,48 @@ Revision 1.2 (decap and spare cells, made as a physical ECO on the revision 1.1 
      - minor
      - The capacitance is worked out per device type, from the process specification's thickness for each well, and marked as an oxide-capacitance upper bound.
      - the derivation in ``doc/floorplan.rst`` (Revision 1.2, Decap)
+
+Revision 1.3
+------------
+
+Revision 1.3 (``EVENT[2]``, ``IRQ_ENABLE[6]`` and the ID 0x5FB0_0003, made as a metal-only ECO through the spare cells of revision 1.2) was reviewed from its plan before the patch was written. The plan and its figures are in ``eco/rev1_3/README.rst`` and the run is recorded in ``runs/14_revision_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A new wire priced at 150 um and 0.1 ns. Spare gates stand up to about 200 um from their nets and the clusters near the register port are 169 um or more apart, so a size-one gate pays 0.2 to 0.45 ns a wire at the slow corner, and a next-state term with three such wires costs about 1 ns against the +0.281 ns worst slack. Each tap adds 25 to 50 fF to an existing driver.
+     - serious
+     - The new bit enters the level from the registered ``EVENT[2]`` and ``IRQ_ENABLE[6]`` through one AOI21 and inverter in cluster 2, the cluster nearest the level register, one ``clk`` cycle later, with every port bound kept. The plan prices every tap and new wire from the slow Liberty tables and placement wires, drives both wires over 150 um from the clusters' ``sg13g2_buf_4``, and reads the slack through every tapped driver before the run.
+     - the plan's estimates against the final layout with sign-off's parasitics (``make rev1_3-timing``, ``runs/14_revision_1_3.rst``) and sign-off's slack check
+   * - G2
+     - Both new flops of one cluster on the chain that passes nearest give chains of 489 and 487, and that chain can be the ``reg_clk`` chain.
+     - minor
+     - The two flops sit in two clusters and join two different ``clk`` chains (0 and 2), between two neighbouring flops of each.
+     - ``scripts/check_floorplan.py`` and ``scripts/scan_shift_sim`` on the 1.3 layout, with 102 spare flops off the chains and 2 on them
+   * - G3
+     - The reach list names a net with seven loads, and two flops hung on it make nine against the fanout limit of 8.
+     - minor
+     - The stage counts each net's loads again at every connection and takes the nearest net of the same tree with room. It stops if any changed net has more than 8 loads.
+     - sign-off's electrical check, and ``scripts/check_spares.py``, which fails on a changed net with 9 loads
+   * - G4
+     - A wire of about 190 um to one spare input trips the release's antenna margin, whose repair inserts a diode, a new cell that breaks the base layers.
+     - minor
+     - The stage repairs antennas with metal jumpers alone, and stops if the route adds a cell.
+     - sign-off's frozen check (no cell added) and antenna check
+   * - G5
+     - The router moves revision 1.2 wires aside and leaves clear filler runs, and a metal-only change cannot add decap.
+     - minor
+     - The decap target stays that of revision 1.2 on its metal. On revision 1.3 the check shows that no filler or decap cell changed and reports the clear runs that the router left.
+     - ``scripts/check_decap_fill.py --metal-only`` on the 1.3 layout, which fails on a layout with one filler removed or one decap moved
+   * - G6
+     - "Any enabled bit set inside the core" counts from a ``clk`` edge that the bench cannot see.
+     - minor
+     - The interface gives the new bit's bound from the ``clk`` edge that accepts the out-of-order sample, with the registered term's extra cycle: 4 ``clk`` cycles plus 3 ``reg_clk`` cycles.
+     - the bench run named in ``tb/README.rst`` (Revision 1.3) of the patched bench, which checks it at the ports

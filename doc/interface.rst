@@ -451,6 +451,8 @@ The first six terms are formed as in revision 1.1, from the values that the bits
      - bound
    * - out-of-order sample, ``IRQ_ENABLE[6]`` set
      - the sample leaves the skid buffer at the second ``clk`` edge after the edge that accepts it when the skid buffer is empty (as for the frame-start row of revision 1.1), ``order_drop`` is high after that edge, and ``ORDER_DROPS`` and ``EVENT[2]`` change at the third. ``reg_irq`` is high at most 4 ``clk`` cycles plus 3 ``reg_clk`` cycles after the edge that accepts the sample. Each cycle that the sample waits behind another one adds one ``clk`` cycle
+   * - out-of-order sample, ``IRQ_ENABLE[6]`` set, earliest rise
+     - the term reaches the level register at the fourth ``clk`` edge after the edge that accepts the sample, so ``reg_irq`` is still low until the second ``reg_clk`` edge after that fourth edge
    * - out-of-order sample, ``IRQ_ENABLE[6]`` clear
      - ``EVENT[2]`` is set as above and ``reg_irq`` does not change because of it
    * - out-of-order sample while ``ORDER_DROPS`` is 0xFFFF
@@ -465,6 +467,8 @@ The first six terms are formed as in revision 1.1, from the values that the bits
      - the bit stays set, so ``reg_irq`` stays high if bit 6 is enabled
    * - a write of ``IRQ_ENABLE`` in the same ``clk`` cycle as ``EVENT[2]`` sets
      - the new enable applies to the new bit, one ``clk`` cycle later than for the other bits
+
+Because the new term is one ``clk`` cycle later than the others, the level can be low for one ``clk`` cycle when another enabled term falls in the edge where the new one is about to rise. An example is a write of ``IRQ_ENABLE`` that clears the enable of the only other set bit and sets bit 6 while ``EVENT[2]`` is set. When a ``reg_clk`` edge falls in that cycle, ``reg_irq`` is low for one ``reg_clk`` cycle, so the chip must treat ``reg_irq`` as a level and not count its edges.
 
 The two write rows rest on the acknowledge's extra ``reg_clk`` stage alone. The write takes effect at a ``clk`` edge W, the register access's acknowledge rises at W + 1 (the settling cycle of revision 1.1), and the new term leaves the level register at W + 1 as well, so the level and the acknowledge cross in the same ``clk`` edge. ``reg_irq`` is the second flop of its synchronizer and ``reg_ack`` is registered one ``reg_clk`` edge after the second flop of its own. Even if the level is taken by its first flop one ``reg_clk`` edge after the acknowledge is taken by its own, ``reg_irq`` changes no later than the edge where ``reg_ack`` rises. For the other bits the level still leads the acknowledge by one ``clk`` cycle, as in revision 1.1.
 
