@@ -79,9 +79,13 @@ rev1_3-image: $(R13_OUT)/final.odb
 rev1_3-bench: rev1_3-sources
 	signoff run $(R13_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/rev1_3_bench
 
-# The plan's slack estimates against the final layout with sign-off's slow-corner parasitics, after make signoff
+# The plan's slack estimates against the layouts of revisions 1.2 and 1.3 with sign-off's slow-corner parasitics of
+# each, after make signoff
 rev1_3-timing: $(R13_OUT)/final.odb
+	DATABASE=$(SPARE_OUT)/final.odb SDC=$(ECO_SRC)/constraints/func.sdc ESTIMATES=eco/rev1_3/plan_estimate.txt \
+	  SPEF=$(wildcard $(BUILD)/signoff/sfb_1_2/parasitics/slow_*.spef) REPORT=$(R13_OUT)/timing_compare_1_2.txt \
+	  $(call LAYOUT_VIEWS_RUN,eco/rev1_3/timing_compare.tcl,$(R13_OUT)/timing_compare_1_2.log) > /dev/null || { tail -20 $(R13_OUT)/timing_compare_1_2.log; exit 1; }
 	DATABASE=$(R13_OUT)/final.odb SDC=$(ECO_SRC)/constraints/func.sdc ESTIMATES=eco/rev1_3/plan_estimate.txt \
 	  SPEF=$(wildcard $(BUILD)/signoff/sfb_1_3/parasitics/slow_*.spef) REPORT=$(R13_OUT)/timing_compare.txt \
 	  $(call LAYOUT_VIEWS_RUN,eco/rev1_3/timing_compare.tcl,$(R13_OUT)/timing_compare.log) > /dev/null || { tail -20 $(R13_OUT)/timing_compare.log; exit 1; }
-	cat $(R13_OUT)/timing_compare.txt
+	cat $(R13_OUT)/timing_compare_1_2.txt $(R13_OUT)/timing_compare.txt
