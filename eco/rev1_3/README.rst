@@ -9,6 +9,8 @@ The files:
 - ``mapping.txt`` names each spare cell, what it takes, and every connection.
 - ``eco.tcl`` is the stage. It reads the mapping, resolves every named net on revision 1.2 before the first edit, connects the spares, hangs the two new flops on a clock leaf, a reset and a scan-enable net with room, puts them into two ``clk`` scan chains, checks that no cell moved and no changed net is over 8 loads, and routes the changed nets incrementally. With ``PLAN_ONLY=1`` (``make rev1_3-plan``) it stops before the routing and writes the plan's figures below.
 - ``plan_table.py`` writes the tap table below from the mapping and the revision 1.2 DEF.
+- ``plan_estimate.txt`` holds the plan run's slack estimates as written, and ``timing_compare.tcl`` (``make rev1_3-timing``) reads the same drivers on the final layouts of revisions 1.2 and 1.3 with sign-off's parasitics.
+- ``spares_left.py`` counts the spare cells left unused by region and master for the hand-off set.
 
 Plan
 ----
@@ -274,3 +276,8 @@ Changed nets and the reroute bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan run changes the pins of 46 nets: 19 new nets, 13 tapped or broken existing nets, 6 clock, reset and scan-enable nets, 2 scan nets, and 7 tie nets that lose inputs (``build/rev1_3/plan/eco_nets.txt``). No changed net has more than 8 loads. The router may move a revision 1.2 net aside wherever a changed net needs its track, as it moved 109 nets for 208 tie nets in revision 1.2. We allow one such net for each changed net, so the bound on rerouted nets is 92, recorded in ``signoff/sfb_1_3.toml`` before the first layout run.
+
+Result
+------
+
+The first layout run met every bound of the plan and every check of sign-off (``runs/14_revision_1_3.rst``): no cell added, removed, moved or resized, 55 nets rerouted against the bound of 92, no global-route overflow, no router violation and no antenna, so the jumper repair had nothing to do. Hold at the fast corner needed no fix. Setup through the level register is +0.292 ns on sign-off's parasitics, 0.55 ns below the plan's estimate and still above the block's worst path (+0.275 ns).
