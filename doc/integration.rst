@@ -421,3 +421,82 @@ For the chip
 - The masks to remake are those that the GDS comparison names (``sfb_changed_masks.txt``): Metal1 to Metal5 and Via1 to Via4. No layer below Metal1 and neither TopMetal layer differs from revision 1.2, so the base masks of revision 1.2 are reused.
 - The hand-off set is that of revision 1.2 with two changes. ``sfb_spare_cells.csv`` gains a ``used`` column (``yes`` for the 18 used spare cells, ``no`` for the 606 left, ``tie`` for the 208 tie cells) and the nets on each pin. ``sfb_changed_masks.txt`` and ``sfb_spares_left.csv`` (spare cells left unused by region and master) are new. ``sfb_spare_reach.csv`` and ``sfb_decap.csv`` of revision 1.2 still hold, except that the scan-enable net listed for cluster 12 (``net1378``) now has 8 loads and no room.
 - Scan chains 0 and 2 hold 488 flops, the other ``clk`` chains 487 and the ``reg_clk`` chain 96, 3,507 in all. The ATPG setup must take the new chain lists (``scan_chains.txt`` of the layout).
+
+Spares left
+~~~~~~~~~~~
+
+After revision 1.3, 606 spare cells of revision 1.2 are left, tied as before, in the same regions as the decap table. Clusters 2 and 12, in the lower band next to the register core, gave up 8 and 10 cells. Each keeps one ``sg13g2_sdfrbpq_1`` and cluster 2 still has a ``sg13g2_nor2_1``, a ``sg13g2_mux2_1`` and a ``sg13g2_xor2_1``. Cluster 12 has a ``sg13g2_nand2_1`` left. Regions R2 and R1 hold no cluster, since no standard cell stands in the macro rows there.
+
+.. list-table:: Spare cells left unused by region (``sfb_spares_left.csv``)
+   :header-rows: 1
+
+   * - region
+     - a21oi
+     - buf_4
+     - inv
+     - mux2
+     - nand2
+     - nor2
+     - flops
+     - xor2
+     - all
+   * - R4
+     - 2
+     - 2
+     - 4
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 24
+   * - R4 to R3
+     - 18
+     - 18
+     - 36
+     - 19
+     - 37
+     - 37
+     - 38
+     - 19
+     - 222
+   * - R3
+     - 4
+     - 3
+     - 9
+     - 3
+     - 7
+     - 8
+     - 9
+     - 4
+     - 47
+   * - R3 to R2
+     - 1
+     - 2
+     - 1
+     - 2
+     - 3
+     - 2
+     - 1
+     - 1
+     - 13
+   * - R2 to R1
+     - 25
+     - 25
+     - 50
+     - 25
+     - 50
+     - 50
+     - 50
+     - 25
+     - 300
+   * - block
+     - 50
+     - 50
+     - 100
+     - 51
+     - 101
+     - 101
+     - 102
+     - 51
+     - 606
