@@ -489,6 +489,8 @@ Spare cells used
      - fails when
    * - cells kept
      - a component of the start is missing in the final, has another master, place or orientation, or the final has a component that the start lacks
+   * - grid kept
+     - a line of the final's ``SPECIALNETS`` section differs from the start's, so the supply grid changed
    * - unused spares
      - an input of an unused spare is not on a tie net of its own cluster, or its output is on a net with another pin
    * - used spares

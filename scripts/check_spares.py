@@ -217,6 +217,20 @@ def check_metal_only(def_path, start_path, table_path, results):
     results.figure("cells_compared", len(start_components))
     results.figure("cells_changed", len(kept))
 
+    # The supply grid is left as it was: its special nets read the same, line for line.
+    grids = []
+    for path in (start_path, def_path):
+        match = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS", open(path).read(), re.M | re.S)
+        if match is None:
+            raise layout.CheckError(f"{path} has no SPECIALNETS section")
+        grids.append(match.group(1).splitlines())
+    grid_changes = [f"line {number + 1} of SPECIALNETS differs: {line.strip()[:80]}"
+                    for number, (line, other) in enumerate(zip(grids[1], grids[0])) if line != other]
+    if len(grids[0]) != len(grids[1]):
+        grid_changes.append(f"SPECIALNETS has {len(grids[1])} lines, {len(grids[0])} in the start")
+    fail_list(results, "grid kept", grid_changes)
+    results.figure("grid_lines_compared", len(grids[0]))
+
     # Spare and tie cells by cluster
     spares = {}
     for name, component in components.items():
@@ -348,7 +362,7 @@ def main():
         return 1
     if args.used_table:
         spare_cells, used, changed = summary
-        print(f"PASS spares: every cell of the start in place, {used} of {spare_cells} spare cells used and wired, "
+        print(f"PASS spares: every cell of the start in place, the grid as in the start, {used} of {spare_cells} spare cells used and wired, "
               f"the rest tied in their clusters, {changed} changed nets within {MAX_CHANGED_LOADS} loads, table in {args.used_table}")
         return 0
     clusters, distance, share = summary

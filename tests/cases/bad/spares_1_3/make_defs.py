@@ -62,6 +62,9 @@ def edit(text, target, donor, variant):
         statements[index] = statement
     statements.append(f"    - {PROBE} ( {USED} Y ) {donor_pin} + USE SIGNAL ;\n")
     text = f"{head}NETS {len(statements)} ;\n{''.join(statements)}END NETS\n{tail}"
+    if variant == "grid":
+        text = re.sub(r"^(SPECIALNETS .*?\(\s*)(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) + 100}", text, count=1,
+                      flags=re.M | re.S)
     if variant == "moved":
         text = re.sub(rf"^(    - {MOVED} \S+ \+ PLACED \( )(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) + 480}", text,
                       count=1, flags=re.M)
@@ -74,12 +77,13 @@ def main():
     light, donor, full = pick_nets(source)
     with open(source) as stream:
         text = stream.read()
-    for variant, target in (("good", light[0]), ("untied", light[0]), ("fanout9", full[0]), ("moved", light[0])):
+    for variant, target in (("good", light[0]), ("untied", light[0]), ("fanout9", full[0]), ("moved", light[0]),
+                            ("grid", light[0])):
         with open(os.path.join(out, f"{variant}.def"), "w") as stream:
             stream.write(edit(text, target, donor, variant))
     print(f"make_defs: {USED} A on {light[0]} (2 loads; {full[0]}, 8 loads, in fanout9.def), its Y drives "
           f"{donor[1][0][0]} {donor[1][0][1]} taken from {donor[0]}; untied.def leaves {' '.join(UNTIED)} on no net, "
-          f"moved.def moves {MOVED} one site east; in {out}")
+          f"moved.def moves {MOVED} one site east, grid.def moves the first point of the grid by 0.1 um; in {out}")
 
 
 if __name__ == "__main__":
