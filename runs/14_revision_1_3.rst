@@ -28,7 +28,23 @@ The first layout run passed every check that was run on it: ``signoff run signof
            error run: the workload test=peak fails on the final netlist: BENCH FAIL: 1 errors in test peak, after:
            ERROR at 425780.547 ns (cycle 58551): peak: IRQ_ENABLE: register 000c reads 0000007f, expected 0000003f
 
-That was the bench patch still missing, not the layout. With the revision 1.3 bench (``tb/README.rst`` after the patch), the whole ``signoff run signoff/sfb_1_3.toml -j 10`` on the same layout gave ``SIGNOFF FAIL sfb_1_3: 30 passed; failed: record``, the record failing only because ``runs/signoff.csv`` had no row for ``sfb_1_3`` yet. ``scripts/signoff_checks --rev1_3`` passed 11 of 11. No layout change followed, and the recorded run below is the first with ``--record``.
+That was the bench patch still missing, not the layout. With the revision 1.3 bench (``tb/README.rst`` after the patch), the whole ``signoff run signoff/sfb_1_3.toml -j 10`` on the same layout gave ``SIGNOFF FAIL sfb_1_3: 30 passed; failed: record``, the record failing only because ``runs/signoff.csv`` had no row for ``sfb_1_3`` yet. ``scripts/signoff_checks --rev1_3`` passed 11 of 11. No layout change followed, and the recorded run above is the first with ``--record``.
+
+Recorded run
+------------
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` ran on commit 04c03b9 in a separate checkout with an empty build folder. It rebuilt release 1.0 and revisions 1.1, 1.2 and 1.3 and signed off all four in 80 min::
+
+   SIGNOFF PASS sfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   7 passed, 0 failed
+   SIGNOFF PASS sfb_1_1: 30 passed; not applicable: rebuilt, levels, faults, record
+   8 passed, 0 failed
+   SIGNOFF PASS sfb_1_2: 30 passed; not applicable: rebuilt, levels, faults, record
+   10 passed, 0 failed
+   SIGNOFF PASS sfb_1_3: 30 passed; not applicable: rebuilt, levels, faults, record
+   11 passed, 0 failed
+
+The GDS hashes of the earlier three are those of their releases, edcb45a8d6b4, 81d61d2dca39 and 120887533baf, and revision 1.3's is 7ba99c726ab6. Its final DEF equals that of the working build. ``runs/signoff.csv`` gained the rows of ``sfb_1_3``, and the rows of the other three did not move. The own check of the spares in that commit did not yet compare the supply grid, which the commits after it added (the ``SPECIALNETS`` hashes above). The setup slack is +0.275 ns (+0.281 ns in revision 1.2), hold +0.092 ns, power 31.30 mW, mutants 28 of 30 and 19 of 20, and coverage 98.7% and 97.3%, as in revision 1.2.
 
 Frozen figures
 --------------

@@ -68,3 +68,26 @@ sfb_1_2,setup_slack_ns,0.280598
 sfb_1_2,synth_cells,25619
 sfb_1_2,timed_endpoints,29492
 sfb_1_2,wire_length_um,1.8029e+06
+sfb_1_3,bench_cycles,58639
+sfb_1_3,bench_latency_cycles,74
+sfb_1_3,bench_mbist_cycles,2527
+sfb_1_3,bench_output_rate,8
+sfb_1_3,bench_peak_end_ns,371792
+sfb_1_3,bench_peak_start_ns,312220
+sfb_1_3,bench_sb_ready_low_per_frame_permuted,277
+sfb_1_3,bench_sb_ready_low_per_frame_sequential,256
+sfb_1_3,bench_sb_stalls_per_frame_permuted,21
+sfb_1_3,bench_sb_stalls_per_frame_sequential,0
+sfb_1_3,cell_area_um2,488841
+sfb_1_3,core_area_um2,1.9737e+06
+sfb_1_3,die_area_um2,2.05753e+06
+sfb_1_3,excepted_endpoints,2069
+sfb_1_3,exceptions,16
+sfb_1_3,hold_slack_ns,0.091695
+sfb_1_3,max_delays_ns,10.5
+sfb_1_3,period_ns,7.272
+sfb_1_3,power_mw,31.2976
+sfb_1_3,setup_slack_ns,0.274689
+sfb_1_3,synth_cells,25557
+sfb_1_3,timed_endpoints,29512
+sfb_1_3,wire_length_um,1.8051e+06
