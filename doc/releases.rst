@@ -6,7 +6,25 @@ One section a release, the newest first: what each revision changed, the commit 
 Release 1.3
 -----------
 
-Revision 1.3 (the input-drop interrupt ``EVENT[2]``, ``IRQ_ENABLE[6]``, ID 0x5FB0_0003, as a metal-only ECO through the revision 1.2 spare cells, files in ``eco/rev1_3/``) is being built, and its release record will follow.
+Revision 1.3 adds ``EVENT[2]`` input_drop, set whenever ``ORDER_DROPS`` would count, with its enable ``IRQ_ENABLE[6]``, and the ID reads 0x5FB0_0003 (``doc/interface.rst``, Revision 1.3). The new bit enters ``reg_irq``'s level from its registered value, one ``clk`` cycle after the other bits. It is made in metal alone on the final layout of revision 1.2: the stage ``eco/rev1_3/eco.tcl`` wires 18 spare cells of clusters 2 and 12 into the register core as ``eco/rev1_3/mapping.txt`` lists them, puts the two spare flops on chains 0 and 2, and routes the 46 changed nets incrementally (``eco/rev1_3/README.rst``). No cell was added, removed, moved or resized, no filler or decap cell changed, and the power grid is untouched. The GDS comparison finds no layer below Metal1 changed and names Metal1 to Metal5 and Via1 to Via4 as the masks to remake.
+
+The whole ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on commit 04c03b9, in a checkout with an empty build folder, rebuilt release 1.0 and revisions 1.1, 1.2 and 1.3 and gave ``SIGNOFF PASS sfb: 29 passed``, ``SIGNOFF PASS sfb_1_1: 30 passed``, ``SIGNOFF PASS sfb_1_2: 30 passed`` and ``SIGNOFF PASS sfb_1_3: 30 passed``, with the own checks 7 of 7, 8 of 8, 10 of 10 and 11 of 11 (``runs/14_revision_1_3.rst``). The frozen check of revision 1.3 found 0 cells added, removed, moved and resized and 55 nets rerouted against the bound of 92 recorded before the first layout run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision 1.3
+     - figure
+   * - change
+     - 18 of 624 spare cells used (2 flops, 16 gates), 46 nets changed, 55 rerouted, 0 cells added, removed, moved or resized
+   * - masks
+     - Metal1 to Metal5 and Via1 to Via4 changed, no layer below Metal1 and neither TopMetal layer (``scripts/compare_gds_layers.py``)
+   * - timing and power
+     - setup +0.275 ns (the level register +0.292 ns), hold +0.092 ns, 31.30 mW
+   * - scan
+     - 3,507 flops, chains 0 and 2 of 488, five of 487, one of 96
+   * - hand-off
+     - the set of revision 1.2 with ``sfb_spare_cells.csv`` marking the used cells, plus ``sfb_changed_masks.txt`` and ``sfb_spares_left.csv`` (``doc/integration.rst``, Revision 1.3)
 
 .. release 1.3 record
 
