@@ -26,7 +26,7 @@ The whole ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on commit 04c03b9, 
    * - hand-off
      - the set of revision 1.2 with ``sfb_spare_cells.csv`` marking the used cells, plus ``sfb_changed_masks.txt`` and ``sfb_spares_left.csv`` (``doc/integration.rst``, Revision 1.3)
 
-.. release 1.3 record
+Release 1.3 is commit 6e07798. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make signoff handoff`` in 80 min and gave ``SIGNOFF PASS sfb: 30 passed``, ``SIGNOFF PASS sfb_1_1: 31 passed``, ``SIGNOFF PASS sfb_1_2: 31 passed`` and ``SIGNOFF PASS sfb_1_3: 31 passed`` with the record check, the own checks 7 of 7, 8 of 8, 10 of 10 and 11 of 11, the final DEFs of the recorded run for all four and the whole hand-off set. The GDS hashes are edcb45a8d6b4 (1.0), 81d61d2dca39 (1.1), 120887533baf (1.2) and 7ba99c726ab6 (1.3). ``signoff run signoff/sfb_1_3.toml --release`` then gave ``SIGNOFF PASS sfb_1_3: 31 passed`` in 13 min, leaving out the kit's extra DRC rules as it does above 10,000 cells; the ``make signoff`` run of the same build ran them and passed. CI in a fresh clone of commit b771463 passed 8 of 8 steps in 530 s (``runs/14_revision_1_3.rst``). The commits after 6e07798 change only documents, ``tools/README.rst``, ``make rev1_3-timing`` and the own spare check, which now also compares the supply grid.
 
 Release 1.2
 -----------

@@ -46,6 +46,26 @@ Recorded run
 
 The GDS hashes of the earlier three are those of their releases, edcb45a8d6b4, 81d61d2dca39 and 120887533baf, and revision 1.3's is 7ba99c726ab6. Its final DEF equals that of the working build. ``runs/signoff.csv`` gained the rows of ``sfb_1_3``, and the rows of the other three did not move. The own check of the spares in that commit did not yet compare the supply grid, which the commits after it added (the ``SPECIALNETS`` hashes above). The setup slack is +0.275 ns (+0.281 ns in revision 1.2), hold +0.092 ns, power 31.30 mW, mutants 28 of 30 and 19 of 20, and coverage 98.7% and 97.3%, as in revision 1.2.
 
+Release 1.3, clean rebuild
+--------------------------
+
+Release 1.3 is commit 6e07798, the commit of the record above. A fresh clone of it, with an empty home folder, ``build/`` on a new empty folder and a read-only copy of the locked limits beside it, ran ``make signoff handoff THREADS=10`` in 4,828 s (80 min)::
+
+   SIGNOFF PASS sfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   7 passed, 0 failed
+   SIGNOFF PASS sfb_1_1: 31 passed; not applicable: rebuilt, levels, faults
+   8 passed, 0 failed
+   SIGNOFF PASS sfb_1_2: 31 passed; not applicable: rebuilt, levels, faults
+   10 passed, 0 failed
+   SIGNOFF PASS sfb_1_3: 31 passed; not applicable: rebuilt, levels, faults
+   11 passed, 0 failed
+
+The record check passed in all four. The final DEFs equal those of the recorded run, and the GDS hashes are edcb45a8d6b4 (1.0), 81d61d2dca39 (1.1), 120887533baf (1.2) and 7ba99c726ab6 (1.3). ``make handoff`` wrote the set of revision 1.3 (``sfb.gds``, ``sfb.lef``, ``sfb.v``, both Liberty models and SPEF, the three SDC, the tap, rail and density tables, ``sfb_spare_cells.csv`` with 18 cells marked used, ``sfb_changed_masks.txt`` naming Metal1 to Metal5 and Via1 to Via4, and ``sfb_spares_left.csv``), and ``make handoff-1.2`` the set of revision 1.2 with its GDS hash 120887533baf.
+
+``signoff run signoff/sfb_1_3.toml -j 10 --release`` on the same build then gave ``SIGNOFF PASS sfb_1_3: 31 passed`` in 763 s. It left out the kit's extra DRC rules, as it does above 10,000 cells ("the kit's extra rules were not run: this is a release of over 10,000 cells"); the ``make signoff`` run of the same build ran them and passed.
+
+CI (``.ci/run``) in a fresh clone of commit b771463 with an empty home folder passed 8 of 8 steps in 530 s, the lock, design and bench of revision 1.3 being the eighth. The commits between 6e07798 and b771463 change only documents, ``tools/README.rst``, ``make rev1_3-timing`` and the own spare check, which now also compares the supply grid and passed on the 1.3 layout in the clean rebuild.
+
 Frozen figures
 --------------
 

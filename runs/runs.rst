@@ -268,6 +268,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 0
      - 0
      - 488,841
+   * - ``14_revision_1_3`` (release 1.3, clean rebuild)
+     - 6e07798
+     - clean rebuild and release sign-off, PASS, own checks 7, 8, 10 and 11 of 11
+     - +0.275
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 488,841
 
 ``signoff.csv`` holds the figures of release 1.0 (``sfb``) from the whole ``10_readback`` run with the congestion ECO (commit 2f75505), which the ``11_revision_1_1`` run found again, and those of revision 1.1 (``sfb_1_1``) from that run, written by the sign-off command's ``--record``. The rows of revision 1.2 (``sfb_1_2``) come from the ``13_revision_1_2`` run on commit 72733c6, which found the other two again, and those of revision 1.3 (``sfb_1_3``) from the ``14_revision_1_3`` run on commit 04c03b9, which found the other three again.
 
