@@ -22,6 +22,8 @@ The stage and the final database took 12 s at 8 threads and 15 s at 10, and both
 First runs
 ----------
 
+One layout run was started a few minutes before the plan was committed, to be stopped until the plan was written. It had already finished (eco and final stages, 20 s), and its folder was deleted without being read. The plan's figures come from the plan run alone, and the layout run that followed the plan commit gave the results below.
+
 The first layout run passed every check that was run on it: ``signoff run signoff/sfb_1_3.toml --only frozen,equiv,structure,size,slack,electrical,routing,antenna,goals,parasitics,corners,clocks,crossings,placement`` gave PASS on all of them but ``goals``, which failed only because a partial run measures no bench figures. The power and drop checks, run next, failed because the revision 1.1 bench did not yet know ``IRQ_ENABLE[6]``::
 
    ERROR power        0 of 1 items passed
