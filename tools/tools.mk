@@ -4,6 +4,9 @@
 SYN_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYN_EFFORT ?= high
 SYN_RUN = gatesyn --run-record $(SYN_DIR)/synth.run.json tools/synth.tcl
+# Revision 2.0 has a script of its own, with clock gating
+R20_SYN_SCRIPT := tools/synth_2_0.tcl
+R20_SYN_RUN = gatesyn --run-record $(R20_SYN_DIR)/synth.run.json $(R20_SYN_SCRIPT)
 
 # Place and route: $(call LAYOUT_RUN,SCRIPT,LOG,RECORD)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
