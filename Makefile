@@ -205,6 +205,8 @@ clean:
 include eco/eco.mk
 include eco/decap_spare.mk
 include eco/rev1_3/rev1_3.mk
+include rev2_0/rev2_0.mk
+include rev2_0/measure.mk
 
 FORCE:
 
