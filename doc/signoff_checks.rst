@@ -536,3 +536,160 @@ Bad inputs
    * - ``check_decap_fill.py --metal-only``
      - ``filler_removed.def``, the 1.2 DEF less its first filler
      - ``FILLER_0_162 (sg13g2_fill_1) of the start is not in the final``
+
+Revision 2.0
+------------
+
+Revision 2.0 is the function of revision 1.3 synthesized and laid out afresh with its own flow (``rev2_0/flow/``). It keeps the outline, the pins and their order, the ten TopMetal1 taps and the supply grid of revision 1.3. The spare clusters of the revision 1.2 pattern are placed at the floorplan from ``rev2_0/spares.csv``, in which cluster ``spare_c02`` is moved into the ``reg_clk`` logic (``u_regport_reg``). Decap goes into every gap before detailed routing and fillers after it. Since no start layout is kept, the checks hold the layout to the files and figures that revision 2.0 must keep, not to a start DEF.
+
+``scripts/signoff_checks --rev2_0`` runs the common checks on ``build/rev2_0/layout`` with the sources in ``build/rev2_0/src`` and the sign-off run in ``build/signoff/sfb_2_0``, and five checks of its own. The variables ``REV2_0_LAYOUT``, ``REV2_0_SIGNOFF`` and ``REV2_0_CHECKS`` point the run at another layout folder, sign-off folder and output folder. ``REV2_0_HOLD_TRACE`` names the trace of the hold buffers. Without it the hold buffers are counted only, and the run says so in a ``note`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+     - limit
+   * - ``scan_shift_sim``
+     - every chain of ``scan_chains.txt`` shifts in its own length, and the spare flops stay off the chains
+     - exactly two spare flops a cluster of ``rev2_0/spares.csv`` off the chains (104), none in a chain
+   * - ``xprop_reset --irq``
+     - the control outputs after both resets, on ``build/rev2_0/src/rtl`` and ``sfb_final.v`` of the layout
+     - no unknown sample
+   * - ``grid_current.py``
+     - the sign-off run's drop results at 1.25 times the peak power, per segment, per tap and per rail
+     - as for the release
+   * - ``clock_report``
+     - link registers and SRAM clock lead at both corners, clock slew in every mode where an SDC limits it
+     - as for the release
+   * - ``check_floorplan.py`` on ``final.def``
+     - outline, pin sides and layers, macro rows, the grid's layers, utilization, scan flops, chains and scan-enable trees
+     - utilization 52 to 58%, chains 0 to 6 within one flop of each other, 104 ``spare_`` flops off the chains
+   * - ``check_floorplan.py --stage grid`` on ``grid.def``
+     - the same floorplan before placement, with the starting utilization
+     - 52 to 54%
+   * - ``check_taps.py``
+     - supply pins, and the special wiring and its vias on TopMetal1 and Metal5, against ``build/rev1_3/layout/final.def``
+     - equal
+   * - ``check_decap_fill.py`` without ``--start``
+     - sites, clear filler runs and decap capacitance of the final DEF
+     - every site held once, no clear run of four or more filler sites, at least 1.693 nF
+   * - ``check_spares.py --cluster-near spare_c02 u_regport_reg``
+     - reach, share and tie nets of the clusters, and the point of ``spare_c02`` against the ``reg_clk`` logic
+     - 150 um, 3%, 8 loads a tie net, ``spare_c02`` within 150 um of the centre of the ``u_regport_reg*`` cells
+   * - ``check_hold_buffers.py``
+     - the hold repair's cells (``hold*``) of the final DEF, and with a trace each of them in it
+     - at most 40
+   * - ``check_topmetal2.py``, ``metal_density.py``
+     - the GDS
+     - as for the release
+   * - ``check_views.py --reference-lef``
+     - the views as before, and the LEF's size, pin names and pin shapes against ``build/rev1_3/layout/views/sfb.lef``
+     - equal within 0.005 um
+
+The 1.693 nF is the decap of revisions 1.2 and 1.3 (``doc/floorplan.rst``).
+
+Taps and grid
+~~~~~~~~~~~~~
+
+``check_taps.py --def FINAL.def --reference REFERENCE.def`` reads the ``PINS``, ``SPECIALNETS`` and ``VIAS`` sections of both DEFs. For every pin of ``USE POWER`` or ``GROUND`` it compares each port's net, layer, shape, place and orientation, so a tap that moves, changes layer or size, or goes missing fails. The special wiring is split into its segments (each ``ROUTED`` or ``NEW`` part), with every ``*`` in a point replaced by the value it stands for. The segments on TopMetal1 and Metal5 are compared as two sets, so the order in which a tool writes them does not matter. These are the straps and TopVia1 arrays that carry the taps' current into the grid. Each via that such a segment places must have the same definition in both ``VIAS`` sections. The check fails when a section is missing, when its count differs from its header, or when the reference has no supply pin or no wiring on one of the layers. On the 1.3 DEF it compares 10 tap ports and 8,723 segments (73 on TopMetal1 and 8,650 on Metal5) with 17 vias, in 1 s.
+
+Decap of a fresh layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``check_decap_fill.py --final FINAL.def --min-decap-nf 1.693 --max-filler-run 3`` runs with no start DEF. It keeps the site and clear-run checks of revision 1.2 (every site held exactly once, and no more than ``--max-filler-run`` consecutive clear sites held by fillers alone) and adds the decap capacitance. The capacitance is the count of each decap master times its oxide-capacitance upper bound (39.13 fF for ``sg13g2_decap_8`` and 19.57 fF for ``sg13g2_decap_4``, ``doc/floorplan.rst``), read from ``eco/decap_figures.py``, so both scripts use the same figures. The check prints ``decap_nf`` in every mode, and fails on it only when ``--min-decap-nf`` is given. A fresh layout cannot be checked without that option. The 1.2 DEF passes with 1.6931 nF.
+
+The ``reg_clk`` cluster
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``--cluster-near CLUSTER PREFIX`` takes the point of the cluster (the mean of its cells' centres, as for the reach) and the centre of every standard cell whose name begins with PREFIX, and fails when the point lies more than 150 um (Manhattan) from the mean of those centres. That is the place that ``scripts/layout_tables.py`` moves the cluster to. The check does not ask every one of those cells to lie within 150 um of the cluster, because the ``reg_clk`` logic is spread out. In the baseline its 94 cells lie between x = 180 um and 851 um and between y = 51 um and 210 um. The count that does is printed as ``near_cluster_logic_cells_within_reach``, for information.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``check_hold_buffers.py --def FINAL.def --max 40 [--trace TRACE.csv]`` counts the components whose names begin with ``hold``. The trace must have the columns ``instance``, ``group`` and ``cause``, and the check fails when a hold buffer of the DEF has no row or a row with an empty ``group``. Rows that name no hold buffer of the DEF are reported in a ``note``. The figures give the count and, with a trace, the count of each group.
+
+Bad inputs
+~~~~~~~~~~
+
+``scripts/signoff_checks --bad`` runs these inputs as well, from the layouts of the release and of revisions 1.2 and 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - seen failing with
+   * - ``check_taps.py``
+     - ``taps/make_defs.py`` writes ``tap_moved.def``, the 1.3 DEF with its first ``VDD`` tap 1 um east
+     - ``tap pins: VDD port 1 is VDD TopMetal1 (-5000 -5000 5000 5000) at (297400 1129000) N``
+   * - ``check_taps.py``
+     - ``strap_removed.def``, the 1.3 DEF less its first full TopMetal1 strap after the first wire of a net
+     - ``straps: 1 TopMetal1 segments of the reference are missing``, the ``VDD`` strap at x = 1758 um
+   * - ``check_decap_fill.py``
+     - ``decap_fill_2_0/make_defs.py`` writes ``decap_removed.def``, the 1.2 DEF less its first 100 ``sg13g2_decap_8``
+     - ``decap: 1.6892 nF in 50858 decap cells, below 1.693 nF``, and ``sites held`` for the 700 sites they left
+   * - ``check_decap_fill.py``
+     - ``filler_run.def``, the 1.2 DEF with its first ``sg13g2_decap_4`` replaced by four ``sg13g2_fill_1``
+     - ``clear runs: 1 runs of 4 or more clear sites hold fillers alone (4 sites)``
+   * - ``check_spares.py --cluster-near``
+     - ``spares_2_0/make_defs.py`` writes ``good.def``, three clusters among 546 logic cells and 20 ``u_regport_reg`` cells with ``c02`` among the latter, and ``untied.def`` with ``SCE`` of ``spare_c01_flop0`` on no net
+     - ``tied inputs: spare_c01_flop0 SCE is on no net``
+   * - ``check_spares.py --cluster-near``
+     - ``far.def``, one more cell at (235, 295) um, far north of the logic
+     - ``reach``, the farthest ``u_far`` at 274.8 um
+   * - ``check_spares.py --cluster-near``
+     - ``share.def``, eight more inverters and a ``tielo`` in ``c01``, all tied
+     - ``share: 24 spare and tie cells are 4.07% of the 590 standard cells``
+   * - ``check_spares.py --cluster-near``
+     - ``reg_moved.def``, with ``c02`` beside ``c00``, where the other clusters still reach every cell
+     - ``cluster near logic: spare_c02 at (157.9, 119.1) um is 200.2 um from the centre``
+   * - ``check_floorplan.py --stage grid``
+     - the routed release DEF as a floorplan (52.9% at its own grid stage)
+     - ``utilization: 55.2% of the core, target 53% (-1/+1 at grid)``
+   * - ``check_views.py --reference-lef``
+     - the views of revision 1.3 against ``reference_lef/make_lef.py``'s copy of their LEF with pin ``clk`` 1 um east
+     - ``reference LEF: clk Metal2 (97.340 0.000 97.540 0.720) differs from the reference``, in 6 s
+   * - ``check_hold_buffers.py``
+     - ``hold_buffers/make_inputs.py`` writes ``hold41.def`` with 41 hold buffers
+     - ``hold buffers: 41 in the DEF, more than 40``
+   * - ``check_hold_buffers.py --trace``
+     - ``hold40.def`` with ``trace_missing.csv``, which lacks ``hold39``
+     - ``trace: hold39 is not in``
+
+``good.def`` of the spares passes with a largest distance of 146.1 um, a share of 2.58% and ``c02`` 10.1 um from the registers' centre. ``hold40.def`` passes with ``trace.csv``.
+
+On the baseline
+~~~~~~~~~~~~~~~
+
+Until the layout of revision 2.0 exists, ``build/rev2_0/baseline`` stands in for it: the revision 1.3 netlist through the revision 2.0 flow, with its GDS and views made by ``make rev2_0-gds`` and ``make rev2_0-views``. ``REV2_0_LAYOUT=build/rev2_0/baseline scripts/signoff_checks --rev2_0`` ended with ``9 passed, 4 failed`` in 57 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - baseline
+   * - scan shift
+     - passed, 3,611 scan flops, 104 excluded, chains of 488, 488, 487 (five times) and 96
+   * - four-state reset
+     - passed, 1,794 samples on the RTL and on the netlist, none unknown
+   * - grid current, clock report
+     - not run, because ``build/signoff/sfb_2_0`` holds no sign-off run yet
+   * - floorplan and chains
+     - passed, utilization 56.0%
+   * - starting utilization
+     - passed, 53.7% on ``grid.def``
+   * - taps and grid
+     - passed, as in revision 1.3
+   * - decap fill
+     - passed, 50,387 ``decap_8`` and 6,109 ``decap_4`` (2.0912 nF), longest clear filler run 3 sites
+   * - spare clusters
+     - failed on reach: 385 cells beyond 150 um, the farthest 207.6 um from cluster ``c50``, all between y = 206 um and 667 um. Share 2.65%, every spare tied, ``spare_c02`` 43.5 um from the centre of the 94 ``u_regport_reg`` cells
+   * - hold buffers
+     - failed, 103 in the DEF
+   * - TopMetal2, metal density
+     - passed, Metal1 37.2%, Metal2 to Metal5 15.5% to 18.9%, TopMetal1 38.6%
+   * - hand-off views
+     - passed, the LEF's size and 158 pins as in revision 1.3, model arcs within 0.86% of the block
+
+The grid current cannot take the drop results of revision 1.3 as a stand-in for the baseline. The solver's Metal1 nodes lie on the cell pins of the 1.3 placement, and 91,126 of its ``VDD`` resistors found no supply shape of the baseline DEF. Run on the layout of revision 1.3 with its own sign-off results (``REV2_0_LAYOUT=build/rev1_3/layout REV2_0_SIGNOFF=build/signoff/sfb_1_3``), the grid current, the clock report, the taps, the decap fill and the views passed. The chain checks, the hold buffers, the spare check and the grid-stage floorplan failed there as they should, because revision 1.3 uses two spare flops and 18 spare cells, holds 136 hold buffers and has no ``grid.def``. The clock report of the baseline was also run on the flow's own extraction from ``make rev2_0-views`` in place of the sign-off's parasitics, as a trial only. It passed with an SRAM lead of 1.476 ns at slow and 0.581 ns at fast, and port registers within 0.090 ns of the mean. No SDC of revision 2.0 sets a clock-path transition, so the clock slew is not judged.

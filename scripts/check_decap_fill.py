@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Decap fill of a revision 1.2 DEF against the routed DEF it started from, or with --metal-only the fill of a metal-only
-change kept as it was."""
+"""Decap fill of a revision 1.2 DEF against the routed DEF it started from, with --metal-only the fill of a metal-only
+change kept as it was, or without a start the decap and fill of a fresh layout."""
 
 import argparse
 import bisect
@@ -9,6 +9,10 @@ import re
 import sys
 import time
 from collections import Counter, defaultdict
+
+# Capacitance of each decap master, the oxide upper bound that the decap figures of revision 1.2 use
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "eco"))
+from decap_figures import CELL_FF
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
 TECH_LEF = os.path.join(KIT, "sg13g2_stdcell/lef/sg13g2_tech.lef")
@@ -516,22 +520,27 @@ def mark_unclear(shapes, sites, clear):
 
 
 # Checks
-def check(start_path, final_path, results, metal_only=False):
-    start = read_def(start_path, sections=("COMPONENTS",))
+def check(start_path, final_path, results, metal_only=False, max_run=SHORTEST_RUN - 1, min_decap_nf=None):
+    """Without a start the final is a fresh layout, and only its own sites, clear runs and decap are judged."""
     final = read_def(final_path)
-    start_components = read_components(start)
     final_components = read_components(final)
+    start_components = {}
+    if start_path:
+        start = read_def(start_path, sections=("COMPONENTS",))
+        start_components = read_components(start)
     lef = load_lefs([c["master"] for c in start_components.values()] + [c["master"] for c in final_components.values()])
     sites = Sites(final["rows"], lef)
-    start_kinds, _, start_off = occupy(start_components, lef, Sites(start["rows"], lef))
     kinds, counts, off_grid = occupy(final_components, lef, sites)
-    if start_off:
-        results.fail(f"start: {len(start_off)} cells are off the site grid, such as {start_off[0]}")
+    start_kinds = []
+    if start_path:
+        start_kinds, _, start_off = occupy(start_components, lef, Sites(start["rows"], lef))
+        if start_off:
+            results.fail(f"start: {len(start_off)} cells are off the site grid, such as {start_off[0]}")
 
     # Fillers kept or replaced
-    same_rows = [(r["x"], r["y"], r["count"], r["step"]) for r in start["rows"]] == \
-                [(r["x"], r["y"], r["count"], r["step"]) for r in final["rows"]]
-    if not same_rows:
+    same_rows = start_path and [(r["x"], r["y"], r["count"], r["step"]) for r in start["rows"]] == \
+        [(r["x"], r["y"], r["count"], r["step"]) for r in final["rows"]]
+    if start_path and not same_rows:
         results.fail("fillers kept: the final DEF's rows differ from the start's")
     lost = []
     if same_rows:
@@ -543,7 +552,8 @@ def check(start_path, final_path, results, metal_only=False):
             row, site = lost[0]
             results.fail(f"fillers kept: {len(lost)} filler sites of the start are empty or held by another cell in the final, "
                          f"first {sites.where(row, site)}, held by {holders(final_components, lef, sites, row, site)}")
-    results.figure("filler_sites_lost", len(lost))
+    if start_path:
+        results.figure("filler_sites_lost", len(lost))
 
     # Fillers and decaps of a metal-only change, each as it was
     if metal_only:
@@ -611,23 +621,24 @@ def check(start_path, final_path, results, metal_only=False):
             if length:
                 runs.append((length, row, site - length))
             length = 0
-    long_runs = [run for run in runs if run[0] >= SHORTEST_RUN]
+    shortest = max_run + 1
+    long_runs = [run for run in runs if run[0] >= shortest]
     longest = max(runs) if runs else (0, 0, 0)
     if long_runs and metal_only:
         # A metal-only change cannot place a decap, so what the router cleared is reported for the next change.
-        results.note(f"clear runs: {len(long_runs)} runs of {SHORTEST_RUN} or more clear sites hold fillers alone "
+        results.note(f"clear runs: {len(long_runs)} runs of {shortest} or more clear sites hold fillers alone "
                      f"({sum(run[0] for run in long_runs)} sites), left as they are")
         for length, row, site in sorted(long_runs, reverse=True)[:RUNS_SHOWN]:
             results.note(f"clear run: {length} sites from {sites.where(row, site)}")
     elif long_runs:
-        results.fail(f"clear runs: {len(long_runs)} runs of {SHORTEST_RUN} or more clear sites hold fillers alone "
+        results.fail(f"clear runs: {len(long_runs)} runs of {shortest} or more clear sites hold fillers alone "
                      f"({sum(run[0] for run in long_runs)} sites), the longest {longest[0]} sites from {sites.where(longest[1], longest[2])}")
     results.figure("signal_shapes_metal1", sum(1 for shape in shapes if shape[0] == "Metal1"))
     results.figure("signal_shapes_via1", sum(1 for shape in shapes if shape[0] == "Via1"))
     results.figure("filler_sites_clear", clear_fillers)
     results.figure("filler_sites_not_clear", unclear_fillers)
-    results.figure("clear_filler_runs_4_or_more", len(long_runs))
-    results.figure("clear_filler_run_sites_4_or_more", sum(run[0] for run in long_runs))
+    results.figure(f"clear_filler_runs_{shortest}_or_more", len(long_runs))
+    results.figure(f"clear_filler_run_sites_{shortest}_or_more", sum(run[0] for run in long_runs))
     results.figure("longest_clear_filler_run_sites", longest[0])
 
     # Figures
@@ -635,16 +646,24 @@ def check(start_path, final_path, results, metal_only=False):
     for master in sorted(DECAPS):
         results.figure(f"decap_cells_{master}", decaps.get(master, 0))
     decap_sites = sum(row.count(DECAP) for row in kinds)
-    start_fillers = sum(row.count(FILLER) for row in start_kinds)
     results.figure("decap_sites", decap_sites)
     results.figure("decap_sites_not_clear", unclear_decaps)
-    results.figure("decap_share_of_start_filler_sites_pct", f"{100 * decap_sites / start_fillers:.2f}" if start_fillers else "n/a")
+    if start_path:
+        start_fillers = sum(row.count(FILLER) for row in start_kinds)
+        results.figure("decap_share_of_start_filler_sites_pct", f"{100 * decap_sites / start_fillers:.2f}" if start_fillers else "n/a")
     results.figure("spare_sites", sum(row.count(SPARE) for row in kinds))
-    results.figure("filler_sites_start", start_fillers)
+    if start_path:
+        results.figure("filler_sites_start", start_fillers)
     results.figure("filler_sites_final", sum(row.count(FILLER) for row in kinds))
-    if not start_fillers:
+    if start_path and not start_fillers:
         results.fail("fillers kept: the start DEF has no fillers")
-    return decap_sites, clear_fillers, longest[0]
+
+    # Capacitance by the oxide upper bound of each decap master
+    capacitance_nf = sum(CELL_FF[master] * count for master, count in decaps.items()) / 1e6
+    results.figure("decap_nf", f"{capacitance_nf:.4f}")
+    if min_decap_nf is not None and capacitance_nf < min_decap_nf:
+        results.fail(f"decap: {capacitance_nf:.4f} nF in {sum(decaps.values())} decap cells, below {min_decap_nf:g} nF")
+    return decap_sites, clear_fillers, longest[0], capacitance_nf
 
 
 class Results:
@@ -665,16 +684,24 @@ class Results:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", required=True, help="routed DEF before the ECO (revision 1.1, or 1.2 with --metal-only)")
-    parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--start", help="routed DEF before the ECO (revision 1.1, or 1.2 with --metal-only); "
+                        "leave it out for a fresh layout")
+    parser.add_argument("--final", required=True, help="DEF after the ECO, or the fresh layout")
     parser.add_argument("--metal-only", action="store_true",
                         help="every filler and decap must be as in the start, and clear runs are reported, not failed")
+    parser.add_argument("--max-filler-run", type=int, default=SHORTEST_RUN - 1,
+                        help="longest run of clear sites that fillers alone may hold")
+    parser.add_argument("--min-decap-nf", type=float, help="least decap capacitance, in nF by the oxide upper bound")
     args = parser.parse_args()
+    if args.metal_only and not args.start:
+        parser.error("--metal-only needs --start")
+    if not args.start and args.min_decap_nf is None:
+        parser.error("a fresh layout (no --start) needs --min-decap-nf")
     started = time.time()
     results = Results()
     summary = None
     try:
-        summary = check(args.start, args.final, results, args.metal_only)
+        summary = check(args.start, args.final, results, args.metal_only, args.max_filler_run, args.min_decap_nf)
     except CheckError as error:
         results.fail(f"check: {error}")
     except Exception as error:
@@ -689,7 +716,11 @@ def main():
         print(f"FAIL {text}")
     if results.failures or summary is None:
         return 1
-    decap_sites, clear_fillers, longest = summary
+    decap_sites, clear_fillers, longest, capacitance_nf = summary
+    if not args.start:
+        print(f"PASS decap fill: every site held once, {decap_sites} decap sites with {capacitance_nf:.4f} nF, at least "
+              f"{args.min_decap_nf:g} nF, no clear filler run longer than {longest} sites")
+        return 0
     if args.metal_only:
         print(f"PASS decap fill: every filler and decap cell as in the start, every site held once, {decap_sites} decap sites, "
               f"longest clear filler run {longest} sites")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spare cell clusters of a revision 1.2 DEF: reach, share and tie nets, and with --start what the ECO kept. With --used-table,
-the metal-only change of revision 1.3 through the spares against the final DEF of revision 1.2."""
+the metal-only change of revision 1.3 through the spares against the final DEF of revision 1.2. With --cluster-near, one
+cluster must also stand by a given part of the logic, as that of reg_clk does in revision 2.0."""
 
 import argparse
 import csv
@@ -16,6 +17,7 @@ SHARE_PCT = 3.0
 TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
 MAX_TIE_LOADS = 8
 SPARE_NAME = re.compile(r"^spare_c(\d+)_\S+$")
+CLUSTER_NAME = re.compile(r"^spare_c(\d+)$")
 SHOWN = 6
 # The release's fanout limit, which a net that the change touches must keep
 MAX_CHANGED_LOADS = 8
@@ -52,7 +54,7 @@ def fail_list(results, what, items):
         results.fail(f"{what}: {len(items) - SHOWN} more")
 
 
-def check(def_path, start_path, results):
+def check(def_path, start_path, results, near=None):
     final = layout.read_def(def_path, sections=("COMPONENTS", "NETS"))
     components = layout.read_components(final)
     nets = read_connections(final)
@@ -102,6 +104,31 @@ def check(def_path, start_path, results):
                      f"at {far[0][0]:.1f} um")
     results.figure("largest_distance_um", f"{worst[0]:.1f}")
     results.figure("largest_distance_cell", f"{worst[1]} (cluster c{worst[2]})" if worst[1] else "none")
+
+    # One cluster by a given part of the logic, measured to the centre of that logic's cells
+    if near:
+        cluster, prefix = near
+        match = CLUSTER_NAME.match(cluster)
+        if not match:
+            raise layout.CheckError(f"--cluster-near takes a cluster such as spare_c02, not {cluster!r}")
+        logic_centres = [centre(component, lef) for name, component in cells.items()
+                         if layout.plain(name).startswith(prefix)]
+        if match.group(1) not in points:
+            results.fail(f"cluster near logic: {cluster} has no cells")
+        elif not logic_centres:
+            results.fail(f"cluster near logic: no cell is named {prefix}*")
+        else:
+            px, py = points[match.group(1)]
+            cx = sum(x for x, _ in logic_centres) / len(logic_centres)
+            cy = sum(y for _, y in logic_centres) / len(logic_centres)
+            gap = abs(px - cx) + abs(py - cy)
+            reached = sum(1 for x, y in logic_centres if abs(x - px) + abs(y - py) <= REACH_UM)
+            results.figure("near_cluster_logic_cells", len(logic_centres))
+            results.figure("near_cluster_distance_um", f"{gap:.1f}")
+            results.figure("near_cluster_logic_cells_within_reach", reached)
+            if gap > REACH_UM:
+                results.fail(f"cluster near logic: {cluster} at ({px:.1f}, {py:.1f}) um is {gap:.1f} um from the centre "
+                             f"({cx:.1f}, {cy:.1f}) of the {len(logic_centres)} {prefix}* cells, more than {REACH_UM:g} um")
 
     # Share
     share = 100 * len(spares) / len(cells) if cells else 100.0
@@ -337,9 +364,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF after the ECO")
     parser.add_argument("--start", help="routed DEF before the ECO (revision 1.1, or 1.2 with --used-table)")
     parser.add_argument("--used-table", help="metal-only change through the spares: write the spare table with a used column here")
+    parser.add_argument("--cluster-near", nargs=2, metavar=("CLUSTER", "PREFIX"),
+                        help="cluster (such as spare_c02) whose point must lie within the reach of the centre of the cells "
+                        "named PREFIX*")
     args = parser.parse_args()
     if args.used_table and not args.start:
         parser.error("--used-table needs --start")
+    if args.used_table and args.cluster_near:
+        parser.error("--cluster-near does not go with --used-table")
     started = time.time()
     results = layout.Results()
     summary = None
@@ -347,7 +379,7 @@ def main():
         if args.used_table:
             summary = check_metal_only(args.def_file, args.start, args.used_table, results)
         else:
-            summary = check(args.def_file, args.start, results)
+            summary = check(args.def_file, args.start, results, args.cluster_near)
     except layout.CheckError as error:
         results.fail(f"check: {error}")
     except Exception as error:
@@ -367,7 +399,8 @@ def main():
         return 0
     clusters, distance, share = summary
     print(f"PASS spares: {clusters} clusters within {distance:.1f} um of every cell, {share:.2f}% of the cells, "
-          f"every spare input on a tie of its cluster" + (", the start's cells kept" if args.start else ""))
+          f"every spare input on a tie of its cluster" + (", the start's cells kept" if args.start else "")
+          + (f", {args.cluster_near[0]} by the {args.cluster_near[1]}* cells" if args.cluster_near else ""))
     return 0
 
 

@@ -76,6 +76,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--views", default=os.path.join(ROOT, "build/layout/views"))
     parser.add_argument("--lef", help="abstract; default sfb.lef of the views")
+    parser.add_argument("--reference-lef", help="abstract of an earlier layout whose size, pin names and pin shapes the LEF must keep")
     parser.add_argument("--def", dest="def_file", default=os.path.join(ROOT, "build/layout/final.def"))
     parser.add_argument("--gds", default=os.path.join(ROOT, "build/layout/sfb.gds"))
     parser.add_argument("--database", default=os.path.join(ROOT, "build/layout/final.odb"))
@@ -737,6 +738,31 @@ def compare_gds_pins(results, lef, gds, layer_map):
         results.note(f"the layer map has no label datatype for {layer}, so its pin names were not compared with the GDS")
 
 
+def compare_reference(results, lef, reference):
+    width, height = lef["size"]
+    reference_width, reference_height = reference["size"]
+    results.figure("reference_lef_size_um", f"{reference_width:.3f}x{reference_height:.3f}")
+    if not same_rect((width, height), (reference_width, reference_height)):
+        results.fail(f"reference LEF: size {width:.3f} x {height:.3f}, the reference {reference_width:.3f} x {reference_height:.3f}")
+    pins, reference_pins = lef["pins"], reference["pins"]
+    results.fail_list("reference LEF: pin missing", sorted(set(reference_pins) - set(pins)))
+    results.fail_list("reference LEF: pin not in the reference", sorted(set(pins) - set(reference_pins)))
+    wrong = []
+    for name in sorted(set(pins) & set(reference_pins)):
+        shapes = [shape for port in reference_pins[name]["ports"] for shape in port]
+        for layer, rect in [shape for port in pins[name]["ports"] for shape in port]:
+            match = next((shape for shape in shapes if shape[0] == layer and same_rect(shape[1], rect)), None)
+            if match is None:
+                others = sorted((distance(shape[1], rect), shape[0], text_rect(shape[1])) for shape in shapes)
+                nearest = f"{others[0][1]} {others[0][2]}" if others else "no shape"
+                wrong.append(f"{name} {layer} {text_rect(rect)} differs from the reference (nearest {nearest})")
+            else:
+                shapes.remove(match)
+        wrong.extend(f"{name} {layer} {text_rect(rect)} of the reference is missing" for layer, rect in shapes)
+    results.figure("reference_lef_pin_differences", len(wrong))
+    results.fail_list("reference LEF", wrong)
+
+
 def compare_taps(results, lef, layout, table):
     width, height = lef["size"]
     die_width = layout["die"][2] - layout["die"][0]
@@ -920,6 +946,8 @@ def main():
     compare_abstract(results, lef, layout, gds)
     compare_def_pins(results, lef, layout)
     compare_gds_pins(results, lef, gds, layer_map)
+    if args.reference_lef:
+        compare_reference(results, lef, read_lef(args.reference_lef))
     try:
         compare_taps(results, lef, layout, read_tap_table(args.integration))
     except CheckError as error:
@@ -956,7 +984,8 @@ def main():
     if results.failures:
         return 1
     print("PASS views: LEF, DEF and GDS agree, the taps match the integration notes, the models are within "
-          f"{100 * TIMING_SHARE:.0f}% of the block on clk and reg_clk at both corners, and each mode's constraints read back alike")
+          f"{100 * TIMING_SHARE:.0f}% of the block on clk and reg_clk at both corners, and each mode's constraints read back alike"
+          + (", and the LEF keeps the size and pins of the reference" if args.reference_lef else ""))
     return 0
 
 
