@@ -25,6 +25,7 @@ NETLIST_RUN = DATABASE=$(1) VERILOG=$(2) laypnr -exit -no_init -no_splash -log $
 # Equivalence to the RTL: $(call EQUIV_RUN,WORK,NETLIST)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(SYN_DIR)/stages $(RTL)
+R20_EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(R20_SYN_DIR)/stages $(R20_RTL)
 
 # Simulation
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
