@@ -49,7 +49,7 @@ $(R20_NETLIST): $(R20_SYN_DIR)/inputs.sha256
 # Layout stages, each from the database of the one before. The grid and the final views use the release's scripts,
 # whose output does not depend on anything that revision 2.0 changes.
 R20_OUT ?= $(R20_BUILD)/layout
-R20_TABLES := rev2_0/pins.csv rev2_0/macros.csv rev2_0/spares.csv
+R20_TABLES := rev2_0/pins.csv rev2_0/macros.csv rev2_0/spares.csv rev2_0/spare_gaps.csv
 R20_SHARED := rev2_0/flow/settings.tcl rev2_0/flow/scan_chains.tcl flow/settings.tcl flow/stages.tcl flow/scan_swap.tcl \
   flow/link_registers.tcl $(R20_TABLES)
 # Trial settings; the committed values are the defaults in rev2_0/flow/settings.tcl.
@@ -87,12 +87,14 @@ rev2_0-gds: $(R20_OUT)/sfb.gds
 $(R20_OUT)/sfb.gds: $(R20_OUT)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(R20_OUT)/final.def --out $@
 
-# The tables of the floorplan, from the final layouts of revisions 1.3 (pins, macros) and 1.2 (spare clusters). Cluster 2
-# moves into the reg_clk logic of revision 1.3, so that a reg_clk change finds spares beside its nets.
+# The tables of the floorplan, from the final layouts of revisions 1.3 (pins, macros, rows) and 1.2 (the cells and ties of
+# each spare cluster). Cluster 2 goes into the reg_clk logic of revision 1.3, so that a reg_clk change finds spares
+# beside its nets, and the others spread over the rows so that every row site lies within 150 um of a cluster; the
+# few row stretches that stay beyond it are kept free of cells.
 rev2_0-tables: $(R13_OUT)/final.odb $(SPARE_OUT)/final.odb
 	python3 scripts/layout_tables.py --def $(R13_OUT)/final.def --pins rev2_0/pins.csv --macros rev2_0/macros.csv
-	python3 scripts/layout_tables.py --def $(SPARE_OUT)/final.def --spares rev2_0/spares.csv \
-	  --move-cluster spare_c02 --logic-def $(R13_OUT)/final.def --logic-prefix u_regport_reg
+	python3 scripts/layout_tables.py --def $(SPARE_OUT)/final.def --spares rev2_0/spares.csv --gaps rev2_0/spare_gaps.csv \
+	  --cover-rows --move-cluster spare_c02 --logic-def $(R13_OUT)/final.def --logic-prefix u_regport_reg
 
 # The unchanged baseline: revision 1.3's synthesis through the revision 2.0 flow with the release settings, to routing
 .PHONY: rev2_0-baseline
@@ -124,3 +126,16 @@ rev2_0-power-estimate:
 	    $(call LAYOUT_VIEWS_RUN,rev2_0/power_estimate.tcl,$(R20_OUT)/$${stage}_power.log) > /dev/null || exit 1; \
 	  grep -E "^(Sequential|Combinational|Clock|Macro|Total) " $(R20_OUT)/$${stage}_power.rpt | sed "s/^/$$stage: /"; \
 	done
+
+# Checks of the flow through global placement, for CI: the placed netlist against the RTL, and the early sign-off
+.PHONY: rev2_0-equivalence rev2_0-early rev2_0-ci
+$(R20_OUT)/place.v: $(R20_OUT)/place.odb
+	$(call NETLIST_RUN,$<,$@,$(R20_OUT)/place_netlist.log) > /dev/null
+
+rev2_0-equivalence: $(R20_OUT)/place.v $(R20_NETLIST)
+	$(call R20_EQUIV_RUN,$(R20_BUILD)/equivalence/place,$<)
+
+rev2_0-early: $(R20_OUT)/place.odb
+	signoff run $(R20_SIGNOFF_CONFIG) -j $(THREADS) --early $(R20_OUT)/place.def --out $(BUILD)/signoff/rev2_0_early
+
+rev2_0-ci: rev2_0-bench rev2_0-equivalence rev2_0-early

@@ -2,6 +2,7 @@
 """Pin, macro and spare-cell tables of a released layout, for the floorplan of revision 2.0."""
 import argparse
 import csv
+import math
 import re
 import sys
 
@@ -159,6 +160,241 @@ def move_cluster(rows, text, units, cluster, prefix, halo):
           f"({target_x:.1f}, {target_y:.1f})")
 
 
+def cell_sizes():
+    sizes = {}
+    master_name = None
+    for line in open(LEF).read().splitlines():
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            master_name = words[1]
+        elif words[:1] == ["SIZE"] and master_name:
+            sizes[master_name] = (float(words[1]), float(words[3]))
+            master_name = None
+    return sizes
+
+
+def def_rows(text, units):
+    rows = []
+    for name, x, y, orient, count, step in re.findall(
+            r"^ROW (\S+) \S+ (\d+) (\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        rows.append((int(x) / units, int(y) / units, int(count) * int(step) / units, orient))
+    if not rows:
+        sys.exit("no ROW statements in the DEF")
+    return rows
+
+
+def cover_rows(rows, text, units, first_prefix, first_cluster, reach):
+    """Places the clusters of the table anew over the rows of a layout, so that every row site lies within the reach
+    of a cluster, measured as the router goes (x plus y). The first cluster goes to the centre of the cells named
+    first_prefix. The others go to a lattice of the diamonds that the reach draws, at the spacing and offset that
+    leave the farthest row point nearest. Each cluster's cells are packed into four rows round its point."""
+    import numpy
+
+    sizes = cell_sizes()
+    row_list = def_rows(text, units)
+    row_height = 3.78
+    site = 0.48
+    points = []
+    for x0, y, width, _ in row_list:
+        steps = max(1, int(width // 10))
+        points.extend((x0 + (i + 0.5) * width / steps, y + row_height / 2) for i in range(steps))
+    grid = numpy.array(points)
+    sample = grid[::5]
+    row_spans = {}
+    for x0, y, width, orient in row_list:
+        row_spans.setdefault(round(y, 3), []).append((x0, x0 + width, orient))
+
+    placed = components(text)
+    logic = [(int(x) / units, int(y) / units) for name, _, _, x, y, _ in placed if name.startswith(first_prefix)]
+    if not logic:
+        sys.exit(f"no cell named {first_prefix}* in the DEF")
+    target = (sum(x for x, _ in logic) / len(logic), sum(y for _, y in logic) / len(logic))
+
+    clusters = []
+    for row in rows:
+        if row["cluster"] not in clusters:
+            clusters.append(row["cluster"])
+    clusters.remove(first_cluster)
+    clusters.insert(0, first_cluster)
+
+    def farthest(goals, where):
+        centres = numpy.array(goals)
+        gaps = numpy.abs(where[:, None, 0] - centres[None, :, 0]) + numpy.abs(where[:, None, 1] - centres[None, :, 1])
+        return float(gaps.min(axis=1).max())
+
+    def on_rows(x, y):
+        gaps = numpy.abs(grid[:, 0] - x) + numpy.abs(grid[:, 1] - y)
+        index = int(gaps.argmin())
+        return (float(grid[index, 0]), float(grid[index, 1])), float(gaps[index])
+
+    low_x, high_x = grid[:, 0].min(), grid[:, 0].max()
+    low_y, high_y = grid[:, 1].min(), grid[:, 1].max()
+    best = None
+    for spacing in numpy.arange(0.80 * reach, reach + 1e-6, 0.02 * reach):
+        for ox in numpy.arange(0, 2 * spacing, spacing / 6):
+            for oy in numpy.arange(0, spacing, spacing / 6):
+                goals = [target]
+                for j in range(-1, int((high_y - low_y) / spacing) + 2):
+                    y = low_y + oy + j * spacing
+                    for i in range(-1, int((high_x - low_x) / (2 * spacing)) + 2):
+                        x = low_x + ox + (spacing if j % 2 else 0) + i * 2 * spacing
+                        if not (low_x - spacing <= x <= high_x + spacing and low_y - spacing <= y <= high_y + spacing):
+                            continue
+                        near, gap = on_rows(x, y)
+                        if gap < spacing and abs(near[0] - target[0]) + abs(near[1] - target[1]) > spacing / 2:
+                            goals.append(near)
+                if len(goals) > len(clusters):
+                    continue
+                while len(goals) < len(clusters):
+                    centres = numpy.array(goals)
+                    gaps = (numpy.abs(sample[:, None, 0] - centres[None, :, 0])
+                            + numpy.abs(sample[:, None, 1] - centres[None, :, 1])).min(axis=1)
+                    goals.append(tuple(float(v) for v in sample[int(gaps.argmax())]))
+                result = farthest(goals, sample)
+                if best is None or result < best[0]:
+                    best = (result, goals)
+    if best is None:
+        sys.exit(f"no lattice fits {len(clusters)} clusters")
+    goals = [tuple(goal) for goal in best[1]]
+
+    # Local moves: the goal nearest the farthest row point steps toward it while the farthest distance shrinks
+    current = farthest(goals, sample)
+    for _ in range(400):
+        centres = numpy.array(goals)
+        gaps = numpy.abs(sample[:, None, 0] - centres[None, :, 0]) + numpy.abs(sample[:, None, 1] - centres[None, :, 1])
+        far_point = sample[int(gaps.min(axis=1).argmax())]
+        order = numpy.argsort(numpy.abs(centres[:, 0] - far_point[0]) + numpy.abs(centres[:, 1] - far_point[1]))
+        improved = False
+        for index in order[:3]:
+            if index == 0:
+                continue
+            gx, gy = goals[index]
+            for step in (20.0, 10.0, 5.0):
+                moved, _ = on_rows(gx + step * numpy.sign(far_point[0] - gx), gy + step * numpy.sign(far_point[1] - gy))
+                trial = list(goals)
+                trial[index] = moved
+                result = farthest(trial, sample)
+                if result < current - 1e-3:
+                    goals, current, improved = trial, result, True
+                    break
+            if improved:
+                break
+        if not improved:
+            break
+
+    # Cells of a cluster packed into four rows, widest first
+    def packed(cells):
+        order = sorted(cells, key=lambda c: -sizes[c["master"]][0])
+        widths = [0.0] * 4
+        spots = []
+        for cell in order:
+            line = min(range(4), key=lambda k: widths[k])
+            spots.append((cell, widths[line], line))
+            widths[line] += round(sizes[cell["master"]][0] / site) * site
+        return spots, max(widths)
+
+    def place(spots, width, goal, taken):
+        base_x = round((goal[0] - width / 2 - row_list[0][0]) / site) * site + row_list[0][0]
+        base_y = round((goal[1] - 2 * row_height - row_list[0][1]) / row_height) * row_height + row_list[0][1]
+        for ring in range(0, 80):
+            for step_y in range(-ring, ring + 1):
+                for step_x in ((range(-ring, ring + 1)) if abs(step_y) == ring else (-ring, ring)):
+                    x = base_x + 4 * step_x * site
+                    y = round(base_y + step_y * row_height, 3)
+                    boxes = []
+                    for cell, offset, line in spots:
+                        width_cell, height_cell = sizes[cell["master"]]
+                        cell_y = round(y + line * row_height, 3)
+                        spans = [span for span in row_spans.get(cell_y, [])
+                                 if span[0] - 1e-6 <= x + offset and x + offset + width_cell <= span[1] + 1e-6]
+                        box = (x + offset, cell_y, x + offset + width_cell, cell_y + height_cell)
+                        if not spans or any(box[0] < t[2] + 2 and t[0] - 2 < box[2] and box[1] < t[3] and t[1] < box[3]
+                                            for t in taken):
+                            boxes = None
+                            break
+                        boxes.append((cell, box, spans[0][2]))
+                    if boxes:
+                        centre = (sum((b[0] + b[2]) / 2 for _, b, _ in boxes) / len(boxes),
+                                  sum((b[1] + b[3]) / 2 for _, b, _ in boxes) / len(boxes))
+                        return boxes, centre
+        return None, None
+
+    packing = {}
+    placed_boxes = {}
+    centres = {}
+    for cluster, goal in zip(clusters, goals):
+        packing[cluster] = packed([row for row in rows if row["cluster"] == cluster])
+        taken = [box for boxes in placed_boxes.values() for _, box, _ in boxes]
+        boxes, centre = place(*packing[cluster], goal, taken)
+        if boxes is None:
+            sys.exit(f"no room on the rows for {cluster} near ({goal[0]:.1f}, {goal[1]:.1f})")
+        placed_boxes[cluster] = boxes
+        centres[cluster] = centre
+
+    # Clusters step toward the farthest row point while that shortens the farthest distance
+    current = farthest(list(centres.values()), grid)
+    for _ in range(1000):
+        names = list(centres)
+        array = numpy.array([centres[name] for name in names])
+        gaps = numpy.abs(grid[:, None, 0] - array[None, :, 0]) + numpy.abs(grid[:, None, 1] - array[None, :, 1])
+        far_point = grid[int(gaps.min(axis=1).argmax())]
+        order = numpy.argsort(numpy.abs(array[:, 0] - far_point[0]) + numpy.abs(array[:, 1] - far_point[1]))
+        improved = False
+        for index in order[:6]:
+            name = names[index]
+            if name == first_cluster:
+                continue
+            cx, cy = centres[name]
+            sx, sy = numpy.sign(far_point[0] - cx), numpy.sign(far_point[1] - cy)
+            for step, kx, ky in [(step, kx, ky) for step in (36.0, 24.0, 12.0, 6.0) for kx, ky in ((1, 1), (1, 0), (0, 1))]:
+                goal = (cx + step * kx * sx, cy + step * ky * sy)
+                taken = [box for other, boxes in placed_boxes.items() if other != name for _, box, _ in boxes]
+                boxes, centre = place(*packing[name], goal, taken)
+                if boxes is None:
+                    continue
+                trial = dict(centres)
+                trial[name] = centre
+                result = farthest(list(trial.values()), grid)
+                if result < current - 1e-3:
+                    centres, current, improved = trial, result, True
+                    placed_boxes[name] = boxes
+                    break
+            if improved:
+                break
+        if not improved:
+            break
+
+    for boxes in placed_boxes.values():
+        for cell, box, orient in boxes:
+            cell["x_um"] = round(box[0], 3)
+            cell["y_um"] = round(box[1], 3)
+            cell["orient"] = orient
+    centres = list(centres.values())
+    # Row stretches still beyond the reach, less a margin, are kept free of cells by placement blockages
+    array = numpy.array(centres)
+    gaps = []
+    for x0, y, width, _ in row_list:
+        xs = numpy.arange(x0 + 0.5, x0 + width, 1.0)
+        if not len(xs):
+            continue
+        distance = (numpy.abs(xs[:, None] - array[None, :, 0])
+                    + numpy.abs(y + row_height / 2 - array[None, :, 1])).min(axis=1)
+        outside = distance > reach - 0.5
+        start = None
+        for index, flag in enumerate(list(outside) + [False]):
+            if flag and start is None:
+                start = index
+            elif not flag and start is not None:
+                gaps.append((round(max(x0, xs[start] - 1.5), 3), round(y, 3),
+                             round(min(x0 + width, xs[index - 1] + 1.5), 3), round(y + row_height, 3)))
+                start = None
+    worst = farthest(centres, grid)
+    blocked = sum((g[2] - g[0]) * (g[3] - g[1]) for g in gaps)
+    print(f"{len(clusters)} clusters over {len(points)} row points, farthest row point {worst:.1f} um from a cluster "
+          f"centre (x plus y); {len(gaps)} row stretches of {blocked:.0f} um2 beyond {reach - 0.5:g} um are blocked")
+    return gaps
+
+
 LEF = "/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
 
 
@@ -185,6 +421,10 @@ def main():
     parser.add_argument("--move-cluster", help="spare cluster to move into the logic of --logic-def")
     parser.add_argument("--logic-def", help="DEF whose cells of --logic-prefix set the moved cluster's place")
     parser.add_argument("--logic-prefix", default="u_regport_reg")
+    parser.add_argument("--cover-rows", action="store_true",
+                        help="place the clusters anew over the rows of --logic-def, --move-cluster first")
+    parser.add_argument("--reach", type=float, default=150.0)
+    parser.add_argument("--gaps", help="CSV of the row stretches beyond the reach, for placement blockages")
     args = parser.parse_args()
     text = open(args.def_file).read()
     units = def_units(text)
@@ -195,7 +435,16 @@ def main():
         write(macros(text, units), args.macros, note)
     if args.spares:
         rows = spares(text, units, args.spare_prefix)
-        if args.move_cluster:
+        if args.cover_rows:
+            logic_text = open(args.logic_def).read()
+            gaps = cover_rows(rows, logic_text, def_units(logic_text), args.logic_prefix, args.move_cluster, args.reach)
+            if not args.gaps:
+                sys.exit("--cover-rows needs --gaps for the row stretches beyond the reach")
+            write([{"x0_um": g[0], "y0_um": g[1], "x1_um": g[2], "y1_um": g[3]} for g in gaps] or
+                  [{"x0_um": 0.0, "y0_um": 0.0, "x1_um": 0.0, "y1_um": 0.0}], args.gaps, note)
+            note += (f", clusters placed anew over the rows of {args.logic_def}, {args.move_cluster} at its "
+                     f"{args.logic_prefix} cells")
+        elif args.move_cluster:
             logic_text = open(args.logic_def).read()
             move_cluster(rows, logic_text, def_units(logic_text), args.move_cluster, args.logic_prefix, 10.0)
             note += f", with {args.move_cluster} moved to the {args.logic_prefix} cells of {args.logic_def}"

@@ -126,6 +126,17 @@ foreach row [read_table $spare_table] {
   set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# Row stretches beyond the spares' reach take no cells
+set gap_count 0
+foreach row [read_table $spare_gap_table] {
+  set box [list [dict get $row x0_um] [dict get $row y0_um] [dict get $row x1_um] [dict get $row y1_um]]
+  if {[lindex $box 2] > [lindex $box 0]} {
+    create_blockage -region $box
+    incr gap_count
+  }
+}
+puts "Floorplan: $gap_count placement blockages where no spare cluster reaches"
+
 # Starting utilization: the scan netlist, the spares and the macros
 set cell_area 0.0
 set macro_area 0.0

@@ -11,6 +11,7 @@ set core_box {19.20 11.34 1795.20 1122.66}
 set macro_table [file join $revision_dir macros.csv]
 set pin_table [file join $revision_dir pins.csv]
 set spare_table [file join $revision_dir spares.csv]
+set spare_gap_table [file join $revision_dir spare_gaps.csv]
 
 # Placement
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
