@@ -187,17 +187,24 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.0, the ECO of revision 1.1 on it, that of revision 1.2 on revision 1.1 and that of revision 1.3 on
-# revision 1.2, each through the command and then the project's own checks, whatever the verdicts; any failure fails
-# the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Release 1.0, the ECO of revision 1.1 on it, that of revision 1.2 on revision 1.1, that of revision 1.3 on revision 1.2,
+# and revision 2.0, each through the command and then the project's own checks, whatever the verdicts, and the GDS of
+# releases 1.0 to 1.3 against their released hashes (signoff/release_gds.sha256); any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: gds views eco-gds eco-views spare-gds spare-views rev1_3-syn rev1_3-gds rev1_3-views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); release=$$?; scripts/signoff_checks; release_own=$$?; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); eco=$$?; scripts/signoff_checks --eco; eco_own=$$?; \
-	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); spare=$$?; scripts/signoff_checks --spare; spare_own=$$?; \
-	signoff run $(R13_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); rev13=$$?; scripts/signoff_checks --rev1_3; rev13_own=$$?; \
-	echo "release 1.0: sign-off exit $$release, own checks exit $$release_own; revision 1.1: sign-off exit $$eco, own checks exit $$eco_own; revision 1.2: sign-off exit $$spare, own checks exit $$spare_own; revision 1.3: sign-off exit $$rev13, own checks exit $$rev13_own"; \
-	test $$release -eq 0 -a $$release_own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0 -a $$spare -eq 0 -a $$spare_own -eq 0 -a $$rev13 -eq 0 -a $$rev13_own -eq 0
+SIGNOFF_LEVELS = release:$(SIGNOFF_CONFIG): eco:$(ECO_SIGNOFF_CONFIG):--eco spare:$(SPARE_SIGNOFF_CONFIG):--spare \
+  rev13:$(R13_SIGNOFF_CONFIG):--rev1_3 rev20:$(R20_SIGNOFF_CONFIG):--rev2_0
+signoff: gds views eco-gds eco-views spare-gds spare-views rev1_3-syn rev1_3-gds rev1_3-views rev2_0-syn rev2_0-gds rev2_0-views
+	@failed=0; summary=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  name=$${level%%:*}; rest=$${level#*:}; config=$${rest%%:*}; mode=$${rest#*:}; \
+	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS); verdict=$$?; scripts/signoff_checks $$mode; own=$$?; \
+	  summary="$$summary $$name: sign-off exit $$verdict, own checks exit $$own;"; \
+	  test $$verdict -eq 0 -a $$own -eq 0 || failed=1; \
+	done; \
+	sha256sum --check signoff/release_gds.sha256; gds=$$?; \
+	echo "$$summary release GDS check exit $$gds"; \
+	test $$failed -eq 0 -a $$gds -eq 0
 
 clean:
 	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/spare $(BUILD)/rev1_3
