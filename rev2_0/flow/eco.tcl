@@ -90,9 +90,10 @@ while {$round < $eco_rounds} {
   puts "ECO: round $round routes [llength $touched] nets again"
   global_route -end_incremental
 
-  filler_placement $decap_fill_cells
+  filler_placement $decap_cells
   global_connect
   detailed_route -output_drc $out_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  filler_placement $filler_cells
   global_connect
   read_extracted eco
   set found [misses]

@@ -75,6 +75,20 @@ foreach row [read_table $pin_table] {
 }
 puts "Floorplan: $pinned pins placed from the table"
 
+# Synthesis sized its buffers for estimated wires; repair after placement builds what the places need.
+if {$remove_synthesis_buffers} {
+  set synthesis_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend synthesis_buffers [$inst getName]
+    }
+  }
+  if {[llength $synthesis_buffers]} {
+    remove_buffers {*}$synthesis_buffers
+  }
+  puts "Floorplan: [llength $synthesis_buffers] synthesis buffers removed"
+}
+
 # Scan flops, as in the release
 source [file join $release_flow scan_swap.tcl]
 

@@ -35,7 +35,7 @@ if {$tree_fanout > 0} {
   }
   puts "Place: [llength $tree_nets] nets over $tree_fanout loads kept for trees: [join $tree_nets { }]"
 }
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow $placer_buffering
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 stitch_by_location $out_dir/scan_chains_place.txt

@@ -198,8 +198,8 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 20
 check_placement
 global_connect
 
-# Decap in every gap that takes one, fill in the rest, before detailed routing (runs/12_decap_trial.rst)
-filler_placement $decap_fill_cells
+# Decap in every gap that takes one before detailed routing (runs/12_decap_trial.rst), fill after it
+filler_placement $decap_cells
 check_placement
 global_connect
 
@@ -208,6 +208,9 @@ detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal1 -
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $out_dir/route_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
+filler_placement $filler_cells
+check_placement
+global_connect
 source_hook r20_route_end
 
 # Timing on extracted wires

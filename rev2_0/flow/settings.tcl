@@ -13,7 +13,12 @@ set pin_table [file join $revision_dir pins.csv]
 set spare_table [file join $revision_dir spares.csv]
 set spare_gap_table [file join $revision_dir spare_gaps.csv]
 
+# Floorplan: synthesis buffers out, so that repair builds the trees by location
+set remove_synthesis_buffers [expr {[info exists ::env(REMOVE_SYNTH_BUFFERS)] ? $::env(REMOVE_SYNTH_BUFFERS) : 0}]
+
 # Placement
+# The placer's own buffering is kept up to this overflow (1 keeps it all, 0 none)
+set placer_buffering [expr {[info exists ::env(PLACER_BUFFERING)] ? $::env(PLACER_BUFFERING) : 1}]
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 set scan_tree_buffer [expr {[info exists ::env(SCAN_TREE_BUFFER)] ? $::env(SCAN_TREE_BUFFER) : "sg13g2_buf_4"}]
 # Nets of more loads than this (scan_en, test_mode, the resets and the tie of the flops without one) are kept from
@@ -30,7 +35,7 @@ set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN)
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 
 # Decap before detailed routing, fill after it
-set decap_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # Rows of a CSV table written by scripts/layout_tables.py, as dicts
 proc read_table {path} {
