@@ -50,7 +50,8 @@ if {[llength $clock_gates]} {
 # swap to scan flops, as for the instantiated gates.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYN_GATE_MIN_BITS) -max_bits $::env(SYN_GATE_MAX_BITS)
 
-synthesize -effort $::env(SYN_EFFORT) -stages $out/stages
+# Area counts first beside the constraints: the block meets its clock with margin, and its area has a goal.
+synthesize -effort $::env(SYN_EFFORT) -goal area -stages $out/stages
 
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
