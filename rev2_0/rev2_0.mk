@@ -50,7 +50,7 @@ $(R20_NETLIST): $(R20_SYN_DIR)/inputs.sha256
 # whose output does not depend on anything that revision 2.0 changes.
 R20_OUT ?= $(R20_BUILD)/layout
 R20_TABLES := rev2_0/pins.csv rev2_0/macros.csv rev2_0/spares.csv rev2_0/spare_gaps.csv
-R20_SHARED := rev2_0/flow/settings.tcl rev2_0/flow/scan_chains.tcl flow/settings.tcl flow/stages.tcl flow/scan_swap.tcl \
+R20_SHARED := rev2_0/flow/settings.tcl rev2_0/flow/scan_chains.tcl rev2_0/flow/decap.tcl flow/settings.tcl flow/stages.tcl flow/scan_swap.tcl \
   flow/link_registers.tcl $(R20_TABLES)
 # Trial settings; the committed values are the defaults in rev2_0/flow/settings.tcl.
 R20_SETTINGS ?=
@@ -99,7 +99,12 @@ rev2_0-tables: $(R13_OUT)/final.odb $(SPARE_OUT)/final.odb
 # The unchanged baseline: revision 1.3's synthesis through the revision 2.0 flow with the release settings, to routing
 .PHONY: rev2_0-baseline
 rev2_0-baseline: $(R13_NETLIST)
-	$(MAKE) --no-print-directory rev2_0-final R20_OUT=$(R20_BUILD)/baseline R20_LAYOUT_NETLIST=$(R13_NETLIST)
+	$(MAKE) --no-print-directory rev2_0-final R20_OUT=$(R20_BUILD)/baseline R20_LAYOUT_NETLIST=$(R13_NETLIST) \
+	  R20_SETTINGS='$(R20_RELEASE_SETTINGS)'
+
+# The release's choices in the settings of revision 2.0, for the baseline
+R20_RELEASE_SETTINGS := REMOVE_SYNTH_BUFFERS=0 PLACER_BUFFERING=1 TREE_FANOUT=0 TREE_SKEW=0.15 TREE_BUFFERS= \
+  SCAN_TREE_BUFFER=sg13g2_buf_4 RESTITCH=0 RECOVER_POWER=0 HOLD_MARGIN=0.03 HOLD_OPTIONS=
 
 # Hand-off views, a corner or a mode a session
 .PHONY: rev2_0-views rev2_0-image
@@ -139,3 +144,8 @@ rev2_0-early: $(R20_OUT)/place.odb
 	signoff run $(R20_SIGNOFF_CONFIG) -j $(THREADS) --early $(R20_OUT)/place.def --out $(BUILD)/signoff/rev2_0_early
 
 rev2_0-ci: rev2_0-bench rev2_0-equivalence rev2_0-early
+
+# The hand-made mutants of revisions 1.1 and 1.3, each in a copy of the project with the power patch, through the bench
+.PHONY: rev2_0-mutants
+rev2_0-mutants:
+	scripts/hand_mutants -j $(THREADS) --out $(BUILD)/hand_mutants

@@ -9,7 +9,7 @@ import sys
 import check_decap_fill as layout
 
 PREFIX = "hold"
-TRACE_COLUMNS = ("instance", "group", "cause")
+TRACE_COLUMNS = ("hold_cell", "group")
 SHOWN = 6
 
 
@@ -36,9 +36,9 @@ def check(def_path, bound, trace_path, results):
                 raise layout.CheckError(f"trace {trace_path} has no column {', '.join(missing)}")
             groups = {}
             for row in reader:
-                name = (row["instance"] or "").replace("\\", "").strip()
+                name = (row["hold_cell"] or "").replace("\\", "").strip()
                 if not name:
-                    raise layout.CheckError(f"trace {trace_path} line {reader.line_num} has no instance")
+                    raise layout.CheckError(f"trace {trace_path} line {reader.line_num} has no hold cell")
                 groups[name] = (row["group"] or "").strip()
         untraced = [name for name in buffers if name not in groups]
         ungrouped = [name for name in buffers if name in groups and not groups[name]]
@@ -64,7 +64,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--max", type=int, required=True, help="most hold buffers allowed")
-    parser.add_argument("--trace", help="CSV of traced hold buffers with the columns instance, group and cause")
+    parser.add_argument("--trace", help="CSV of traced hold buffers (scripts/hold_trace.tcl) with the columns hold_cell and group, the group naming the cause")
     args = parser.parse_args()
     results = layout.Results()
     count = None

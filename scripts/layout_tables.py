@@ -319,12 +319,23 @@ def cover_rows(rows, text, units, first_prefix, first_cluster, reach):
                         return boxes, centre
         return None, None
 
+    # The link registers of sb_* and out_* fill the rows of their pins from the core edge inwards, so no cluster goes
+    # within 60 um of the edge beside those pins.
+    core_x0 = min(x0 for x0, _, _, _ in row_list)
+    core_x1 = max(x0 + width for x0, _, width, _ in row_list)
+    edges = []
+    for prefix, west in (("sb_", True), ("out_", False)):
+        ys = [pin["y_um"] for pin in pins(text, units) if pin["name"].startswith(prefix)]
+        if ys:
+            x0, x1 = (core_x0 - 10, core_x0 + 60) if west else (core_x1 - 60, core_x1 + 10)
+            edges.append((x0, min(ys) - 8, x1, max(ys) + 8))
+
     packing = {}
     placed_boxes = {}
     centres = {}
     for cluster, goal in zip(clusters, goals):
         packing[cluster] = packed([row for row in rows if row["cluster"] == cluster])
-        taken = [box for boxes in placed_boxes.values() for _, box, _ in boxes]
+        taken = edges + [box for boxes in placed_boxes.values() for _, box, _ in boxes]
         boxes, centre = place(*packing[cluster], goal, taken)
         if boxes is None:
             sys.exit(f"no room on the rows for {cluster} near ({goal[0]:.1f}, {goal[1]:.1f})")
@@ -348,7 +359,7 @@ def cover_rows(rows, text, units, first_prefix, first_cluster, reach):
             sx, sy = numpy.sign(far_point[0] - cx), numpy.sign(far_point[1] - cy)
             for step, kx, ky in [(step, kx, ky) for step in (36.0, 24.0, 12.0, 6.0) for kx, ky in ((1, 1), (1, 0), (0, 1))]:
                 goal = (cx + step * kx * sx, cy + step * ky * sy)
-                taken = [box for other, boxes in placed_boxes.items() if other != name for _, box, _ in boxes]
+                taken = edges + [box for other, boxes in placed_boxes.items() if other != name for _, box, _ in boxes]
                 boxes, centre = place(*packing[name], goal, taken)
                 if boxes is None:
                     continue

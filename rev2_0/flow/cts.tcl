@@ -112,10 +112,19 @@ read_modes 1
 estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
 repair_design_all_nets
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair only where the margin is missed, since a repair that starts on met timing still upsizes cells
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$recover_power > 0} {
+  lassign [design_areas] cells area_before
+  repair_timing -recover_power $recover_power -setup_margin $recover_margin
+  lassign [design_areas] cells area_after
+  puts [format "Clock tree: power recovery took the cell area from %.0f to %.0f um2" $area_before $area_after]
+}
 set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set hold_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set hold_cells [expr {[llength [$block getInsts]] - $hold_before}]
 detailed_placement
 check_placement -verbose

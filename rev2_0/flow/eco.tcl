@@ -1,6 +1,7 @@
 # ECO rounds on the routed database of revision 2.0 for the last timing, limit and router misses
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 set_thread_count $thread_count
 
 read_corner_views
@@ -62,7 +63,7 @@ while {$round < $eco_rounds} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {[dict get $found hold]} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   }
   detailed_placement
   check_placement -verbose
@@ -90,7 +91,7 @@ while {$round < $eco_rounds} {
   puts "ECO: round $round routes [llength $touched] nets again"
   global_route -end_incremental
 
-  filler_placement $decap_cells
+  place_decap $decap_cells
   global_connect
   detailed_route -output_drc $out_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
   filler_placement $filler_cells

@@ -79,7 +79,17 @@ puts "Floorplan: $pinned pins placed from the table"
 if {$remove_synthesis_buffers} {
   set synthesis_buffers {}
   foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    # Buffers at ports stay: the port keeps its own net, and one on a tied output would take the port with it.
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        set at_port 1
+      }
+    }
+    if {!$at_port} {
       lappend synthesis_buffers [$inst getName]
     }
   }
@@ -87,6 +97,9 @@ if {$remove_synthesis_buffers} {
     remove_buffers {*}$synthesis_buffers
   }
   puts "Floorplan: [llength $synthesis_buffers] synthesis buffers removed"
+  if {[llength [$block getBTerms]] != $pinned} {
+    error "the netlist has [llength [$block getBTerms]] ports after the buffers went, the pin table $pinned"
+  }
 }
 
 # Scan flops, as in the release

@@ -17,6 +17,7 @@ source [file join $release_flow link_registers.tcl]
 
 # High-fanout nets stay out of the placer's buffering
 set tree_nets {}
+set tie_nets {}
 if {$tree_fanout > 0} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
@@ -24,25 +25,40 @@ if {$tree_fanout > 0} {
     }
     set loads 0
     foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set loads 0
+        break
+      }
       if {[$iterm isInputSignal]} {
         incr loads
       }
     }
     if {$loads > $tree_fanout} {
-      lappend tree_nets [$net getName]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        lappend tie_nets [$net getName]
+      } else {
+        lappend tree_nets [$net getName]
+      }
       set_dont_touch [get_nets [$net getName]]
     }
   }
-  puts "Place: [llength $tree_nets] nets over $tree_fanout loads kept for trees: [join $tree_nets { }]"
+  puts "Place: [llength $tree_nets] nets over $tree_fanout loads kept for trees and [llength $tie_nets] constant ones: [join [concat $tree_nets $tie_nets] { }]"
 }
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow $placer_buffering
+foreach name [concat $tree_nets $tie_nets] {
+  unset_dont_touch [get_nets $name]
+}
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 stitch_by_location $out_dir/scan_chains_place.txt
 foreach name [lsort -unique [concat scan_en test_mode $tree_nets]] {
-  unset_dont_touch [get_nets $name]
   buffer_tree [$block findNet $name]
 }
+foreach name $tie_nets {
+  tie_groups [$block findNet $name]
+}
+puts "Place: $tie_count tie cells for [llength $tie_nets] constant nets"
 puts "Place: $tree_count buffers in the trees of scan_en, test_mode and the kept nets"
 
 # A buffer at every port that switches; inputs under case analysis get theirs by hand

@@ -1,6 +1,7 @@
 # Routing of revision 2.0: global route with repair, antenna diodes, decap and filler cells, detailed route
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 set_thread_count $thread_count
 
 read_corner_views
@@ -152,9 +153,15 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_design_all_nets
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair only where the margin is missed, since a repair that starts on met timing still upsizes cells
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$recover_power > 0} {
+  repair_timing -recover_power $recover_power -setup_margin $recover_margin
+}
 set hold_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set hold_cells [expr {[llength [$block getInsts]] - $hold_before}]
 detailed_placement
 check_placement -verbose
@@ -199,7 +206,7 @@ check_placement
 global_connect
 
 # Decap in every gap that takes one before detailed routing (runs/12_decap_trial.rst), fill after it
-filler_placement $decap_cells
+place_decap $decap_cells
 check_placement
 global_connect
 

@@ -250,10 +250,11 @@ proc buffer_tree {net} {
     set ordered [band_order $loads [band_height [expr {[llength $loads] / $::max_fanout}]]]
     for {set first 0} {$first < [llength $ordered]} {incr first $::max_fanout} {
       set group [lrange $ordered $first [expr {$first + $::max_fanout - 1}]]
-      set name "[$net getName]_tree_$::tree_count"
+      set name "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_tree_$::tree_count"
       incr ::tree_count
       set buffer [odb::dbInst_create $::block $master $name]
-      set branch [odb::dbNet_create $::block $name]
+      # A net named like a cell is read by some Verilog tools as that cell
+      set branch [odb::dbNet_create $::block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach load $group {
@@ -269,4 +270,47 @@ proc buffer_tree {net} {
       [$buffer findITerm X] connect $branch
     }
   }
+}
+
+# Constant nets: a tie cell of the same kind for each group of at most max_fanout loads, placed among them
+set tie_count 0
+proc tie_groups {net} {
+  set driver [$net getFirstOutput]
+  set master [[$driver getInst] getMaster]
+  set output [[$driver getMTerm] getName]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[centre [$iterm getInst]] $iterm]
+    }
+  }
+  if {[llength $loads] <= $::max_fanout} {
+    return
+  }
+  set ordered [band_order $loads [band_height [expr {[llength $loads] / $::max_fanout}]]]
+  for {set first 0} {$first < [llength $ordered]} {incr first $::max_fanout} {
+    set group [lrange $ordered $first [expr {$first + $::max_fanout - 1}]]
+    set name "tie_group_$::tie_count"
+    incr ::tie_count
+    set tie [odb::dbInst_create $::block $master $name]
+    set branch [odb::dbNet_create $::block ${name}_net]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    [$tie findITerm $output] connect $branch
+    # A constant net carries no timing, so repair keeps its hands off the group
+    set_dont_touch [get_nets ${name}_net]
+  }
+  # The first tie now drives nothing
+  set old [$driver getInst]
+  odb::dbInst_destroy $old
+  odb::dbNet_destroy $net
 }

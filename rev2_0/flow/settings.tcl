@@ -14,25 +14,30 @@ set spare_table [file join $revision_dir spares.csv]
 set spare_gap_table [file join $revision_dir spare_gaps.csv]
 
 # Floorplan: synthesis buffers out, so that repair builds the trees by location
-set remove_synthesis_buffers [expr {[info exists ::env(REMOVE_SYNTH_BUFFERS)] ? $::env(REMOVE_SYNTH_BUFFERS) : 0}]
+set remove_synthesis_buffers [expr {[info exists ::env(REMOVE_SYNTH_BUFFERS)] ? $::env(REMOVE_SYNTH_BUFFERS) : 1}]
 
 # Placement
 # The placer's own buffering is kept up to this overflow (1 keeps it all, 0 none)
-set placer_buffering [expr {[info exists ::env(PLACER_BUFFERING)] ? $::env(PLACER_BUFFERING) : 1}]
+set placer_buffering [expr {[info exists ::env(PLACER_BUFFERING)] ? $::env(PLACER_BUFFERING) : 0}]
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
-set scan_tree_buffer [expr {[info exists ::env(SCAN_TREE_BUFFER)] ? $::env(SCAN_TREE_BUFFER) : "sg13g2_buf_4"}]
+set scan_tree_buffer [expr {[info exists ::env(SCAN_TREE_BUFFER)] ? $::env(SCAN_TREE_BUFFER) : "sg13g2_buf_1"}]
 # Nets of more loads than this (scan_en, test_mode, the resets and the tie of the flops without one) are kept from
 # the placer's own buffering and get trees by location after global placement.
-set tree_fanout [expr {[info exists ::env(TREE_FANOUT)] ? $::env(TREE_FANOUT) : 0}]
+set tree_fanout [expr {[info exists ::env(TREE_FANOUT)] ? $::env(TREE_FANOUT) : 32}]
 
 # Clock tree
 set tree_skew [expr {[info exists ::env(TREE_SKEW)] ? $::env(TREE_SKEW) : 0.15}]
-set tree_buffers [expr {[info exists ::env(TREE_BUFFERS)] ? $::env(TREE_BUFFERS) : ""}]
-set restitch_by_leaf [expr {[info exists ::env(RESTITCH)] ? $::env(RESTITCH) : 0}]
+set tree_buffers [expr {[info exists ::env(TREE_BUFFERS)] ? $::env(TREE_BUFFERS) : "sg13g2_buf_2 sg13g2_buf_4"}]
+set restitch_by_leaf [expr {[info exists ::env(RESTITCH)] ? $::env(RESTITCH) : 1}]
 
 # Repair
+# Slack over this margin after setup repair goes back into smaller cells (0 leaves the sizes as repair left them)
+set recover_power [expr {[info exists ::env(RECOVER_POWER)] ? $::env(RECOVER_POWER) : 100}]
+set recover_margin [expr {[info exists ::env(RECOVER_MARGIN)] ? $::env(RECOVER_MARGIN) : 0.45}]
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.05}]
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.02}]
+# Hold repair pads only the ends that miss the margin, and aims no further than it
+set hold_options [expr {[info exists ::env(HOLD_OPTIONS)] ? $::env(HOLD_OPTIONS) : "-hold_missed_only -hold_beyond 0"}]
 
 # Decap before detailed routing, fill after it
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}

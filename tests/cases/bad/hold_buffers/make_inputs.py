@@ -33,9 +33,9 @@ def write_def(path, hold_count):
 def write_trace(path, names):
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["instance", "master", "group", "cause"])
+        writer.writerow(["hold_cell", "master", "group"])
         for index, name in enumerate(names):
-            writer.writerow([name, "sg13g2_buf_1", GROUPS[index % len(GROUPS)], "capture clock late"])
+            writer.writerow([name, "sg13g2_buf_1", GROUPS[index % len(GROUPS)]])
 
 
 out = sys.argv[1]
