@@ -38,7 +38,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE LAYOUT_TOOL DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: check-bad all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.2 handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: check-bad all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -101,8 +101,8 @@ $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc): $(OUT_DIR)/views
 	MODE=$* $(call LAYOUT_VIEWS_RUN,flow/sdc_views.tcl,$(OUT_DIR)/views_sdc_$*.log) > /dev/null || { tail -20 $(OUT_DIR)/views_sdc_$*.log; exit 1; }
 
 # The set for the chip: GDS, LEF, Liberty, netlist, parasitics, constraints, and per-tap currents from sign-off.
-# handoff gives revision 1.3 with the spare cell table, the used cells marked, and the changed masks; handoff-1.2,
-# handoff-1.1 and handoff-1.0 the earlier sets.
+# handoff gives revision 2.0 with its spare cell table and decap figures; handoff-1.3 gives revision 1.3 with the spare
+# cell table, the used cells marked, and the changed masks; handoff-1.2, handoff-1.1 and handoff-1.0 the earlier sets.
 # $(call handoff_set,LAYOUT,CHECKS,FOLDER)
 define handoff_set
 	rm -rf $(3)
@@ -116,13 +116,19 @@ define handoff_set
 	cp $(2)/grid_current/layers.csv $(3)/sfb_grid_density.csv
 endef
 
-handoff: rev1_3-gds rev1_3-views spare-decap
-	$(call handoff_set,$(R13_OUT),$(BUILD)/checks/rev1_3,$(BUILD)/handoff)
+handoff: rev2_0-gds rev2_0-views
+	$(call handoff_set,$(R20_OUT),$(BUILD)/checks/rev2_0,$(BUILD)/handoff)
+	test -f $(BUILD)/checks/rev2_0/check_decap_fill.log || { echo "no decap figures in $(BUILD)/checks/rev2_0: run make signoff first" >&2; exit 1; }
+	grep -E "^(FIGURE decap_|PASS decap)" $(BUILD)/checks/rev2_0/check_decap_fill.log > $(BUILD)/handoff/sfb_decap.txt
+	python3 scripts/layout_tables.py --def $(R20_OUT)/final.def --spares $(BUILD)/handoff/sfb_spare_cells.csv
+
+handoff-1.3: rev1_3-gds rev1_3-views spare-decap
+	$(call handoff_set,$(R13_OUT),$(BUILD)/checks/rev1_3,$(BUILD)/handoff_1_3)
 	for file in spare_cells.csv gds_layers/changed_layers.txt; do test -f $(BUILD)/checks/rev1_3/$$file || { echo "no $$file in $(BUILD)/checks/rev1_3: run make signoff first" >&2; exit 1; }; done
-	cp $(BUILD)/checks/rev1_3/spare_cells.csv $(BUILD)/handoff/sfb_spare_cells.csv
-	cp $(BUILD)/checks/rev1_3/gds_layers/changed_layers.txt $(BUILD)/handoff/sfb_changed_masks.txt
+	cp $(BUILD)/checks/rev1_3/spare_cells.csv $(BUILD)/handoff_1_3/sfb_spare_cells.csv
+	cp $(BUILD)/checks/rev1_3/gds_layers/changed_layers.txt $(BUILD)/handoff_1_3/sfb_changed_masks.txt
 	python3 eco/rev1_3/spares_left.py --spares $(BUILD)/checks/rev1_3/spare_cells.csv --regions $(SPARE_OUT)/decap_regions.csv \
-	  --out $(BUILD)/handoff/sfb_spares_left.csv
+	  --out $(BUILD)/handoff_1_3/sfb_spares_left.csv
 
 handoff-1.2: spare-gds spare-views spare-decap
 	$(call handoff_set,$(SPARE_OUT),$(BUILD)/checks/spare,$(BUILD)/handoff_1_2)
@@ -177,7 +183,7 @@ check-floorplan: $(OUT_DIR)/place.odb
 check-bad:
 	scripts/signoff_checks --bad
 
-CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench spare-lock rev1_3-bench
+CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench spare-lock rev1_3-bench rev2_0-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -207,7 +213,7 @@ signoff: gds views eco-gds eco-views spare-gds spare-views rev1_3-syn rev1_3-gds
 	test $$failed -eq 0 -a $$gds -eq 0
 
 clean:
-	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/spare $(BUILD)/rev1_3
+	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/spare $(BUILD)/rev1_3 $(BUILD)/rev2_0
 
 include eco/eco.mk
 include eco/decap_spare.mk

@@ -267,3 +267,58 @@ Revision 1.3 (``EVENT[2]``, ``IRQ_ENABLE[6]`` and the ID 0x5FB0_0003, made as a 
      - minor
      - The interface gives the new bit's bound from the ``clk`` edge that accepts the out-of-order sample, with the registered term's extra cycle: 4 ``clk`` cycles plus 3 ``reg_clk`` cycles.
      - the bench run named in ``tb/README.rst`` (Revision 1.3) of the patched bench, which checks it at the ports
+
+Revision 2.0
+------------
+
+Revision 2.0 (the function of revision 1.3, synthesized and laid out afresh for power and cell area) was reviewed from its brief before the plan was written. The plan is ``doc/revision_2_0.rst``, the measurement of revision 1.3 is ``runs/15_revision_2_0_measure.rst``, the baseline ``runs/16_revision_2_0_baseline.rst`` and the trials and the result ``runs/17_revision_2_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The named power savings reach 2.7 mW against the 3.1 mW needed, part of them on nets that never switch in the peak workload.
+     - serious
+     - The plan names changes from the revision 1.3 breakdown worth 6.0 mW by estimate, most of it load enables with clock gates on 1,010 register bits (``rev2_0/power_changes.rst``), and counts the trees of static nets under area only.
+     - sign-off's power check on revision 2.0 against the plan's table (``runs/17_revision_2_0.rst``)
+   * - H2
+     - The fixed core, 53% starting utilization and the fanout limit leave about 20,900 um2 for the cells that the flow adds.
+     - serious
+     - An area budget by cell class before the first layout run, the spares placed at the floorplan and counted in the starting utilization, and the flow's own buffering cut by class at its cause.
+     - sign-off's ``cell_area_um2`` goal and the floorplan check's utilization on revision 2.0; the goal is missed and stands in ``signoff/pending``
+   * - H3
+     - Power estimates calibrated on a layout with no placement stage of its own.
+     - serious
+     - An unchanged baseline built once through routing, with the flow's estimate at placement, after the tree and after routing beside sign-off's figure, and each change judged as a difference from it.
+     - the baseline table (``runs/16_revision_2_0_baseline.rst``) and sign-off's power check on the routed trials
+   * - H4
+     - Locked bench patches patch an unlocked ``tb/README.rst``, and the run list and mutants are unlocked.
+     - serious
+     - The bench, its patches, ``design.json`` and the mutants are locked; revision 2.0 runs the revision 1.3 bench as revision 1.3 builds it, with no patch of its own, and its notes go into its run record.
+     - ``signoff lock`` in CI and the bench check of every level
+   * - H5
+     - Changes to the base flow break the release rebuilds.
+     - serious
+     - The release scripts stay byte for byte. Revision 2.0 has its own stages in ``rev2_0/flow`` and shares only the release's settings, procs, grid script and final views, whose output does not change.
+     - ``make signoff``, which compares the GDS of releases 1.0 to 1.3 with ``signoff/release_gds.sha256``
+   * - H6
+     - A cheaper clock tree against the cap of 40 hold cells.
+     - minor
+     - A bound on the skew, the scan chains stitched again by clock leaf after the tree, and hold repair only at the ends that miss their margin.
+     - ``scripts/check_hold_buffers.py`` with the hold trace of revision 2.0 (at most 40, each traced to a group)
+   * - H7
+     - The release pin script spreads the south pins and cannot put ``reg_irq`` where revision 1.1 left it.
+     - minor
+     - The pins are placed from a table of the revision 1.3 DEF (``rev2_0/pins.csv``, written by ``scripts/layout_tables.py``).
+     - sign-off's frozen check of ``sfb_2_0`` (ports, pins, pin order, outline)
+   * - H8
+     - The SRAM lead stated at the slow corner gives too little at the fast one.
+     - minor
+     - The lead is built until the fast corner has 0.45 ns in the flow, 0.05 ns over the 0.4 ns target.
+     - ``scripts/clock_report`` on revision 2.0 at both corners

@@ -119,6 +119,31 @@ proc port_net {name} {
   return $net
 }
 
+# Port buffers: for an input, the net behind the buffer that is the port's only load; for an output, the buffer
+# that drives the port's net. Without a buffer the port's net itself comes back.
+proc port_buffered {net direction} {
+  if {$direction eq "input"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [regexp {^sg13g2_buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set output [[[lindex $loads 0] getInst] findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        return [$output getNet]
+      }
+    }
+    return $net
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    return [$driver getInst]
+  }
+  return $net
+}
+
 # Stitches chains given as {chain clock insts ...} and writes the list for the scan simulation
 proc stitch {chains path} {
   foreach {chain clock insts} $chains {
@@ -134,7 +159,7 @@ proc stitch {chains path} {
   puts $file "# chain position clock instance; position 0 is next to scan_in"
   foreach {chain clock insts} $chains {
     set insts [last_not_first_stage $insts]
-    set net [port_net "scan_in\[$chain\]"]
+    set net [port_buffered [port_net "scan_in\[$chain\]"] input]
     set position 0
     foreach inst $insts {
       [$inst findITerm SCD] connect $net
@@ -149,7 +174,17 @@ proc stitch {chains path} {
     }
     set out_port [$::block findBTerm "scan_out\[$chain\]"]
     set old [$out_port getNet]
-    if {$old ne $net} {
+    set buffer [port_buffered $old output]
+    if {$buffer ne $old} {
+      # The port keeps its buffer, which takes the chain's last flop instead
+      set buffer_input [$buffer findITerm A]
+      set old [$buffer_input getNet]
+      if {$old ne $net} {
+        $buffer_input disconnect
+        $buffer_input connect $net
+        remove_dangling $old
+      }
+    } elseif {$old ne $net} {
       $out_port disconnect
       $out_port connect $net
       remove_dangling $old

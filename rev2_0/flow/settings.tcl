@@ -14,7 +14,7 @@ set spare_table [file join $revision_dir spares.csv]
 set spare_gap_table [file join $revision_dir spare_gaps.csv]
 
 # Floorplan: synthesis buffers out, so that repair builds the trees by location
-set remove_synthesis_buffers [expr {[info exists ::env(REMOVE_SYNTH_BUFFERS)] ? $::env(REMOVE_SYNTH_BUFFERS) : 1}]
+set remove_synthesis_buffers [expr {[info exists ::env(REMOVE_SYNTH_BUFFERS)] ? $::env(REMOVE_SYNTH_BUFFERS) : 0}]
 
 # Placement
 # The placer's own buffering is kept up to this overflow (1 keeps it all, 0 none)
