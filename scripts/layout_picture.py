@@ -362,6 +362,8 @@ def read_marked(path):
 def read_placed(path, what):
     """Cells of a table with name, master, x_um and y_um columns, and orient where it has one."""
     text = read_text(path, what)
+    # Tables of scripts/layout_tables.py open with a line that names their source
+    text = "\n".join(line for line in text.splitlines() if not line.startswith("#"))
     rows = list(csv.DictReader(io.StringIO(text)))
     if not rows or not {"name", "master", "x_um", "y_um"} <= set(rows[0]):
         raise PictureError(f"{path} has no name, master, x_um and y_um columns")
