@@ -38,6 +38,9 @@ set tree_options [list -sink_clustering_size $cluster_size -max_skew $tree_skew 
 if {[llength $tree_buffers]} {
   lappend tree_options -buf_list $tree_buffers
 }
+if {$tree_diameter > 0} {
+  lappend tree_options -sink_clustering_max_diameter $tree_diameter
+}
 clock_tree_synthesis {*}$tree_options
 
 # SRAM branch from a buffer at the clock pin
