@@ -147,5 +147,8 @@ rev2_0-ci: rev2_0-bench rev2_0-equivalence rev2_0-early
 
 # The hand-made mutants of revisions 1.1 and 1.3, each in a copy of the project with the power patch, through the bench
 .PHONY: rev2_0-mutants
+# irq_level_one_cycle_late changes a line that the revision 1.3 patch rewrites, so its port onto that patch runs instead.
+R20_HAND_MUTANTS = $(filter-out tests/cases/mutants/irq_level_one_cycle_late.patch,$(sort $(wildcard tests/cases/mutants/*.patch))) \
+  tests/cases/rev2_0_mutants/irq_level_one_cycle_late_on_1_3.patch
 rev2_0-mutants:
-	scripts/hand_mutants -j $(THREADS) --out $(BUILD)/hand_mutants
+	scripts/hand_mutants -j $(THREADS) --out $(BUILD)/hand_mutants $(R20_HAND_MUTANTS)

@@ -205,6 +205,11 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 20
 check_placement
 global_connect
 
+# The placement blockages have served: decap and fill take their sites too
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Decap in every gap that takes one before detailed routing (runs/12_decap_trial.rst), fill after it
 place_decap $decap_cells
 check_placement

@@ -27,7 +27,7 @@ set tree_fanout [expr {[info exists ::env(TREE_FANOUT)] ? $::env(TREE_FANOUT) : 
 
 # Clock tree
 set tree_skew [expr {[info exists ::env(TREE_SKEW)] ? $::env(TREE_SKEW) : 0.15}]
-set tree_buffers [expr {[info exists ::env(TREE_BUFFERS)] ? $::env(TREE_BUFFERS) : "sg13g2_buf_2 sg13g2_buf_4"}]
+set tree_buffers [expr {[info exists ::env(TREE_BUFFERS)] ? $::env(TREE_BUFFERS) : ""}]
 set tree_diameter [expr {[info exists ::env(TREE_DIAMETER)] ? $::env(TREE_DIAMETER) : 0}]
 set restitch_by_leaf [expr {[info exists ::env(RESTITCH)] ? $::env(RESTITCH) : 1}]
 
