@@ -28,6 +28,86 @@ The whole ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on commit 04c03b9, 
 
 Release 1.3 is commit 6e07798. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make signoff handoff`` in 80 min and gave ``SIGNOFF PASS sfb: 30 passed``, ``SIGNOFF PASS sfb_1_1: 31 passed``, ``SIGNOFF PASS sfb_1_2: 31 passed`` and ``SIGNOFF PASS sfb_1_3: 31 passed`` with the record check, the own checks 7 of 7, 8 of 8, 10 of 10 and 11 of 11, the final DEFs of the recorded run for all four and the whole hand-off set. The GDS hashes are edcb45a8d6b4 (1.0), 81d61d2dca39 (1.1), 120887533baf (1.2) and 7ba99c726ab6 (1.3). ``signoff run signoff/sfb_1_3.toml --release`` then gave ``SIGNOFF PASS sfb_1_3: 31 passed`` in 13 min, leaving out the kit's extra DRC rules as it does above 10,000 cells; the ``make signoff`` run of the same build ran them and passed. CI in a fresh clone of commit b771463 passed 8 of 8 steps in 530 s (``runs/14_revision_1_3.rst``). The commits after 6e07798 change only documents, ``tools/README.rst``, ``make rev1_3-timing`` and the own spare check, which now also compares the supply grid.
 
+Targets and results at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the table that ``README.rst`` gave at release 1.3, word for word.
+
+Figures are those of revision 1.3, from the sign-off command's whole recorded run on commit 04c03b9 with ``signoff/sfb_1_3.toml`` (``runs/signoff.csv``, ``runs/14_revision_1_3.rst``). Release 1.3 is commit 6e07798: a fresh clone of it rebuilt all four revisions with ``make signoff handoff`` (``SIGNOFF PASS`` on all four, the same final DEFs, GDS sha256 7ba99c726ab6 for 1.3) and ``signoff run signoff/sfb_1_3.toml --release`` gave ``SIGNOFF PASS sfb_1_3: 31 passed``. Rows that name one of the project's own scripts ran on the same layout. The figures of the earlier revisions are in ``runs/13_revision_1_2.rst``, ``runs/11_revision_1_1.rst``, ``runs/10_readback.rst`` and ``doc/integration.rst``, and the same run found them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+   * - core clock, setup at the slow corner
+     - 7.272 ns, slack >= 0
+     - +0.275 ns (func and mbist), +2.381 ns in shift; the level register that the change feeds keeps +0.292 ns (+0.281 for revision 1.2)
+   * - hold at the slow and fast corners
+     - slack >= 0
+     - +0.092 ns at the fast corner, +0.236 ns at the slow corner
+   * - clock-pin slew at the typical corner
+     - 150 ps
+     - 54.7 ps
+   * - link registers against the mean clock arrival
+     - 0.1 ns
+     - 0.084 ns slow, 0.061 ns fast, and the ``reg_irq`` register 0.005 ns from the ``reg_clk`` mean (``scripts/clock_report``)
+   * - SRAM clock lead over the register sinks
+     - about 0.8 ns slow, 0.4 ns or more fast
+     - 1.185 ns slow, 0.492 ns fast (``scripts/clock_report``)
+   * - throughput at the peak workload
+     - 8 output samples per 32 cycles
+     - 8.0
+   * - latency, last subband to first output
+     - 160 cycles
+     - 74 cycles
+   * - size
+     - about 31,000 cells
+     - 25,557 cells in the synthesis of the patched RTL (the equivalence reference), 31,466 placed cells as in revision 1.2, with 832 spare and tie cells, 15 macros and 50,958 decap cells
+   * - outline, die aspect
+     - 1.6:1, long side east-west
+     - 1.600:1 (1814.40 x 1134.00 um, 2,057,530 um2)
+   * - starting utilization
+     - 53%
+     - 52.9% at the floorplan (``doc/floorplan.rst``), 56.0% in revisions 1.2 and 1.3, decap not counted
+   * - static IR drop per rail at 1.25 times the peak power
+     - 2%
+     - 0.23% VDD, 0.29% VSS at 1.25 times 31.3 mW (``scripts/grid_current.py``)
+   * - supply current density at 1.25 times the peak power
+     - 70% of the LEF's DC limit
+     - 30.5% worst segment (a decap cell's VSS finger), 5.6% worst tap, 8.37 mA largest tap (``scripts/grid_current.py``)
+   * - layers
+     - signals Metal1 to Metal5, nothing on TopMetal2
+     - routing passes, no shape above TopMetal1, TM2.bR clean (``scripts/check_topmetal2.py``)
+   * - global-route overflow before detailed routing
+     - 0 tracks at the kept adjustments
+     - 0 tracks in release 1.0 after its congestion ECO, and 0 in the incremental global routes of revisions 1.1, 1.2 and 1.3, counted from the router's stored markers; detailed routing ends with no violation in all four
+   * - scan
+     - eight chains, every flop
+     - 3,507 scan flops, chains 0 and 2 of 488, five of 487 and one of 96, each shifts its pattern through; the 102 unused spare flops are on no chain (``scripts/scan_shift_sim``)
+   * - memory BIST on the final netlist
+     - all 15 macros pass
+     - the ``test=mbist`` run passes on the final netlist from three random starts and from all ones (gatesim)
+   * - DRC and LVS
+     - no marker, no waiver
+     - drc 3 of 3, lvs 12 of 12
+   * - coverage and mutants
+     - 90% of lines and branches, 85% of 30 and 70% of 20 mutants
+     - 98.7% of lines, 97.3% of branches, mutants 28 of 30 and 19 of 20; the seven hand-made mutants of revision 1.3 each fail a bench run (``tb/README.rst``)
+   * - revision 1.3 against the revision 1.2 layout (frozen check)
+     - metal only: no cell added, removed, moved or resized, base layers, placement, outline, pins and pin order kept with no exception, rerouted nets within the recorded bound
+     - 0 added, 0 removed, 0 moved, 0 resized, 55 nets rerouted (bound 92); the GDS comparison finds no layer below Metal1 changed and names the changed masks Metal1 to Metal5 and Via1 to Via4 (``scripts/compare_gds_layers.py``)
+   * - spare cells in revision 1.3
+     - used spare inputs off their tie nets, unused spares tied, every changed net at most 8 loads
+     - 18 of 624 spare cells used in clusters 2 and 12, 606 left tied, 46 changed nets with 8 loads at most (``scripts/check_spares.py``)
+   * - decap in revision 1.3
+     - no filler or decap cell changed; clear runs that the router left are reported
+     - every filler and decap cell as in revision 1.2, 1.693 nF, longest clear filler run 3 sites (``scripts/check_decap_fill.py``)
+   * - earlier revisions
+     - each signed off at its own targets
+     - release 1.0, revisions 1.1 and 1.2 rebuild and sign off unchanged (``doc/releases.rst``)
+
 Release 1.2
 -----------
 
