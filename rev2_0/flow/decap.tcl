@@ -1,5 +1,5 @@
 # Decap in every free stretch of the rows that takes one, widest cells first; stretches under the narrowest
-# decap and the placement blockages are left for fill after detailed routing.
+# decap and hard placement blockages are left for fill after detailed routing.
 proc place_decap {masters} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -25,6 +25,9 @@ proc place_decap {masters} {
     }
   }
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     foreach row [$block getRows] {
       lassign [$row getOrigin] x y

@@ -205,9 +205,12 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 20
 check_placement
 global_connect
 
-# The placement blockages have served: decap and fill take their sites too
+# The hard blockages where no spare cluster reaches have served: decap and fill take their sites too. The soft ones
+# of the channels stay, as the floorplan has them.
 foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
 # Decap in every gap that takes one before detailed routing (runs/12_decap_trial.rst), fill after it
