@@ -500,3 +500,77 @@ After revision 1.3, 606 spare cells of revision 1.2 are left, tied as before, in
      - 102
      - 51
      - 606
+
+Revision 2.0
+------------
+
+Revision 2.0 is the function of revision 1.3, synthesized and laid out again for a full new mask set with less power
+and cell area (``doc/revision_2_0.rst``, ``runs/17_revision_2_0.rst``). Ports, registers, the ID (0x5FB0_0003),
+constraints and timing intent are those of revision 1.3, and so is the one-cycle gap of the interrupt level when the
+new term rises as another falls (Revision 1.3, above), because the function is the same. The chip's own revision
+register tells the two apart.
+
+For the chip
+~~~~~~~~~~~~
+
+- Every mask is new. The footprint, the signal pins in their places and order, the ten TopMetal1 taps and the grid
+  are those of revision 1.3: the sign-off command's frozen check compares ports, pins, pin order and outline with the
+  revision 1.3 DEF, the own view check holds the LEF's size and pins equal to revision 1.3's, and
+  ``scripts/check_taps.py`` finds the tap pins and the TopMetal1 and Metal5 wiring of the grid unchanged.
+- The timing models, netlist and parasitics are new and must replace those of revision 1.3 in the chip's timing.
+  The input and output budgets are the same.
+- Power at the peak workload is 26.23 mW against 31.30 mW, and the largest tap current at 1.25 times it is 7.20 mA
+  against 8.37 mA (``sfb_tap_currents.csv``).
+- Scan has the same eight chains, stitched by clock leaf: 492 flops in chains 0 to 3, 491 in chains 4 to 6 and 96 in
+  chain 7, 3,537 in all, 30 more than revision 1.3 (the flags of the power patch). The ATPG setup must take the new
+  chain list (``scan_chains.txt`` of the layout).
+- The 52 spare clusters hold the cells and ties of revision 1.2, spread so that every standard cell lies within
+  150 um of one (149.2 um at most), with cluster 2 beside the ``reg_clk`` logic. The table is ``sfb_spare_cells.csv``.
+- Decap is 51,755 ``sg13g2_decap_8`` and 5,379 ``sg13g2_decap_4``, 2.130 nF by the oxide upper bound, against
+  1.693 nF in revisions 1.2 and 1.3 (``sfb_decap.txt``). No run of four or more clear sites holds fill alone.
+
+``make handoff`` writes the set of revision 2.0 into ``build/handoff/``, and ``make handoff-1.3`` writes that of
+revision 1.3 into ``build/handoff_1_3/``.
+
+.. list-table:: Revision 2.0 against revision 1.3 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - revision 1.3
+     - revision 2.0
+   * - power at the peak workload
+     - 31.30 mW
+     - 26.23 mW
+   * - cell area (standard and spare cells)
+     - 488,841 um2
+     - 479,486 um2
+   * - placed cells
+     - 31,466
+     - 29,602
+   * - setup slack, slow corner
+     - +0.275 ns
+     - +0.388 ns
+   * - hold slack
+     - +0.092 ns
+     - +0.028 ns
+   * - static drop at 1.25 times the peak power, VDD and VSS
+     - 0.23% and 0.29%
+     - 0.20% and 0.25%
+   * - largest tap current at 1.25 times the peak power
+     - 8.37 mA
+     - 7.20 mA
+   * - worst grid segment against the DC limit
+     - 30.5%
+     - 22.8%
+   * - SRAM clock lead, slow and fast
+     - 1.185 and 0.492 ns
+     - 1.312 and 0.541 ns
+   * - port registers against the mean clock arrival, slow
+     - 0.084 ns
+     - 0.080 ns
+   * - decap
+     - 1.693 nF
+     - 2.130 nF
+   * - wire length
+     - 1,805,102 um
+     - 1,788,288 um

@@ -108,6 +108,28 @@ Figures are those of revision 1.3, from the sign-off command's whole recorded ru
      - each signed off at its own targets
      - release 1.0, revisions 1.1 and 1.2 rebuild and sign off unchanged (``doc/releases.rst``)
 
+Closed and open at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is what ``README.rst`` listed at release 1.3, word for word.
+
+
+Closed: ``SIGNOFF PASS`` of the sign-off command for release 1.0 and revisions 1.1, 1.2 and 1.3 (function, equivalence, crossings, timing, clocks, electrical limits, placement, routing, antennas, power grid and drop, DRC, LVS, coverage, mutants, frozen check); the own checks (``doc/signoff_checks.rst``) pass 7 of 7, 8 of 8, 10 of 10 and 11 of 11 on 1.0, 1.1, 1.2 and 1.3 and fail on their bad inputs (26 of 26, ``make check-bad`` on the working build after the release); every target is met. Revision 1.3 met timing in metal alone at its first layout run.
+
+Open, in brief (full wording for 1.0 to 1.2: ``doc/releases.rst``, Closed and open at release 1.2):
+
+* 1.3: the new term reaches the level one ``clk`` cycle after the other bits, so the level can be low for one ``clk`` cycle (``reg_irq`` for one ``reg_clk`` cycle) when another enabled term falls as it rises; documented in ``doc/interface.rst``, not checked by the bench.
+* 1.3: the plan's slack estimates were 0.2 to 0.55 ns optimistic, and the level register keeps +0.292 ns against the plan's +0.837 ns (``runs/14_revision_1_3.rst``).
+* 1.3: the bench's earliest-rise check of the new term comes from the interface's description of the registered term; no mutant of a term one cycle late was built; the drop sweep and resets in a drop stream do not run under the latency model; no four-state run of the new runs (``tb/README.rst``, Revision 1.3).
+* 1.3: the random simulation that checked the spare mapping against the patched RTL before the run was by hand; sign-off's equivalence is the proof.
+* No target: overflow, the last, was cleared by the congestion ECO (``runs/10_readback.rst``); ``signoff/pending`` is gone.
+* Three mutants survive, each argued equivalent at every port (``tb/README.rst``).
+* 1.1: of two surviving interrupt mutants, the late level fails only under the simulation-only latency model (in ``rtl/sfb_sync2.sv`` behind a define, run in the coverage check only, without the input-errors run); the early acknowledge is argued equivalent at the ports.
+* 1.1: ``reg_irq`` pin 0.5 um outside the south-pin region; 14 ECO gates up to 200 um from their nets, three on the worst setup path.
+* 1.2: decap is an oxide upper bound (91% simulated); the clear-site query leaves out 15,445 Metal1 patches; the first rerouted-net bound (100) was missed (109); ``reg_clk`` nets with room up to 1,760 um from far clusters; spare flops' clocks tied, so untimed.
+* Weakness: 136 hold buffers since the readback register (8 before), put down to the clock tree with no path traced; hold met.
+* Not run: the kit's density rules, fill being the chip's (Metal2 to Metal5 below the 35% minimum, the chip's fill must add metal; ``doc/releases.rst``, Metal density); the kit's extra DRC rules in the release runs, above 10,000 cells (``make signoff`` ran them, passed); timing inside the SRAMs (Liberty views); timing, LVS and sign-off of the decap trial layouts.
+
 Release 1.2
 -----------
 

@@ -277,7 +277,34 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 0
      - 0
      - 488,841
+   * - ``15_revision_2_0_measure`` (revision 1.3 measured: power by class and unit, buffer census, hold cells traced)
+     - af1d760
+     - measurement of the recorded 1.3 run
+     - +0.275
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 488,841
+   * - ``16_revision_2_0_baseline`` (1.3 synthesis through the 2.0 flow with the release settings)
+     - 8cbd95a
+     - routed, sign-off power 31.949 mW
+     - +0.672 (flow)
+     - 0
+     - +0.036 (flow)
+     - 0
+     - 0
+     - 488,769 (flow)
+   * - ``17_revision_2_0`` (power patch and the 2.0 flow, trials and the whole sign-off run)
+     - f134db4
+     - sign-off of 2.0, OPEN on cell area, 26.23 mW
+     - +0.388
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 479,486
 
-``signoff.csv`` holds the figures of release 1.0 (``sfb``) from the whole ``10_readback`` run with the congestion ECO (commit 2f75505), which the ``11_revision_1_1`` run found again, and those of revision 1.1 (``sfb_1_1``) from that run, written by the sign-off command's ``--record``. The rows of revision 1.2 (``sfb_1_2``) come from the ``13_revision_1_2`` run on commit 72733c6, which found the other two again, and those of revision 1.3 (``sfb_1_3``) from the ``14_revision_1_3`` run on commit 04c03b9, which found the other three again.
+``signoff.csv`` holds the figures of release 1.0 (``sfb``) from the whole ``10_readback`` run with the congestion ECO (commit 2f75505), which the ``11_revision_1_1`` run found again, and those of revision 1.1 (``sfb_1_1``) from that run, written by the sign-off command's ``--record``. The rows of revision 1.2 (``sfb_1_2``) come from the ``13_revision_1_2`` run on commit 72733c6, which found the other two again, and those of revision 1.3 (``sfb_1_3``) from the ``14_revision_1_3`` run on commit 04c03b9, which found the other three again. The rows of revision 2.0 (``sfb_2_0``) come from the recorded rebuild of the release commit (``17_revision_2_0``).
 
 The flow's own stage figures use the platform's nominal extraction and estimated parasitics before routing. The sign-off rows use the command's own extraction at the slow and fast corners with 5% derates.
