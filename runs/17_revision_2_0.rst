@@ -280,3 +280,46 @@ Not run or open
 * The SRAM lead at the slow corner (1.312 ns) is 0.5 ns over the 0.8 ns that the slow target names. Only the fast
   target binds by the plan.
 * The power patch's savings per group were not measured one by one, only in total.
+
+Sign-off excerpt
+----------------
+
+The verdict lines of the whole run on the working build of commit f134db4 (``signoff run signoff/sfb_2_0.toml -j 10``):
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    6 of 6 items passed, 17 s
+   PASS  frozen       4 of 4 items passed, 116 s
+   PASS  antenna      1 of 1 items passed, 151 s
+   PASS  placement    3 of 3 items passed, 242 s
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  crossings    14 of 14 items passed, 317 s
+   PASS  grid         7 of 7 items passed, 319 s
+   PASS  bench        16 of 16 items passed, 319 s
+   PASS  lvs          12 of 12 items passed, 473 s
+   PASS  parasitics   3 of 3 items passed, 622 s
+   PASS  electrical   28 of 28 items passed, 623 s
+   PASS  corners      15 of 15 items passed, 624 s
+   PASS  slack        60 of 60 items passed, 624 s
+   PASS  coverage     3 of 3 items passed, 625 s
+   PASS  macros       15 of 15 items passed, 700 s
+   PASS  power        4 of 4 items passed, 700 s
+   PASS  constrained  26 of 26 items passed, 730 s
+   PASS  clocks       24 of 24 items passed, 730 s
+   PASS  exceptions   3 of 3 items passed, 730 s
+   PASS  sdc          33 of 33 items passed, 730 s
+   PASS  gatesim      24 of 24 items passed, 745 s
+   PASS  ir           2 of 2 items passed, 828 s
+   PASS  routing      6 of 6 items passed, 840 s
+   PASS  mutants      2 of 2 items passed, 930 s
+   PASS  rtl          7 of 7 items passed, 990 s
+   PASS  drc          3 of 3 items passed, 1251 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        6 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sfb_2_0 (not signed off): 29 passed; failed: record; open: goals; not applicable: rebuilt, levels, faults
