@@ -3,6 +3,33 @@ Release history
 
 One section a release, the newest first: what each revision changed, the commit and the runs it was signed off from, the verdicts and the hashes. The two sections after the releases, metal density and the full list of what is closed and open, are the wording that ``README.rst`` gave at release 1.2; the README now names each open item briefly and points here. Paths are from the repository's top folder.
 
+Release 2.0
+-----------
+
+Revision 2.0 is the function of revision 1.3, synthesized and laid out again for a full new mask set (``doc/revision_2_0.rst``). A power patch on the revision 1.3 sources (``rev2_0/rtl.patch``, ``rev2_0/power_changes.rst``) gives load enables to 1,010 register bits that are read only behind a valid or a read, which synthesis gates with 139 clock gates. Its own flow (``rev2_0/flow``) takes the outline, macros and pins of revision 1.3 from tables, places the 52 spare clusters of the revision 1.2 pattern at the floorplan, keeps the placer from buffering, builds the trees of high-fanout nets by location, stitches the scan chains again by clock leaf after the clock tree, and puts decap in before detailed routing. The release scripts are unchanged, and releases 1.0 to 1.3 rebuild with their release GDS.
+
+Release 2.0 is commit 605ba05. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make signoff handoff THREADS=10 SIGNOFF_FLAGS=--record`` in 99 min. It gave ``SIGNOFF PASS sfb: 29 passed``, ``SIGNOFF PASS sfb_1_1: 30 passed``, ``SIGNOFF PASS sfb_1_2: 30 passed``, ``SIGNOFF PASS sfb_1_3: 30 passed`` and ``SIGNOFF OPEN sfb_2_0 (not signed off): 29 passed; open: goals``, the own checks 7 of 7, 8 of 8, 10 of 10, 11 of 11 and 13 of 13, the release GDS check passed (edcb45a8d6b4, 81d61d2dca39, 120887533baf and 7ba99c726ab6 again), and the hand-off set of revision 2.0. The ``--record`` flag added the ``sfb_2_0`` rows to ``runs/signoff.csv``, and no other row moved. The GDS of revision 2.0 has the sha256 9902f41c3ac6, and its final DEF equals that of the working build on which the run record's figures were taken (``runs/17_revision_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision 2.0
+     - figure
+   * - power
+     - 26.23 mW against 31.30 mW (goal 28.2 mW, met): sequential 9.34, clock 5.64, combinational 3.31, macros 7.95 mW
+   * - cell area
+     - 479,486 um2 against 488,841 um2 (goal 464,000 um2, missed after three attempts, ``signoff/pending``)
+   * - timing
+     - setup +0.388 ns, hold +0.028 ns, 26 hold cells
+   * - drop-in
+     - ports, pins, pin order and outline as in revision 1.3 (frozen check), taps and grid equal, LEF size and pins equal
+   * - masks
+     - all new
+   * - hand-off
+     - ``make handoff`` (``doc/integration.rst``, Revision 2.0); ``make handoff-1.3`` writes the set of revision 1.3
+
+CI in a fresh clone of commit 2b2790f passed 9 of 9 steps in 658 s, the ninth being the revision 2.0 bench, flow to placement, equivalence and early sign-off. ``make check-bad`` failed all 38 bad inputs for the expected reason on the working build.
+
 Release 1.3
 -----------
 

@@ -281,6 +281,30 @@ Not run or open
   target binds by the plan.
 * The power patch's savings per group were not measured one by one, only in total.
 
+Release run
+-----------
+
+A fresh clone of the release commit 605ba05, with an empty home folder and an empty build folder, ran
+``make signoff handoff THREADS=10 SIGNOFF_FLAGS=--record`` in 99 min. Its verdicts and own checks:
+
+::
+
+   SIGNOFF PASS sfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   7 passed, 0 failed
+   SIGNOFF PASS sfb_1_1: 30 passed; not applicable: rebuilt, levels, faults, record
+   8 passed, 0 failed
+   SIGNOFF PASS sfb_1_2: 30 passed; not applicable: rebuilt, levels, faults, record
+   10 passed, 0 failed
+   SIGNOFF PASS sfb_1_3: 30 passed; not applicable: rebuilt, levels, faults, record
+   11 passed, 0 failed
+   SIGNOFF OPEN sfb_2_0 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   13 passed, 0 failed
+    release: sign-off exit 0, own checks exit 0; eco: sign-off exit 0, own checks exit 0; spare: sign-off exit 0, own checks exit 0; rev13: sign-off exit 0, own checks exit 0; rev20: sign-off exit 0, own checks exit 0; release GDS check exit 0
+
+The final DEF of revision 2.0 equals that of the working build, its figures equal those above, and the GDS of
+revision 2.0 has the sha256 9902f41c3ac6. The mutant check of this run caught 29 of 30 and 19 of 20. ``--record``
+added the ``sfb_2_0`` rows to ``runs/signoff.csv``.
+
 Sign-off excerpt
 ----------------
 

@@ -304,6 +304,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 0
      - 0
      - 479,486
+   * - ``17_revision_2_0`` (release 2.0, clean rebuild with ``--record``)
+     - 605ba05
+     - clean rebuild of all five; PASS on 1.0 to 1.3, OPEN on 2.0 (cell area); own checks 7, 8, 10, 11 and 13 of 13
+     - +0.388
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 479,486
 
 ``signoff.csv`` holds the figures of release 1.0 (``sfb``) from the whole ``10_readback`` run with the congestion ECO (commit 2f75505), which the ``11_revision_1_1`` run found again, and those of revision 1.1 (``sfb_1_1``) from that run, written by the sign-off command's ``--record``. The rows of revision 1.2 (``sfb_1_2``) come from the ``13_revision_1_2`` run on commit 72733c6, which found the other two again, and those of revision 1.3 (``sfb_1_3``) from the ``14_revision_1_3`` run on commit 04c03b9, which found the other three again. The rows of revision 2.0 (``sfb_2_0``) come from the recorded rebuild of the release commit (``17_revision_2_0``).
 

@@ -91,3 +91,26 @@ sfb_1_3,setup_slack_ns,0.274689
 sfb_1_3,synth_cells,25557
 sfb_1_3,timed_endpoints,29512
 sfb_1_3,wire_length_um,1.8051e+06
+sfb_2_0,bench_cycles,58639
+sfb_2_0,bench_latency_cycles,74
+sfb_2_0,bench_mbist_cycles,2527
+sfb_2_0,bench_output_rate,8
+sfb_2_0,bench_peak_end_ns,371792
+sfb_2_0,bench_peak_start_ns,312220
+sfb_2_0,bench_sb_ready_low_per_frame_permuted,277
+sfb_2_0,bench_sb_ready_low_per_frame_sequential,256
+sfb_2_0,bench_sb_stalls_per_frame_permuted,21
+sfb_2_0,bench_sb_stalls_per_frame_sequential,0
+sfb_2_0,cell_area_um2,479486
+sfb_2_0,core_area_um2,1.9737e+06
+sfb_2_0,die_area_um2,2.05753e+06
+sfb_2_0,excepted_endpoints,2069
+sfb_2_0,exceptions,16
+sfb_2_0,hold_slack_ns,0.027846
+sfb_2_0,max_delays_ns,10.5
+sfb_2_0,period_ns,7.272
+sfb_2_0,power_mw,26.2337
+sfb_2_0,setup_slack_ns,0.387628
+sfb_2_0,synth_cells,24996
+sfb_2_0,timed_endpoints,30263
+sfb_2_0,wire_length_um,1.78829e+06
