@@ -28,6 +28,8 @@ Release 2.0 is commit 605ba05. A fresh clone of it, with an empty home folder an
    * - hand-off
      - ``make handoff`` (``doc/integration.rst``, Revision 2.0); ``make handoff-1.3`` writes the set of revision 1.3
 
+``signoff run signoff/sfb_2_0.toml --release`` on the same clone then gave ``SIGNOFF FAIL sfb_2_0 (not signed off): 30 passed; failed: goals`` in 11 min: the release bars take the open cell-area row as a failure, every other check passed, the record check among them, and the kit's extra DRC rules were left out as above 10,000 cells (the ``make signoff`` run ran them and passed). Release 2.0 therefore goes out from the best routed database with the cell-area goal not met, as ``signoff/pending`` and the README say.
+
 CI in a fresh clone of commit 2b2790f passed 9 of 9 steps in 658 s, the ninth being the revision 2.0 bench, flow to placement, equivalence and early sign-off. ``make check-bad`` failed all 38 bad inputs for the expected reason on the working build.
 
 Release 1.3

@@ -305,6 +305,15 @@ The final DEF of revision 2.0 equals that of the working build, its figures equa
 revision 2.0 has the sha256 9902f41c3ac6. The mutant check of this run caught 29 of 30 and 19 of 20. ``--record``
 added the ``sfb_2_0`` rows to ``runs/signoff.csv``.
 
+``signoff run signoff/sfb_2_0.toml --release`` on the same clone, 11 min::
+
+   FAIL  goals        6 of 7 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL sfb_2_0 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+The release bars take the open cell-area row as a failure. It left out the kit's extra DRC rules, as it does above
+10,000 cells; the ``make signoff`` run ran them and passed.
+
 Sign-off excerpt
 ----------------
 
