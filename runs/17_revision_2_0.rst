@@ -72,7 +72,7 @@ Trials
      - 485,943
      - +0.550, +0.032
      - 90
-     - laypnr's repair still split the tie groups
+     - the layout tool's repair still split the tie groups
    * - l, k
      - hold repair only on ends that miss the margin; placer on (l), off with synthesis buffers out (k)
      - 472,319 / 473,582
