@@ -185,3 +185,28 @@ figures, power from the flow's estimate on activity that the sign-off command si
 trial (``signoff run signoff/sfb_2_0.toml -D layout=... --only power``). Runs are judged at placement or after the
 tree, and routed only with no overflow and timing nearly met. Every run that decided something goes into the run
 record of revision 2.0.
+
+Amendment: the area patch and the flow's added cells
+----------------------------------------------------
+
+Written after the release run of ``runs/17_revision_2_0.rst``, which missed the cell-area goal by 15,486 um2, and
+before any layout run that takes the changes below. Each rests on a line of that run's layout (commit b65b672).
+
+* RTL, ``rev2_0/area.patch`` on top of the power patch. The eight DCT lanes load the same ``broadcast_q`` under the
+  same enable (``lane_enable``) into their own ``sample_q`` and pipe the same ``first_q`` through their own
+  ``first_q`` and ``first_sum_q``, so that 7 of the 8 copies are equal registers: 112 sample bits and 14 flag bits,
+  126 scan flops of 63.5 um2, 8,001 um2, which also clock on every busy cycle. The patch keeps one copy in the DCT
+  engine behind a clock gate of the same enable, and the lanes take it through a parameter
+  (``OWN_SAMPLE_STAGE = 0``); the polyphase lanes, whose samples differ, keep their own stage. The function at the
+  ports and every other register stay as they are. Estimate: 6,475 um2 less in the netlist with scan flops (the
+  synthesis of the patched sources, 126 flops fewer and 177 more logic cells for the fan-out of the shared
+  register), and some 0.1 to 0.3 mW less in the sequential class from the 126 flops that no longer clock.
+* Trees of ``scan_en``: at the tree stage, repair put 362 buffers (2,628 um2) behind the 520 ``sg13g2_buf_1`` leaves
+  of the ``scan_en`` tree, once the test inputs are freed. Leaves that drive their eight loads without repair are
+  the first change judged.
+* Placement density: design repair buffered 903 nets for slew, fan-out and load at placement (``load_slew*`` 6,082
+  and ``fanout*`` 6,559 um2 in the final layout), most of them nets that cross the spread placement at a target
+  density of 0.60. A denser target is judged at placement and after the tree, against routing overflow.
+
+Each change is judged against the layout of the release run at the same stage, and the run record of revision 2.0
+gets every run that decided something.

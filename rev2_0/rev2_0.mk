@@ -5,7 +5,7 @@ R20_BUILD := $(BUILD)/rev2_0
 R20_SRC := $(R20_BUILD)/src
 # The power patch goes on a copy of the revision 1.3 sources; the paths of design.json name that copy's RTL and
 # constraints, and the revision 1.3 bench as revision 1.3 builds it.
-R20_PATCHES := rev2_0/rtl.patch rev2_0/design.patch
+R20_PATCHES := rev2_0/rtl.patch rev2_0/area.patch rev2_0/design.patch
 R20_SYN_DIR := $(R20_BUILD)/syn
 R20_NETLIST := $(R20_SYN_DIR)/sfb_synth.v
 R20_RTL = $(sort $(wildcard $(R20_SRC)/rtl/*.sv))
