@@ -201,6 +201,16 @@ before any layout run that takes the changes below. Each rests on a line of that
   ports and every other register stay as they are. Estimate: 6,475 um2 less in the netlist with scan flops (the
   synthesis of the patched sources, 126 flops fewer and 177 more logic cells for the fan-out of the shared
   register), and some 0.1 to 0.3 mW less in the sequential class from the 126 flops that no longer clock.
+* RTL, the same patch, second change. Each of the ten MAC lanes (eight DCT, two polyphase) registers two partial
+  products, ``low_q`` (sample times the low coefficient byte) and ``high_q`` (times the signed high byte), 48 bits,
+  and adds both to the accumulator in the next cycle, a sum of three words of 36 bits. Their sum is the whole
+  product of sample and coefficient, which fits 32 bits, so one product register ``product_q`` of 32 bits holds
+  the same value a cycle later, and the accumulator adds two words: 16 flops fewer in each lane, 160 in all, with
+  the same latency and the same accumulator values in every cycle. The first stage then holds the whole multiply;
+  synthesis by its estimate still meets the clock with 0.02 ns to spare, and its latest path moves to
+  ``u_merge_gain``. Estimate, both changes together, by synthesis of the patched sources: the netlist with scan
+  flops falls from 430,018 to about 402,500 um2 (3,251 flops against 3,537, 22,849 logic cells against 24,196),
+  and the 286 flops fewer save some 0.3 to 0.8 mW of sequential power in the peak workload, where the lanes run.
 * Trees of ``scan_en``: at the tree stage, repair put 362 buffers (2,628 um2) behind the 520 ``sg13g2_buf_1`` leaves
   of the ``scan_en`` tree, once the test inputs are freed. Leaves that drive their eight loads without repair are
   the first change judged.

@@ -41,6 +41,9 @@ if {[llength $tree_buffers]} {
 if {$tree_diameter > 0} {
   lappend tree_options -sink_clustering_max_diameter $tree_diameter
 }
+if {$tree_max_slew > 0} {
+  lappend tree_options -max_slew $tree_max_slew
+}
 clock_tree_synthesis {*}$tree_options
 
 # SRAM branch from a buffer at the clock pin
@@ -117,7 +120,7 @@ set cells_before [llength [$block getInsts]]
 repair_design_all_nets
 # Setup repair only where the margin is missed, since a repair that starts on met timing still upsizes cells
 if {[sta::worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 }
 if {$recover_power > 0} {
   lassign [design_areas] cells area_before

@@ -60,7 +60,7 @@ while {$round < $eco_rounds} {
     repair_design_all_nets
   }
   if {[dict get $found setup]} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
   }
   if {[dict get $found hold]} {
     repair_timing -hold -hold_margin $hold_margin {*}$hold_options

@@ -155,7 +155,7 @@ set cells_before [llength [$block getInsts]]
 repair_design_all_nets
 # Setup repair only where the margin is missed, since a repair that starts on met timing still upsizes cells
 if {[sta::worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 }
 if {$recover_power > 0} {
   repair_timing -recover_power $recover_power -setup_margin $recover_margin

@@ -29,6 +29,8 @@ set tree_fanout [expr {[info exists ::env(TREE_FANOUT)] ? $::env(TREE_FANOUT) : 
 set tree_skew [expr {[info exists ::env(TREE_SKEW)] ? $::env(TREE_SKEW) : 0.15}]
 set tree_buffers [expr {[info exists ::env(TREE_BUFFERS)] ? $::env(TREE_BUFFERS) : ""}]
 set tree_diameter [expr {[info exists ::env(TREE_DIAMETER)] ? $::env(TREE_DIAMETER) : 0}]
+# Slew that the tree aims at on register clock pins (0 takes the libraries' aim)
+set tree_max_slew [expr {[info exists ::env(TREE_MAX_SLEW)] ? $::env(TREE_MAX_SLEW) : 0}]
 set restitch_by_leaf [expr {[info exists ::env(RESTITCH)] ? $::env(RESTITCH) : 1}]
 
 # Repair
@@ -36,6 +38,8 @@ set restitch_by_leaf [expr {[info exists ::env(RESTITCH)] ? $::env(RESTITCH) : 1
 set recover_power [expr {[info exists ::env(RECOVER_POWER)] ? $::env(RECOVER_POWER) : 100}]
 set recover_margin [expr {[info exists ::env(RECOVER_MARGIN)] ? $::env(RECOVER_MARGIN) : 0.45}]
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.05}]
+# Options of setup repair
+set setup_options [expr {[info exists ::env(SETUP_OPTIONS)] ? $::env(SETUP_OPTIONS) : ""}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.02}]
 # Hold repair pads only the ends that miss the margin, and aims no further than it
 set hold_options [expr {[info exists ::env(HOLD_OPTIONS)] ? $::env(HOLD_OPTIONS) : "-hold_missed_only -hold_beyond 0"}]
