@@ -40,8 +40,10 @@ foreach inst [$block getInsts] {
     lappend hold_cells [$inst getName]
   }
 }
+# A layout with no hold cell gets a table of the header alone; the check then holds the DEF's count of hold* cells
+# against it, and it is 0 only where the layout has none.
 if {![llength $hold_cells]} {
-  error "no hold buffers (hold*) in $::env(DATABASE)"
+  puts "Hold trace: no hold cells (hold*) in $::env(DATABASE)"
 }
 set hold_cells [lsort -dictionary $hold_cells]
 

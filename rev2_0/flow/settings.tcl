@@ -19,7 +19,7 @@ set remove_synthesis_buffers [expr {[info exists ::env(REMOVE_SYNTH_BUFFERS)] ? 
 # Placement
 # The placer's own buffering is kept up to this overflow (1 keeps it all, 0 none)
 set placer_buffering [expr {[info exists ::env(PLACER_BUFFERING)] ? $::env(PLACER_BUFFERING) : 0}]
-set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.65}]
 set scan_tree_buffer [expr {[info exists ::env(SCAN_TREE_BUFFER)] ? $::env(SCAN_TREE_BUFFER) : "sg13g2_buf_1"}]
 # Nets of more loads than this (scan_en, test_mode, the resets and the tie of the flops without one) are kept from
 # the placer's own buffering and get trees by location after global placement.
