@@ -271,7 +271,8 @@ Revision 1.3 (``EVENT[2]``, ``IRQ_ENABLE[6]`` and the ID 0x5FB0_0003, made as a 
 Revision 2.0
 ------------
 
-Revision 2.0 (the function of revision 1.3, synthesized and laid out afresh for power and cell area) was reviewed from its brief before the plan was written. The plan is ``doc/revision_2_0.rst``, the measurement of revision 1.3 is ``runs/15_revision_2_0_measure.rst``, the baseline ``runs/16_revision_2_0_baseline.rst`` and the trials and the result ``runs/17_revision_2_0.rst``.
+Revision 2.0 (the function of revision 1.3, synthesized and laid out afresh for power and cell area) was reviewed from its brief before the plan was written. The plan is ``doc/revision_2_0.rst``, the measurement of revision 1.3 is ``runs/15_revision_2_0_measure.rst``, the baseline ``runs/16_revision_2_0_baseline.rst``, the trials and the first result ``runs/17_revision_2_0.rst``, and
+the area patch with its trials and the result that meets every goal ``runs/18_revision_2_0_area.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -286,12 +287,12 @@ Revision 2.0 (the function of revision 1.3, synthesized and laid out afresh for 
      - The named power savings reach 2.7 mW against the 3.1 mW needed, part of them on nets that never switch in the peak workload.
      - serious
      - The plan names changes from the revision 1.3 breakdown worth 6.0 mW by estimate, most of it load enables with clock gates on 1,010 register bits (``rev2_0/power_changes.rst``), and counts the trees of static nets under area only.
-     - sign-off's power check on revision 2.0 against the plan's table (``runs/17_revision_2_0.rst``)
+     - sign-off's power check on revision 2.0 against the plan's table (``runs/17_revision_2_0.rst``; 25.22 mW with the area patch, ``runs/18_revision_2_0_area.rst``)
    * - H2
      - The fixed core, 53% starting utilization and the fanout limit leave about 20,900 um2 for the cells that the flow adds.
      - serious
-     - An area budget by cell class before the first layout run, the spares placed at the floorplan and counted in the starting utilization, and the flow's own buffering cut by class at its cause.
-     - sign-off's ``cell_area_um2`` goal and the floorplan check's utilization on revision 2.0; the goal is missed and stands in ``signoff/pending``
+     - An area budget by cell class before the first layout run, the spares placed at the floorplan and counted in the starting utilization, and the flow's own buffering cut by class at its cause. After the first release run missed the goal, the area patch (``rev2_0/area.patch``: one sample stage for the eight DCT lanes, one product register a lane) took the netlist with scan flops from 430,018 to 402,632 um2, and a placement density of 0.65 cut the repair that the spread placement needed.
+     - sign-off's ``cell_area_um2`` goal (449,726 um2, met, ``runs/18_revision_2_0_area.rst``) and the floorplan check's utilization on revision 2.0 (52.28% at the grid stage)
    * - H3
      - Power estimates calibrated on a layout with no placement stage of its own.
      - serious
@@ -311,7 +312,7 @@ Revision 2.0 (the function of revision 1.3, synthesized and laid out afresh for 
      - A cheaper clock tree against the cap of 40 hold cells.
      - minor
      - A bound on the skew, the scan chains stitched again by clock leaf after the tree, and hold repair only at the ends that miss their margin.
-     - ``scripts/check_hold_buffers.py`` with the hold trace of revision 2.0 (at most 40, each traced to a group)
+     - ``scripts/check_hold_buffers.py`` with the hold trace of revision 2.0 (at most 40, each traced to a group; 0 with the area patch)
    * - H7
      - The release pin script spreads the south pins and cannot put ``reg_irq`` where revision 1.1 left it.
      - minor

@@ -505,7 +505,7 @@ Revision 2.0
 ------------
 
 Revision 2.0 is the function of revision 1.3, synthesized and laid out again for a full new mask set with less power
-and cell area (``doc/revision_2_0.rst``, ``runs/17_revision_2_0.rst``). Ports, registers, the ID (0x5FB0_0003),
+and cell area (``doc/revision_2_0.rst``, ``runs/17_revision_2_0.rst``, ``runs/18_revision_2_0_area.rst``). Ports, registers, the ID (0x5FB0_0003),
 constraints and timing intent are those of revision 1.3, and so is the one-cycle gap of the interrupt level when the
 new term rises as another falls (Revision 1.3, above), because the function is the same. The chip's own revision
 register tells the two apart.
@@ -519,14 +519,14 @@ For the chip
   ``scripts/check_taps.py`` finds the tap pins and the TopMetal1 and Metal5 wiring of the grid unchanged.
 - The timing models, netlist and parasitics are new and must replace those of revision 1.3 in the chip's timing.
   The input and output budgets are the same.
-- Power at the peak workload is 26.23 mW against 31.30 mW, and the largest tap current at 1.25 times it is 7.20 mA
+- Power at the peak workload is 25.22 mW against 31.30 mW, and the largest tap current at 1.25 times it is 7.06 mA
   against 8.37 mA (``sfb_tap_currents.csv``).
-- Scan has the same eight chains, stitched by clock leaf: 492 flops in chains 0 to 3, 491 in chains 4 to 6 and 96 in
-  chain 7, 3,537 in all, 30 more than revision 1.3 (the flags of the power patch). The ATPG setup must take the new
-  chain list (``scan_chains.txt`` of the layout).
+- Scan has the same eight chains, stitched by clock leaf: 451 flops in chains 0 to 4, 450 in chains 5 and 6 and 96 in
+  chain 7, 3,251 in all, 256 fewer than revision 1.3 (30 flags more from the power patch, 286 flops fewer from the
+  area patch). The ATPG setup must take the new chain list (``scan_chains.txt`` of the layout).
 - The 52 spare clusters hold the cells and ties of revision 1.2, spread so that every standard cell lies within
   150 um of one (149.2 um at most), with cluster 2 beside the ``reg_clk`` logic. The table is ``sfb_spare_cells.csv``.
-- Decap is 51,755 ``sg13g2_decap_8`` and 5,379 ``sg13g2_decap_4``, 2.130 nF by the oxide upper bound, against
+- Decap is 54,837 ``sg13g2_decap_8`` and 4,852 ``sg13g2_decap_4``, 2.241 nF by the oxide upper bound, against
   1.693 nF in revisions 1.2 and 1.3 (``sfb_decap.txt``). No run of four or more clear sites holds fill alone.
 
 ``make handoff`` writes the set of revision 2.0 into ``build/handoff/``, and ``make handoff-1.3`` writes that of
@@ -540,37 +540,37 @@ revision 1.3 into ``build/handoff_1_3/``.
      - revision 2.0
    * - power at the peak workload
      - 31.30 mW
-     - 26.23 mW
+     - 25.22 mW
    * - cell area (standard and spare cells)
      - 488,841 um2
-     - 479,486 um2
+     - 449,726 um2
    * - placed cells
      - 31,466
-     - 29,602
+     - 28,098
    * - setup slack, slow corner
      - +0.275 ns
-     - +0.388 ns
+     - +0.349 ns
    * - hold slack
      - +0.092 ns
-     - +0.028 ns
+     - +0.022 ns
    * - static drop at 1.25 times the peak power, VDD and VSS
      - 0.23% and 0.29%
-     - 0.20% and 0.25%
+     - 0.23% and 0.22%
    * - largest tap current at 1.25 times the peak power
      - 8.37 mA
-     - 7.20 mA
+     - 7.06 mA
    * - worst grid segment against the DC limit
      - 30.5%
-     - 22.8%
+     - 19.5%
    * - SRAM clock lead, slow and fast
      - 1.185 and 0.492 ns
-     - 1.312 and 0.541 ns
+     - 1.436 and 0.564 ns
    * - port registers against the mean clock arrival, slow
      - 0.084 ns
-     - 0.080 ns
+     - 0.084 ns
    * - decap
      - 1.693 nF
-     - 2.130 nF
+     - 2.241 nF
    * - wire length
      - 1,805,102 um
-     - 1,788,288 um
+     - 1,791,156 um

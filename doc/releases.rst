@@ -8,7 +8,9 @@ Release 2.0
 
 Revision 2.0 is the function of revision 1.3, synthesized and laid out again for a full new mask set (``doc/revision_2_0.rst``). A power patch on the revision 1.3 sources (``rev2_0/rtl.patch``, ``rev2_0/power_changes.rst``) gives load enables to 1,010 register bits that are read only behind a valid or a read, which synthesis gates with 139 clock gates. Its own flow (``rev2_0/flow``) takes the outline, macros and pins of revision 1.3 from tables, places the 52 spare clusters of the revision 1.2 pattern at the floorplan, keeps the placer from buffering, builds the trees of high-fanout nets by location, stitches the scan chains again by clock leaf after the clock tree, and puts decap in before detailed routing. The release scripts are unchanged, and releases 1.0 to 1.3 rebuild with their release GDS.
 
-Release 2.0 is commit 605ba05. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make signoff handoff THREADS=10 SIGNOFF_FLAGS=--record`` in 99 min. It gave ``SIGNOFF PASS sfb: 29 passed``, ``SIGNOFF PASS sfb_1_1: 30 passed``, ``SIGNOFF PASS sfb_1_2: 30 passed``, ``SIGNOFF PASS sfb_1_3: 30 passed`` and ``SIGNOFF OPEN sfb_2_0 (not signed off): 29 passed; open: goals``, the own checks 7 of 7, 8 of 8, 10 of 10, 11 of 11 and 13 of 13, the release GDS check passed (edcb45a8d6b4, 81d61d2dca39, 120887533baf and 7ba99c726ab6 again), and the hand-off set of revision 2.0. The ``--record`` flag added the ``sfb_2_0`` rows to ``runs/signoff.csv``, and no other row moved. The GDS of revision 2.0 has the sha256 9902f41c3ac6, and its final DEF equals that of the working build on which the run record's figures were taken (``runs/17_revision_2_0.rst``).
+The first release candidate, commit 605ba05, met every goal but cell area. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make signoff handoff THREADS=10 SIGNOFF_FLAGS=--record`` in 99 min. It gave ``SIGNOFF PASS`` on releases 1.0 to 1.3 (29, 30, 30 and 30 passed) and ``SIGNOFF OPEN sfb_2_0 (not signed off): 29 passed; open: goals``, the own checks 7 of 7, 8 of 8, 10 of 10, 11 of 11 and 13 of 13, the release GDS check passed, and ``signoff run signoff/sfb_2_0.toml --release`` gave ``SIGNOFF FAIL sfb_2_0 (not signed off): 30 passed; failed: goals`` on the open cell-area row: 479,486 um2 against 464,000 um2, at 26.23 mW, setup +0.388 ns, hold +0.028 ns and 26 hold cells (``runs/17_revision_2_0.rst``). CI in a fresh clone of commit 2b2790f passed 9 of 9 steps in 658 s.
+
+The area patch (``rev2_0/area.patch``, commits acc151f and 236fb72, planned in the amendment of ``doc/revision_2_0.rst``) takes out two kinds of register that the layout of that candidate showed: the eight equal copies of the DCT lanes' sample stage, which become one, and the two partial products of each of the ten MAC lanes, which become one 32-bit product register. With a placement density of 0.65 (commit 1623c49) the netlist with scan flops fell from 430,018 to 402,632 um2 and the cells that the flow adds came to 33,980 um2 (``runs/18_revision_2_0_area.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -16,11 +18,11 @@ Release 2.0 is commit 605ba05. A fresh clone of it, with an empty home folder an
    * - revision 2.0
      - figure
    * - power
-     - 26.23 mW against 31.30 mW (goal 28.2 mW, met): sequential 9.34, clock 5.64, combinational 3.31, macros 7.95 mW
+     - 25.22 mW against 31.30 mW (goal 28.2 mW, met): sequential 8.54, clock 5.33, combinational 3.39, macros 7.95 mW
    * - cell area
-     - 479,486 um2 against 488,841 um2 (goal 464,000 um2, missed after three attempts, ``signoff/pending``)
+     - 449,726 um2 against 488,841 um2 (goal 464,000 um2, met)
    * - timing
-     - setup +0.388 ns, hold +0.028 ns, 26 hold cells
+     - setup +0.349 ns, hold +0.022 ns, no hold cell
    * - drop-in
      - ports, pins, pin order and outline as in revision 1.3 (frozen check), taps and grid equal, LEF size and pins equal
    * - masks
@@ -28,9 +30,7 @@ Release 2.0 is commit 605ba05. A fresh clone of it, with an empty home folder an
    * - hand-off
      - ``make handoff`` (``doc/integration.rst``, Revision 2.0); ``make handoff-1.3`` writes the set of revision 1.3
 
-``signoff run signoff/sfb_2_0.toml --release`` on the same clone then gave ``SIGNOFF FAIL sfb_2_0 (not signed off): 30 passed; failed: goals`` in 11 min: the release bars take the open cell-area row as a failure, every other check passed, the record check among them, and the kit's extra DRC rules were left out as above 10,000 cells (the ``make signoff`` run ran them and passed). Release 2.0 therefore goes out from the best routed database with the cell-area goal not met, as ``signoff/pending`` and the README say.
-
-CI in a fresh clone of commit 2b2790f passed 9 of 9 steps in 658 s, the ninth being the revision 2.0 bench, flow to placement, equivalence and early sign-off. ``make check-bad`` failed all 38 bad inputs for the expected reason on the working build.
+On the working build of commit 1623c49 the whole sign-off run passed every check that judges the layout (29) and the own checks 13 of 13. It failed ``goals`` only on the cell-area row that ``signoff/pending`` still held, which that commit removes, and ``record`` on the figures of the candidate's recorded run. The release run of the area patch is not made yet.
 
 Release 1.3
 -----------
