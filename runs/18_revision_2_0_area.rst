@@ -118,7 +118,7 @@ and after global routing. Settings not named are the committed ones of release 2
      - 10, 0
      - 0, 0
    * - w7
-     - as w3, setup repair on failing paths alone (``-few_cells``)
+     - as w3, setup repair that changes only the cells of failing paths
      - (w3)
      - 472,858
      - 469,843, +0.519, +0.046
@@ -153,7 +153,7 @@ and after global routing. Settings not named are the committed ones of release 2
      - 62, 3
      - 23, 0
    * - x3
-     - as x2, slew aim 0.12 ns, ``-few_cells``
+     - as x2, slew aim 0.12 ns, setup repair on the cells of failing paths
      - (x2)
      - 448,727
      - 448,534, +0.147, +0.029
@@ -203,7 +203,8 @@ What decided:
   345 tracks at the first global route and ended 0.015 ns short of setup in the flow.
 * A tree that aims at 0.12 ns of clock slew takes about 2,600 um2 off the clock tree (w8 against w3), but the
   repairs after it swing by as much from run to run, and w8 failed on fan-out. The slew aim stays at the
-  libraries' default, with the stock clock buffers that held the link registers in release 2.0.
+  libraries' default, with the stock clock buffers that held the link registers in release 2.0, and the trial
+  setting for it was taken out of the scripts again. The setting that passes options to setup repair stays, empty.
 * Setup repair on failing paths alone (x3) saves area at the price of setup margin: +0.147 ns in the flow, under
   the goal of 0.15 ns. It is left out, since setup margin is not traded for area.
 * y1 is the only run of the patch with overflow 0 after repair, no hold cell, setup +0.502 ns and area 449,726 um2,

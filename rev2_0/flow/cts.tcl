@@ -41,9 +41,6 @@ if {[llength $tree_buffers]} {
 if {$tree_diameter > 0} {
   lappend tree_options -sink_clustering_max_diameter $tree_diameter
 }
-if {$tree_max_slew > 0} {
-  lappend tree_options -max_slew $tree_max_slew
-}
 clock_tree_synthesis {*}$tree_options
 
 # SRAM branch from a buffer at the clock pin

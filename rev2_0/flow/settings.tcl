@@ -29,8 +29,6 @@ set tree_fanout [expr {[info exists ::env(TREE_FANOUT)] ? $::env(TREE_FANOUT) : 
 set tree_skew [expr {[info exists ::env(TREE_SKEW)] ? $::env(TREE_SKEW) : 0.15}]
 set tree_buffers [expr {[info exists ::env(TREE_BUFFERS)] ? $::env(TREE_BUFFERS) : ""}]
 set tree_diameter [expr {[info exists ::env(TREE_DIAMETER)] ? $::env(TREE_DIAMETER) : 0}]
-# Slew that the tree aims at on register clock pins (0 takes the libraries' aim)
-set tree_max_slew [expr {[info exists ::env(TREE_MAX_SLEW)] ? $::env(TREE_MAX_SLEW) : 0}]
 set restitch_by_leaf [expr {[info exists ::env(RESTITCH)] ? $::env(RESTITCH) : 1}]
 
 # Repair
