@@ -329,6 +329,15 @@ The bench of revision 2.0 is still the locked revision 1.3 bench as revision 1.3
 passed 16 of 16 items with the first change of the patch and again with both, and the sign-off run above passed its
 bench, coverage, mutant, gate-simulation (24 of 24), equivalence and RTL checks on the patched sources.
 
+``make rev2_0-mutants THREADS=4`` ran every hand-made mutant of revisions 1.1 and 1.3 on the sources with both
+patches (``R20_PATCHES``; the summary's first line still reads "power patch on", the script's name for the patches
+of revision 2.0 against ``--no-power-patch``) through the 12 bench runs and the 8 latency-model runs. The unchanged
+copy passed all 20, and each of the 9 mutants failed at least one run: ``irq_ack_in_write_cycle`` 5,
+``rev1_3_drop_ignored_at_saturation`` 3, ``rev1_3_enable_ignored`` 7, ``rev1_3_enable_not_stored`` 20,
+``rev1_3_id_unchanged`` 8, ``rev1_3_term_from_next_state`` 5, ``rev1_3_term_missing`` 11, ``rev1_3_w1c_wrong_bit`` 7
+and the port ``irq_level_one_cycle_late_on_1_3`` 3 (the latency-model stop runs). ``make check-bad`` failed all 38
+bad inputs for the expected reason.
+
 Not run or open
 ---------------
 
