@@ -101,16 +101,16 @@ sfb_2_0,bench_sb_ready_low_per_frame_permuted,277
 sfb_2_0,bench_sb_ready_low_per_frame_sequential,256
 sfb_2_0,bench_sb_stalls_per_frame_permuted,21
 sfb_2_0,bench_sb_stalls_per_frame_sequential,0
-sfb_2_0,cell_area_um2,479486
+sfb_2_0,cell_area_um2,449726
 sfb_2_0,core_area_um2,1.9737e+06
 sfb_2_0,die_area_um2,2.05753e+06
-sfb_2_0,excepted_endpoints,2069
+sfb_2_0,excepted_endpoints,2041
 sfb_2_0,exceptions,16
-sfb_2_0,hold_slack_ns,0.027846
+sfb_2_0,hold_slack_ns,0.022314
 sfb_2_0,max_delays_ns,10.5
 sfb_2_0,period_ns,7.272
-sfb_2_0,power_mw,26.2337
-sfb_2_0,setup_slack_ns,0.387628
-sfb_2_0,synth_cells,24996
-sfb_2_0,timed_endpoints,30263
-sfb_2_0,wire_length_um,1.78829e+06
+sfb_2_0,power_mw,25.2206
+sfb_2_0,setup_slack_ns,0.349029
+sfb_2_0,synth_cells,23609
+sfb_2_0,timed_endpoints,28223
+sfb_2_0,wire_length_um,1.79116e+06
