@@ -30,7 +30,11 @@ The area patch (``rev2_0/area.patch``, commits acc151f and 236fb72, planned in t
    * - hand-off
      - ``make handoff`` (``doc/integration.rst``, Revision 2.0); ``make handoff-1.3`` writes the set of revision 1.3
 
-On the working build of commit 1623c49 the whole sign-off run passed every check that judges the layout (29) and the own checks 13 of 13. It failed ``goals`` only on the cell-area row that ``signoff/pending`` still held, which that commit removes, and ``record`` on the figures of the candidate's recorded run. The release run of the area patch is not made yet.
+On the working build of commit 1623c49 the whole sign-off run passed every check that judges the layout (29) and the own checks 13 of 13. It failed ``goals`` only on the cell-area row that ``signoff/pending`` still held, which that commit removes, and ``record`` on the figures of the candidate's recorded run.
+
+Release 2.0 is commit f43175d. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make signoff handoff THREADS=10 SIGNOFF_FLAGS=--record`` in 103 min. It gave ``SIGNOFF PASS sfb: 29 passed``, ``SIGNOFF PASS sfb_1_1: 30 passed``, ``SIGNOFF PASS sfb_1_2: 30 passed``, ``SIGNOFF PASS sfb_1_3: 30 passed`` and ``SIGNOFF PASS sfb_2_0: 30 passed``, the own checks 7 of 7, 8 of 8, 10 of 10, 11 of 11 and 13 of 13, the release GDS check passed (edcb45a8d6b4, 81d61d2dca39, 120887533baf and 7ba99c726ab6 again), and the hand-off set of revision 2.0. The ``--record`` flag renewed the ``sfb_2_0`` rows of ``runs/signoff.csv`` (commit f5fa235), and no other row moved. The GDS of revision 2.0 has the sha256 5b12a95ad4b9, and its final DEF equals that of the working build on which the run record's figures were taken (``runs/18_revision_2_0_area.rst``).
+
+``signoff run signoff/sfb_2_0.toml --release`` on the same clone then gave ``SIGNOFF PASS sfb_2_0: 31 passed`` in 19 min, with the record check and every goal, leaving out the kit's extra DRC rules as it does above 10,000 cells; the ``make signoff`` run of the same build ran them and passed. CI in a fresh clone of commit 06a71b8, which adds only the run record's mutant results to f43175d, passed 9 of 9 steps in 701 s. ``make check-bad`` failed all 38 bad inputs for the expected reason. The commits after f43175d change only documents and ``runs/``.
 
 Release 1.3
 -----------

@@ -338,11 +338,48 @@ copy passed all 20, and each of the 9 mutants failed at least one run: ``irq_ack
 and the port ``irq_level_one_cycle_late_on_1_3`` 3 (the latency-model stop runs). ``make check-bad`` failed all 38
 bad inputs for the expected reason.
 
+Release run
+-----------
+
+A fresh clone of the release commit f43175d, with an empty home folder and an empty build folder, ran
+``make signoff handoff THREADS=10 SIGNOFF_FLAGS=--record`` in 103 min. Its verdicts and own checks:
+
+::
+
+   SIGNOFF PASS sfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   7 passed, 0 failed
+   SIGNOFF PASS sfb_1_1: 30 passed; not applicable: rebuilt, levels, faults, record
+   8 passed, 0 failed
+   SIGNOFF PASS sfb_1_2: 30 passed; not applicable: rebuilt, levels, faults, record
+   10 passed, 0 failed
+   SIGNOFF PASS sfb_1_3: 30 passed; not applicable: rebuilt, levels, faults, record
+   11 passed, 0 failed
+   SIGNOFF PASS sfb_2_0: 30 passed; not applicable: rebuilt, levels, faults, record
+   13 passed, 0 failed
+   build/layout/sfb.gds: OK
+   build/eco/layout/sfb.gds: OK
+   build/spare/layout/sfb.gds: OK
+   build/rev1_3/layout/sfb.gds: OK
+    release: sign-off exit 0, own checks exit 0; eco: sign-off exit 0, own checks exit 0; spare: sign-off exit 0, own checks exit 0; rev13: sign-off exit 0, own checks exit 0; rev20: sign-off exit 0, own checks exit 0; release GDS check exit 0
+
+In the ``sfb_2_0`` run ``goals`` passed 7 of 7 items. The final DEF of revision 2.0 equals that of the working
+build, its GDS has the sha256 5b12a95ad4b9 in both, and the figures equal those above. ``--record`` renewed the
+``sfb_2_0`` rows of ``runs/signoff.csv`` (commit f5fa235).
+
+``signoff run signoff/sfb_2_0.toml --release -j 6`` on the same clone, 19 min::
+
+   PASS  drc          3 of 3 items passed, 725 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sfb_2_0: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``make signoff`` run of the same clone ran the kit's extra rules and passed. CI (``.ci/run``) in a fresh clone of
+commit 06a71b8 with an empty home folder passed 9 of 9 steps in 701 s.
+
 Not run or open
 ---------------
 
-* The release run of the area patch (a fresh clone through ``make signoff handoff`` and ``--release``) is recorded in
-  ``doc/releases.rst`` once it is made.
 * The savings of the area patch by change were estimated from synthesis; only the total power and area were
   measured by the sign-off command.
 * The SRAM lead at the slow corner (1.436 ns) stays over the 0.8 ns that the slow target names; the fast target
