@@ -7,6 +7,9 @@ SYN_RUN = gatesyn --run-record $(SYN_DIR)/synth.run.json tools/synth.tcl
 # Revision 2.0 has a script of its own, with clock gating
 R20_SYN_SCRIPT := tools/synth_2_0.tcl
 R20_SYN_RUN = gatesyn --run-record $(R20_SYN_DIR)/synth.run.json $(R20_SYN_SCRIPT)
+# Revision 2.1: the same, with the layout's losses in the estimate
+R21_SYN_SCRIPT := tools/synth_2_1.tcl
+R21_SYN_RUN = gatesyn --run-record $(R21_SYN_DIR)/synth.run.json $(R21_SYN_SCRIPT)
 
 # Place and route: $(call LAYOUT_RUN,SCRIPT,LOG,RECORD)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
@@ -26,6 +29,7 @@ NETLIST_RUN = DATABASE=$(1) VERILOG=$(2) laypnr -exit -no_init -no_splash -log $
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(SYN_DIR)/stages $(RTL)
 R20_EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(R20_SYN_DIR)/stages $(R20_RTL)
+R21_EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(R21_SYN_DIR)/stages $(R21_RTL)
 
 # Simulation
 SIM_VERSION := $(shell poppy --version 2>/dev/null)

@@ -1,0 +1,2 @@
+# In func and mbist the synchronizer of mbist_mode has a constant input, which the run record counts as untimed.
+check_run {placement setup hold limits}
