@@ -220,6 +220,7 @@ include eco/decap_spare.mk
 include eco/rev1_3/rev1_3.mk
 include rev2_0/rev2_0.mk
 include rev2_0/measure.mk
+include rev2_1/rev2_1.mk
 
 FORCE:
 
