@@ -15,6 +15,61 @@ start_inserted_table eco
 set block [ord::get_db_block]
 set eco_rounds 3
 
+# Antennas at the SRAM inputs. The router's check counts the wire into a macro pin short of sign-off's: on one
+# BIST address net it read 144 where sign-off read 275 against the limit of 200, with the same routes. Every
+# net into an SRAM input above this share of the limit by the router's count gets a diode beside the pin.
+set macro_antenna_share 0.6
+
+# Nets into SRAM inputs over the share of their cumulative-area limit, by the router's check
+proc macro_antenna_nets {} {
+  set report $::out_dir/eco_antenna_ratios.rpt
+  check_antennas -verbose -report_file $report
+  set file [open $report]
+  set net ""
+  set on_macro 0
+  set found {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set on_macro 0
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> instance pin]} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $instance]]
+      set on_macro [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+      set macro_pin "$instance/$pin"
+    } elseif {[regexp {^\s+Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      set last_ratio $ratio
+    } elseif {$on_macro && [regexp {^\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      # The tie nets of the SRAMs' constant inputs stay as built: a tie cell's output is a diffusion of its own.
+      set name [string map {\\ {}} $net]
+      set db_net [[ord::get_db_block] findNet $name]
+      if {$limit > 0 && $last_ratio > $::macro_antenna_share * $limit && $db_net ne "NULL" && ![$db_net isDoNotTouch]} {
+        dict set found $name $macro_pin
+      }
+    }
+  }
+  close $file
+  return $found
+}
+
+# A diode on each such net, dropped on the pin for detailed placement to move to the nearest free site
+set macro_diodes 0
+proc add_macro_diodes {nets} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::diode_cell]
+  set count 0
+  dict for {name macro_pin} $nets {
+    set net [$block findNet $name]
+    lassign [split $macro_pin /] instance pin
+    set iterm [[$block findInst [string map {\\ {}} $instance]] findITerm $pin]
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $master "macro_diode_[incr ::macro_diodes]"]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  return $count
+}
+
 # What the routed layout still misses, on extracted wires
 proc misses {} {
   set setup [sta::worst_slack -max]
@@ -24,6 +79,7 @@ proc misses {} {
     hold [expr {$hold < $::hold_margin}] \
     limits [limit_violations] \
     router [router_violations $::out_dir/eco_drc.rpt] \
+    macro_antennas [dict size [macro_antenna_nets]] \
     setup_wns $setup hold_wns $hold]
 }
 
@@ -49,7 +105,8 @@ set found [misses]
 puts "ECO: before, $found"
 
 while {$round < $eco_rounds} {
-  if {![dict get $found setup] && ![dict get $found hold] && ![dict get $found limits] && ![dict get $found router]} {
+  if {![dict get $found setup] && ![dict get $found hold] && ![dict get $found limits] && ![dict get $found router] \
+      && ![dict get $found macro_antennas]} {
     break
   }
   incr round
@@ -70,6 +127,11 @@ while {$round < $eco_rounds} {
   if {[dict get $found hold]} {
     record_inserted eco_hold {
       repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+    }
+  }
+  if {[dict get $found macro_antennas]} {
+    record_inserted eco_antenna {
+      add_macro_diodes [macro_antenna_nets]
     }
   }
   detailed_placement
