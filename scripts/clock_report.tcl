@@ -201,7 +201,8 @@ foreach sdc [glob $::env(SDC_DIR)/*.sdc] {
   }
   close $stream
 }
-if {$limit eq ""} {
+# CLOCK_SLEW asks for the figures in every mode even where no SDC sets a limit.
+if {$limit eq "" && ![info exists ::env(CLOCK_SLEW)]} {
   puts "CLOCK_SLEW none"
 } else {
   set worst 0.0
@@ -218,6 +219,26 @@ if {$limit eq ""} {
       set worst_pin [get_full_name $pin]
     }
   }
-  puts [format "CLOCK_SLEW limit %s pins %d worst %.4f at %s" $limit $count $worst $worst_pin]
+  puts [format "CLOCK_SLEW limit %s pins %d worst %.4f at %s" [expr {$limit eq "" ? "none" : $limit}] $count $worst \
+    $worst_pin]
+}
+
+# Clock pins of the registers, clock gates and SRAMs alone, where a clock of the mode reaches them
+if {[info exists ::env(CLOCK_SLEW)]} {
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "CLOCK_PIN_SLEW pins %d worst %.4f at %s" $count $worst $worst_pin]
 }
 puts "DONE $corner $mode"

@@ -33,19 +33,69 @@ foreach mode $modes {
 }
 set_mode func
 
+# Rows of the layout's table of inserted cells (HOLD_CELLS) whose step ends in _hold, whatever the cells are named
+proc inserted_hold_cells {path} {
+  if {[catch {open $path} stream]} {
+    error "HOLD_CELLS: $stream"
+  }
+  set lines [split [read $stream] \n]
+  close $stream
+  if {[lindex $lines end] eq ""} {
+    set lines [lrange $lines 0 end-1]
+  }
+  if {[lindex $lines 0] ne "step\tinstance\tmaster"} {
+    error "HOLD_CELLS: the header of $path is not step, instance and master separated by tabs"
+  }
+  set cells {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![regexp {^[A-Za-z]\w*$} [lindex $fields 0]]
+        || ![regexp {^\S+$} [lindex $fields 1]] || ![regexp {^\S+$} [lindex $fields 2]]} {
+      error "HOLD_CELLS: line $number of $path is not a step, an instance and a master"
+    }
+    # A later stage can reuse the name of a cell that an earlier one removed, so the last row of a name counts.
+    lassign $fields step instance
+    dict set cells $instance $step
+  }
+  return [dict filter $cells script {instance step} {string match *_hold $step}]
+}
+
 set block [ord::get_db_block]
 set hold_cells {}
-foreach inst [$block getInsts] {
-  if {[regexp {^hold\d+$} [$inst getName]]} {
-    lappend hold_cells [$inst getName]
+if {[info exists ::env(HOLD_CELLS)]} {
+  set removed 0
+  foreach name [dict keys [inserted_hold_cells $::env(HOLD_CELLS)]] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    } else {
+      lappend hold_cells $name
+    }
+  }
+  if {$removed} {
+    puts "Hold trace: cells of the hold steps in $::env(HOLD_CELLS) no longer in $::env(DATABASE): $removed"
+  }
+  if {![llength $hold_cells]} {
+    puts "Hold trace: no cells of the hold steps in $::env(HOLD_CELLS) are in $::env(DATABASE)"
+  }
+} else {
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      lappend hold_cells [$inst getName]
+    }
+  }
+  # A layout with no hold cell gets a table of the header alone; the check then holds the DEF's count of hold* cells
+  # against it, and it is 0 only where the layout has none.
+  if {![llength $hold_cells]} {
+    puts "Hold trace: no hold cells (hold*) in $::env(DATABASE)"
   }
 }
-# A layout with no hold cell gets a table of the header alone; the check then holds the DEF's count of hold* cells
-# against it, and it is 0 only where the layout has none.
-if {![llength $hold_cells]} {
-  puts "Hold trace: no hold cells (hold*) in $::env(DATABASE)"
-}
 set hold_cells [lsort -dictionary $hold_cells]
+set hold_set [dict create]
+foreach name $hold_cells {
+  dict set hold_set $name 1
+}
 
 proc is_macro {cell} {
   set inst [$::block findInst [get_full_name $cell]]
@@ -82,7 +132,8 @@ proc hold_delays {end} {
   foreach point [get_property $end points] {
     set pin [get_property $point pin]
     set name [get_full_name $pin]
-    if {$previous ne "" && [regexp {^(hold\d+)/} $name -> cell] && [get_property $pin direction] eq "output"} {
+    if {$previous ne "" && [regexp {^(.+)/[^/]+$} $name -> cell]
+        && [dict exists $::hold_set $cell] && [get_property $pin direction] eq "output"} {
       dict set delays $cell [expr {[get_property $point arrival] - [get_property $previous arrival]}]
     }
     set previous $point
