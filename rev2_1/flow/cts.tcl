@@ -127,7 +127,10 @@ if {[sta::worst_slack -max] < $setup_margin} {
 }
 if {$recover_power > 0} {
   lassign [design_areas] cells area_before
-  repair_timing -recover_power $recover_power -setup_margin $recover_margin
+  # Power recovery repairs the hold misses that its smaller cells cause, so what it inserts counts as hold cells.
+  record_inserted cts_recovery_hold {
+    repair_timing -recover_power $recover_power -setup_margin $recover_margin
+  }
   lassign [design_areas] cells area_after
   puts [format "Clock tree: power recovery took the cell area from %.0f to %.0f um2" $area_before $area_after]
 }

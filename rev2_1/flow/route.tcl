@@ -163,7 +163,10 @@ if {[sta::worst_slack -max] < $setup_margin} {
   }
 }
 if {$recover_power > 0} {
-  repair_timing -recover_power $recover_power -setup_margin $recover_margin
+  # Power recovery repairs the hold misses that its smaller cells cause, so what it inserts counts as hold cells.
+  record_inserted route_recovery_hold {
+    repair_timing -recover_power $recover_power -setup_margin $recover_margin
+  }
 }
 set hold_cells [record_inserted route_hold {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
