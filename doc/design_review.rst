@@ -323,3 +323,53 @@ the area patch with its trials and the result that meets every goal ``runs/18_re
      - minor
      - The lead is built until the fast corner has 0.45 ns in the flow, 0.05 ns over the 0.4 ns target.
      - ``scripts/clock_report`` on revision 2.0 at both corners
+
+Revision 2.1
+------------
+
+Revision 2.1 (the function of revision 2.0 closed at a ``clk`` period of 6.666 ns) was reviewed from its brief before
+the plan was written. The plan is ``doc/revision_2_1.rst``, the re-timing census of revision 2.0 at the new period
+``runs/19_revision_2_1_census.rst``, and the layout runs and the result ``runs/20_revision_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The lane product stage, the whole 16 by 16 product in one cycle behind a broadcast to eight lanes, has no
+       planned fix beyond copies of the broadcast register.
+     - serious
+     - The census named it the worst group (-0.258 ns). The plan compares the candidates in synthesis at 6.666 ns:
+       the partial products of revision 1.3 cost 18,807 um2 and gained nothing, because the area-first synthesis
+       builds the smaller stage just as close to the period. The fix is the estimate's derate and skew, which took
+       the latest lane path 0.68 ns earlier, with broadcast copies for pairs of lanes. No stage was added, so
+       ``POLY_DELAY`` stays at 49.
+     - the census (``runs/19_revision_2_1_census.rst``), sign-off's slack on revision 2.1 and the locked bench at
+       6.666 ns (16 of 16)
+   * - I2
+     - RTL growth budgeted against the area goal, not the starting-utilization band.
+     - serious
+     - The patched RTL was synthesized at 6.666 ns before the layout and its area by class set against the 54%
+       ceiling (436,588 um2 beside the spares): 412,683 um2, 52.79%.
+     - the floorplan check's utilization on revision 2.1 and the area table of the plan
+   * - I3
+     - A period plusarg in the runs wins over the one that sign-off appends.
+     - minor
+     - The generated ``design.json`` of revision 2.1 gives ``clk`` 6.666 ns, and no run names a period.
+     - the bench's first line (``clk 6.666 ns``) and the peak window, 54.60 us against 59.57 us in revision 2.0
+       (0.917 times)
+   * - I4
+     - The SRAM write budget leaves out the derates.
+     - minor
+     - The plan states about 3.7 ns after the 5% derates on both clock branches and the data path.
+     - the SRAM write group of the census (+0.621 ns) and sign-off's slack on revision 2.1
+   * - I5
+     - A setup goal of +0.13 ns is under 2% of the period.
+     - minor
+     - The goal is +0.14 ns.
+     - the goal in ``signoff/sfb_2_1.toml``
