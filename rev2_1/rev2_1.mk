@@ -111,8 +111,9 @@ $(eval $(call r21_stage,final,flow/final.tcl,$(R21_OUT)/eco.odb))
 
 rev2_1-layout: $(R21_OUT)/final.odb $(R21_OUT)/inserted_cells.tsv
 
-# Cells inserted by each repair step of the clock tree, routing and ECO stages, in one table
-$(R21_OUT)/inserted_cells.tsv: $(R21_OUT)/final.odb
+# Cells inserted by each repair step of the clock tree, routing and ECO stages, in one table. Each stage writes its
+# part with its database, which may come out unchanged when only the record changed.
+$(R21_OUT)/inserted_cells.tsv: $(R21_OUT)/cts.odb $(R21_OUT)/route.odb $(R21_OUT)/eco.odb $(R21_OUT)/final.odb
 	{ printf 'step\tinstance\tmaster\n'; for stage in cts route eco; do tail -n +2 $(R21_OUT)/inserted_$$stage.tsv || exit 1; done; } > $@.new
 	mv $@.new $@
 
