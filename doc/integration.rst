@@ -574,3 +574,92 @@ revision 1.3 into ``build/handoff_1_3/``.
    * - wire length
      - 1,805,102 um
      - 1,791,156 um
+
+Revision 2.1
+------------
+
+Revision 2.1 is the function of revision 2.0 at the 150 MHz grade: ``clk`` runs at 6.666 ns in func and mbist
+(``doc/revision_2_1.rst``, ``runs/20_revision_2_1.rst``). Ports, registers, the ID (0x5FB0_0003), the register port
+on ``reg_clk`` at 40 ns, shift at 40 ns and every port's cycle behavior are those of revision 2.0. Latency stays 74
+cycles at the peak workload and throughput eight output samples per 32 cycles, which is 4.69 MSps per beam. The
+one-cycle gap of the interrupt level when the input-drop term rises as another falls (Revision 1.3, above) stays,
+because the function is the same.
+
+For the chip
+~~~~~~~~~~~~
+
+- The block must be clocked at 6.666 ns or slower. The ``sb_*`` input and output delays stay at 4.73 ns and the
+  ``out_*`` output delay at 3.27 ns, so the block's share of the link drops to 1.72 ns after uncertainty. The test
+  ports get half the period (3.333 ns), and the crossings of the register port are bound at 6.4 ns.
+- Every mask is new. The footprint, the signal pins in their places and order, the ten TopMetal1 taps and the grid
+  are those of revision 2.0: sign-off's frozen check compares ports, pins, pin order and outline with the revision
+  2.0 DEF, the view check holds the LEF's size and pins equal to revision 2.0's, and ``scripts/check_taps.py`` finds
+  the taps and the TopMetal1 and Metal5 wiring unchanged.
+- The timing models, netlist, parasitics and the three SDC files are new and at 6.666 ns. They replace those of
+  revision 2.0 in the chip's timing.
+- Power at the peak workload is 26.76 mW at 150 MHz, and the largest tap current at 1.25 times it is 7.32 mA
+  (``sfb_tap_currents.csv``).
+- Scan has the same eight chains, stitched by clock leaf: 461 flops in chains 0 to 4, 460 in chains 5 and 6 and 96
+  in chain 7, 3,321 in all, 70 more than revision 2.0 (the broadcast copies, the start flags and the injection
+  registers). The ATPG setup must take the new chain list.
+- ``MBIST_INJECT`` takes effect one ``clk`` cycle later than in revision 2.0, since the select now reaches each
+  collar through a register. A test writes it before starting the march, so no sequence changes.
+- The spare clusters and the decap follow revision 2.0 (``sfb_spare_cells.csv``, ``sfb_decap.txt``).
+
+``make handoff`` writes the set of revision 2.1 into ``build/handoff/``, and ``make handoff-2.0`` writes that of
+revision 2.0 into ``build/handoff_2_0/``.
+
+.. list-table:: Revision 2.1 at 150 MHz against revision 2.0 at 137.5 MHz (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - revision 2.0
+     - revision 2.1
+   * - ``clk`` period
+     - 7.272 ns
+     - 6.666 ns
+   * - power at the peak workload
+     - 25.22 mW
+     - 26.76 mW
+   * - cell area (standard and spare cells)
+     - 449,726 um2
+     - 461,583 um2
+   * - placed cells
+     - 28,098
+     - 29,104
+   * - setup slack, slow corner
+     - +0.349 ns
+     - +0.450 ns
+   * - hold slack
+     - +0.022 ns
+     - +0.027 ns
+   * - hold cells
+     - 0
+     - 33, all on the ``sb_*`` link registers
+   * - static drop at 1.25 times the peak power, VDD and VSS
+     - 0.23% and 0.22%
+     - 0.23% and 0.30%
+   * - largest tap current at 1.25 times the peak power
+     - 7.06 mA
+     - 7.32 mA
+   * - worst grid segment against the DC limit
+     - 19.5%
+     - 19.7%
+   * - SRAM clock lead, slow and fast
+     - 1.436 and 0.564 ns
+     - 1.325 and 0.544 ns
+   * - port registers against the mean clock arrival, slow
+     - 0.084 ns
+     - 0.025 ns
+   * - ``clk`` insertion, slow corner
+     - 2.354 ns
+     - 2.253 ns
+   * - decap
+     - 2.241 nF
+     - 2.202 nF
+   * - latency at the peak workload
+     - 74 cycles (538 ns)
+     - 74 cycles (493 ns)
+   * - wire length
+     - 1,791,156 um
+     - 1,785,419 um

@@ -36,6 +36,79 @@ Release 2.0 is commit f43175d. A fresh clone of it, with an empty home folder an
 
 ``signoff run signoff/sfb_2_0.toml --release`` on the same clone then gave ``SIGNOFF PASS sfb_2_0: 31 passed`` in 19 min, with the record check and every goal, leaving out the kit's extra DRC rules as it does above 10,000 cells; the ``make signoff`` run of the same build ran them and passed. CI in a fresh clone of commit 06a71b8, which adds only the run record's mutant results to f43175d, passed 9 of 9 steps in 701 s. ``make check-bad`` failed all 38 bad inputs for the expected reason. The commits after f43175d change only documents and ``runs/``.
 
+Targets and results at release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the table that ``README.rst`` gave at release 2.0, word for word.
+
+Figures are those of revision 2.0 with the area patch, from the sign-off command's whole run of ``signoff/sfb_2_0.toml`` on the working build of commit 1623c49 and the own checks after it (``runs/18_revision_2_0_area.rst``). Release 2.0 is commit f43175d: a fresh clone of it rebuilt all five levels with ``make signoff handoff SIGNOFF_FLAGS=--record`` (``SIGNOFF PASS`` on all five, releases 1.0 to 1.3 with their release GDS, every own check passed) and found the same final DEF and figures, and ``signoff run signoff/sfb_2_0.toml --release`` gave ``SIGNOFF PASS sfb_2_0: 31 passed`` (``doc/releases.rst``). The first release candidate, commit 605ba05, missed the cell-area goal (``runs/17_revision_2_0.rst``). Rows that name one of the project's own scripts ran on the same layout. The figures of release 1.0 and revisions 1.1 to 1.3 are in ``doc/releases.rst`` and ``doc/integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or goal
+     - result
+   * - power at the peak workload, typical corner
+     - 28.2 mW or less (10% under revision 1.3's 31.30 mW)
+     - 25.22 mW, met
+   * - cell area, standard and spare cells
+     - 464,000 um2 or less (5% under revision 1.3's 488,841 um2)
+     - 449,726 um2, met
+   * - core clock, setup at the slow corner
+     - 7.272 ns, slack +0.15 ns or more
+     - +0.349 ns
+   * - hold at every corner
+     - slack 0 or more
+     - +0.022 ns, no hold cell (at most 40, each traced to its cause, ``scripts/check_hold_buffers.py``)
+   * - drop-in for revision 1.3
+     - ports, pins, pin order, outline, taps and grid as in revision 1.3
+     - sign-off's frozen check passes against the revision 1.3 DEF; taps and grid equal (``scripts/check_taps.py``); LEF size and pins equal (``scripts/check_views.py``)
+   * - link registers against the mean clock arrival
+     - 0.1 ns
+     - 0.084 ns slow, 0.029 ns fast (``scripts/clock_report``)
+   * - SRAM clock lead over the register sinks
+     - 0.4 ns or more fast (governs), about 0.8 ns slow
+     - 0.564 ns fast, 1.436 ns slow
+   * - static IR drop per rail at 1.25 times the peak power
+     - 2%
+     - 0.23% VDD, 0.22% VSS; largest tap 7.06 mA, worst segment 19.5% of the DC limit (``scripts/grid_current.py``)
+   * - starting utilization
+     - 53%
+     - 52.28% at the floorplan with the spare clusters, within the check's band of 52% to 54% (``scripts/check_floorplan.py``)
+   * - decap and spares
+     - 1.693 nF or more, no clear run of four filler-only sites; every cell within 150 um of a cluster, 3% of cells or less
+     - 2.241 nF, longest clear filler run 3 sites; 149.2 um, 2.96%, every spare input tied, cluster 2 in the ``reg_clk`` logic
+   * - scan
+     - eight chains, every flop
+     - 3,251 flops, chains of 451 (0 to 4), 450 (5 and 6) and 96, stitched again by clock leaf; each shifts its pattern through (``scripts/scan_shift_sim``)
+   * - throughput and latency at the peak workload
+     - 8 output samples per 32 cycles, 160 cycles
+     - 8.0 and 74 cycles, as revision 1.3
+   * - DRC, LVS, antennas, layers
+     - no marker, no waiver, nothing on TopMetal2
+     - drc 3 of 3, lvs 12 of 12, antenna passed, TopMetal2 empty and TM2.bR clean
+   * - coverage and mutants
+     - 90% of lines and branches, 85% of 30 and 70% of 20 mutants
+     - 98.78% and 97.49%, 29 of 30 and 19 of 20; every hand-made mutant of revisions 1.1 and 1.3 fails a run with the power and area patches (``make rev2_0-mutants``)
+   * - earlier releases
+     - each rebuilt with its release GDS
+     - ``make signoff`` compares the GDS of releases 1.0 to 1.3 with ``signoff/release_gds.sha256``
+
+Closed and open at release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is what ``README.rst`` listed at release 2.0, word for word.
+
+Closed for revision 2.0: power, cell area, setup, hold, ``SIGNOFF PASS`` of ``sfb_2_0`` with 30 checks on the clean rebuild of the release commit, and the own checks (13 of 13) and their bad inputs. Open:
+
+* The SRAM lead at the slow corner is 1.436 ns, 0.64 ns over the 0.8 ns of the slow target; the fast target of 0.4 ns governs and is met.
+* The savings of the power patch and of the area patch were measured in total (6.08 mW against revision 1.3), not group by group.
+* The hold check finds hold cells by their name (``hold*``); with the area patch there is none, and the flow's figures count none either.
+* The power patch's history write-back queue no longer shifts: after a reset that asserts in the cycle in which a pass would load, only the idle write data of the banks differs from revision 1.3 (``rev2_0/power_changes.rst``); the bench passes.
+* Carried from revision 1.3: the one-cycle gap of the interrupt level, which the bench does not check; the earliest-rise check of the new term from the interface's description; no four-state run of the revision 1.3 runs (``tb/README.rst``, Revision 1.3); three equivalent mutants; the kit's density rules not run, since fill is the chip's; timing inside the SRAMs from the kit's views.
+* Revisions 1.0 to 1.3 keep their open items (``doc/releases.rst``).
+
 Release 1.3
 -----------
 

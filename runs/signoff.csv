@@ -114,3 +114,26 @@ sfb_2_0,setup_slack_ns,0.349029
 sfb_2_0,synth_cells,23609
 sfb_2_0,timed_endpoints,28223
 sfb_2_0,wire_length_um,1.79116e+06
+sfb_2_1,bench_cycles,62247
+sfb_2_1,bench_latency_cycles,74
+sfb_2_1,bench_mbist_cycles,2529
+sfb_2_1,bench_output_rate,8
+sfb_2_1,bench_peak_end_ns,365014
+sfb_2_1,bench_peak_start_ns,310406
+sfb_2_1,bench_sb_ready_low_per_frame_permuted,282.2
+sfb_2_1,bench_sb_ready_low_per_frame_sequential,256
+sfb_2_1,bench_sb_stalls_per_frame_permuted,26.2
+sfb_2_1,bench_sb_stalls_per_frame_sequential,0
+sfb_2_1,cell_area_um2,461583
+sfb_2_1,core_area_um2,1.9737e+06
+sfb_2_1,die_area_um2,2.05753e+06
+sfb_2_1,excepted_endpoints,2085
+sfb_2_1,exceptions,16
+sfb_2_1,hold_slack_ns,0.027435
+sfb_2_1,max_delays_ns,9.6
+sfb_2_1,period_ns,6.666
+sfb_2_1,power_mw,26.7637
+sfb_2_1,setup_slack_ns,0.449978
+sfb_2_1,synth_cells,24317
+sfb_2_1,timed_endpoints,28779
+sfb_2_1,wire_length_um,1.78542e+06
