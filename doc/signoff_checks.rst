@@ -693,3 +693,42 @@ Until the layout of revision 2.0 exists, ``build/rev2_0/baseline`` stands in for
      - passed, the LEF's size and 158 pins as in revision 1.3, model arcs within 0.86% of the block
 
 The grid current cannot take the drop results of revision 1.3 as a stand-in for the baseline. The solver's Metal1 nodes lie on the cell pins of the 1.3 placement, and 91,126 of its ``VDD`` resistors found no supply shape of the baseline DEF. Run on the layout of revision 1.3 with its own sign-off results (``REV2_0_LAYOUT=build/rev1_3/layout REV2_0_SIGNOFF=build/signoff/sfb_1_3``), the grid current, the clock report, the taps, the decap fill and the views passed. The chain checks, the hold buffers, the spare check and the grid-stage floorplan failed there as they should, because revision 1.3 uses two spare flops and 18 spare cells, holds 136 hold buffers and has no ``grid.def``. The clock report of the baseline was also run on the flow's own extraction from ``make rev2_0-views`` in place of the sign-off's parasitics, as a trial only. It passed with an SRAM lead of 1.476 ns at slow and 0.581 ns at fast, and port registers within 0.090 ns of the mean. No SDC of revision 2.0 sets a clock-path transition, so the clock slew is not judged.
+
+Revision 2.1
+------------
+
+Revision 2.1 is revision 2.0 laid out afresh at a ``clk`` period of 6.666 ns, with the outline, pins, taps and grid
+of revision 2.0. ``scripts/signoff_checks --rev2_1`` runs the checks of ``--rev2_0`` on ``build/rev2_1/layout`` with
+the sources in ``build/rev2_1/src`` (constraints at 6.666 ns) and the sign-off run in ``build/signoff/sfb_2_1``. The
+variables ``REV2_1_LAYOUT``, ``REV2_1_SIGNOFF`` and ``REV2_1_CHECKS`` point it at other folders. These checks differ
+from revision 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+     - limit
+   * - ``check_taps.py``
+     - supply pins and the special wiring on TopMetal1 and Metal5 against ``build/rev2_0/layout/final.def``
+     - equal
+   * - ``check_views.py --reference-lef``
+     - the LEF's size, pin names and pin shapes against ``build/rev2_0/layout/views/sfb.lef``
+     - equal within 0.005 um
+   * - ``check_hold_buffers.py --inserted``
+     - the cells that a hold step inserted (``inserted_cells.tsv`` of the layout, steps ending in ``_hold``) and are
+       still in the final DEF, each traced to its group at the fast corner (``make rev2_1-hold-fast``); a cell named
+       ``hold`` and a number that no row lists fails
+     - at most 40
+   * - ``clock_report --clock-slew``
+     - as before, and the clock slew and clock-pin slew at the slow and fast corners in every mode
+     - judged where an SDC limits it; a mode with nothing measured fails
+
+The flow writes ``inserted_cells.tsv`` from the tables that its clock-tree, routing and ECO stages keep: every cell
+that a repair step adds, with the step's name. Hold repair and power recovery, which repairs the hold misses that its
+smaller cells cause, are the hold steps. The table must start with the line ``step``, ``instance``, ``master``
+(tab-separated), and a missing table, another header or a row of other than three fields fails the check. On the
+layout of the recorded run (``runs/20_revision_2_1.rst``) it counts 33 hold cells, 26 from the tree stage, 4 from
+hold repair at routing and 3 from power recovery there, all on the ``sb_*`` link registers. ``make check-bad`` adds
+eight bad inputs for these checks (41 hold-step cells, a 41st named ``rebuffer12``, a cell missing from the trace, a
+bad header, a bad row, a missing table, the trace given a bad header, and a shift clock with no source), 46 in all.
