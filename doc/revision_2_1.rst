@@ -114,7 +114,9 @@ just as close to the period. A carry-save pair would need the reduction tree wri
 synthesis's own choice of multiplier, for the same reason. Neither adds a cycle, so ``POLY_DELAY`` stays at 49 (the
 last history write of pass P at cycle 32P + 50, its first read at 32P + 51). No change adds latency, and the block
 schedule, every port's cycle behavior and the register map stay. The injection register delays a change of
-``MBIST_INJECT`` by one ``clk`` cycle, which is far below the register port's own crossing.
+``MBIST_INJECT`` by one ``clk`` cycle, which is far below the register port's own crossing. As in revision 2.0, every
+SRAM's read data goes straight into a register in its wrapper beside the macro, with nothing in front of it, in
+function and in memory test, and the BIST collar compares that registered data.
 
 Area
 ----

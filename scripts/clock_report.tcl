@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-array set stdcell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set stdcell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set corner $::env(CORNER)
 set mode $::env(MODE)
 
