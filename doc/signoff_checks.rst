@@ -721,7 +721,7 @@ from revision 2.0's:
        ``hold`` and a number that no row lists fails
      - at most 40
    * - ``clock_report --clock-slew``
-     - as before, and the clock slew and clock-pin slew at the slow and fast corners in every mode
+     - as before, and the clock slew and clock-pin slew at the slow, typical and fast corners in every mode
      - judged where an SDC limits it; a mode with nothing measured fails
 
 The flow writes ``inserted_cells.tsv`` from the tables that its clock-tree, routing and ECO stages keep: every cell
