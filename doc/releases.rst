@@ -3,6 +3,47 @@ Release history
 
 One section a release, the newest first: what each revision changed, the commit and the runs it was signed off from, the verdicts and the hashes. The two sections after the releases, metal density and the full list of what is closed and open, are the wording that ``README.rst`` gave at release 1.2; the README now names each open item briefly and points here. Paths are from the repository's top folder.
 
+Release 2.1
+-----------
+
+Revision 2.1 is the function of revision 2.0 at the 150 MHz grade, ``clk`` at 6.666 ns (``doc/revision_2_1.rst``).
+The re-timing census of release 2.0 at the new period found four groups under +0.14 ns, worst the DCT lane products
+at -0.258 ns (``runs/19_revision_2_1_census.rst``). The timing patch (``rev2_1/timing.patch``) gives each pair of DCT
+lanes its own copy of the broadcast sample, each lane its own start flag, and each BIST collar a registered
+injection select. Synthesis now counts the layout's 5% derate and half the tree latency as skew in its estimate
+(``tools/synth_2_1.tcl``). The floorplan, grid and placement are those of revision 2.0, and revision 2.1 has its own
+clock-tree, routing and ECO stages (``rev2_1/flow``), which record the cells that each repair step inserts and put a
+diode on the nets into the SRAM inputs that the router's antenna count leaves short (``runs/20_revision_2_1.rst``).
+The release scripts and those of revision 2.0 are unchanged, and releases 1.0 to 2.0 rebuild with their release GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision 2.1
+     - figure
+   * - timing
+     - setup +0.450 ns at 6.666 ns (goal +0.14 ns), hold +0.027 ns, 33 hold cells by step
+   * - power
+     - 26.76 mW at 150 MHz (goal 31.3 mW): sequential 9.39, clock 5.75, combinational 3.36, macros 8.27 mW
+   * - cell area
+     - 461,583 um2 (goal 488,841 um2), starting utilization 52.79%
+   * - drop-in
+     - ports, pins, pin order and outline as in revision 2.0 (frozen check), taps and grid equal, LEF size and pins equal
+   * - hand-off
+     - ``make handoff`` (``doc/integration.rst``, Revision 2.1); ``make handoff-2.0`` writes the set of revision 2.0
+
+The recorded sign-off run on the working build of commit 69be1c0 gave ``SIGNOFF PASS sfb_2_1: 30 passed`` and wrote
+the ``sfb_2_1`` rows of ``runs/signoff.csv``, which commit 8eefec2 holds. The own checks passed 13 of 13.
+
+Release 2.1 is commit e2eb2d0. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make
+signoff handoff THREADS=10`` in 144 min. It gave ``SIGNOFF PASS sfb: 30 passed``, ``SIGNOFF PASS sfb_1_1: 31
+passed``, ``SIGNOFF PASS sfb_1_2: 31 passed``, ``SIGNOFF PASS sfb_1_3: 31 passed``, ``SIGNOFF PASS sfb_2_0: 31
+passed`` and ``SIGNOFF PASS sfb_2_1: 31 passed``, each with the record check, the own checks 7 of 7, 8 of 8, 10 of
+10, 11 of 11, 13 of 13 and 13 of 13, the release GDS check passed for releases 1.0 to 2.0 (edcb45a8d6b4,
+81d61d2dca39, 120887533baf, 7ba99c726ab6 and 5b12a95ad4b9), and the hand-off set of revision 2.1. The GDS of revision
+2.1 has the sha256 5b59a41d85e3, and its final DEF equals that of the recorded run's working build.
+``signoff run signoff/sfb_2_1.toml --release`` on the same clone gave ``SIGNOFF PASS sfb_2_1: 31 passed`` in 9 min, with the record check and every goal. It left out the kit's extra DRC rules, as it does above 10,000 cells; the ``make signoff`` run of the same build ran them and passed. CI in a fresh clone of commit 3461838, whose successors up to the release change only the own clock report and documents, passed 10 of 10 steps in 16 min 28 s, beside the rebuild. ``make check-bad`` failed all 46 bad inputs for the expected reason. The commits after e2eb2d0 change only documents and ``runs/``.
+
 Release 2.0
 -----------
 

@@ -141,6 +141,34 @@ arrival slow and 0.022 ns fast; clock-pin slew up to 0.091 ns slow and 0.039 ns 
 ``make rev2_1-mutants`` ran every hand-made mutant of revisions 1.1, 1.3 and 2.0 with all three patches: each fails
 at least one run (3 to 20 of 20 runs), and the unchanged sources pass 20 of 20.
 
+Release
+-------
+
+Release 2.1 is commit e2eb2d0. In a fresh clone of it, with an empty home folder and an empty build folder, ``make
+signoff handoff THREADS=10`` took 144 min:
+
+::
+
+  SIGNOFF PASS sfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sfb_1_1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sfb_1_2: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sfb_1_3: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sfb_2_0: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sfb_2_1: 31 passed; not applicable: rebuilt, levels, faults
+  release: sign-off exit 0, own checks exit 0; eco: sign-off exit 0, own checks exit 0; spare: sign-off exit 0, own
+  checks exit 0; rev13: sign-off exit 0, own checks exit 0; rev20: sign-off exit 0, own checks exit 0; rev21: sign-off
+  exit 0, own checks exit 0; release GDS check exit 0
+
+The own checks passed 7, 8, 10, 11, 13 and 13 of their checks, and the GDS of releases 1.0 to 2.0 matched
+``signoff/release_gds.sha256``. The GDS of revision 2.1 came out with the sha256 5b59a41d85e3, the same as the working
+build's, and its final DEF equals the working build's. ``signoff run signoff/sfb_2_1.toml --release`` on the same clone gave ``SIGNOFF PASS sfb_2_1: 31 passed`` in 9 min, with the record check and every goal. It left out the kit's
+extra DRC rules, as it does above 10,000 cells; the ``make signoff`` run of the same build ran them and passed.
+
+CI (``.ci/run``) in a fresh clone of commit 3461838 (before the clock report's typical corner and two document
+commits) with an empty home folder passed 10 of 10 steps in 16 min 28 s,
+while the release rebuild ran beside it. ``make check-bad`` on the working build failed all 46 bad inputs for the
+expected reason.
+
 Not run or open
 ---------------
 
