@@ -230,6 +230,7 @@ include rev2_0/rev2_0.mk
 include rev2_0/measure.mk
 include rev2_1/rev2_1.mk
 include rev2_1/checks.mk
+include rev3_0/rev3_0.mk
 
 FORCE:
 

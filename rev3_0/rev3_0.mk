@@ -1,0 +1,88 @@
+# Revision 3.0, the netlist of revision 2.1 in a tall outline, included by the top-level Makefile. The release
+# scripts and those of revisions 2.0 and 2.1 stay as they are; revision 3.0 has its own in rev3_0/.
+
+R30_BUILD := $(BUILD)/rev3_0
+R30_SIGNOFF_CONFIG := signoff/sfb_3_0.toml
+
+# The plan's unit areas and row crossings, from the floorplan of revision 2.1 (doc/revision_3_0.rst)
+.PHONY: rev3_0-plan
+rev3_0-plan: $(R21_OUT)/floorplan.odb rev3_0/plan_crossings.py
+	mkdir -p $(R30_BUILD)/plan
+	python3 rev3_0/plan_crossings.py --def $(R21_OUT)/floorplan.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach size,256x16 256x32 256x64,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+	  --out $(R30_BUILD)/plan/crossings.txt
+
+# Layout stages, each from the database of the one before, on the synthesized netlist of revision 2.1. Floorplan,
+# placement and clock tree are revision 3.0's own; the grid is the release's, routing and ECO revision 2.1's.
+R30_OUT ?= $(R30_BUILD)/layout
+R30_SHARED := rev3_0/flow/settings.tcl $(R21_SHARED)
+# Trial settings; the committed values are R30_FLOW_SETTINGS and the defaults of rev3_0/flow/settings.tcl.
+R30_FLOW_SETTINGS :=
+R30_SETTINGS ?=
+R30_ENV = OUT_DIR=$(R30_OUT) NETLIST=$(R21_NETLIST) SDC=$(R21_SRC)/constraints/func.sdc \
+  SDC_SHIFT=$(R21_SRC)/constraints/shift.sdc SDC_MBIST=$(R21_SRC)/constraints/mbist.sdc $(R30_FLOW_SETTINGS) $(R30_SETTINGS)
+
+# $(call r30_stage,STAGE,SCRIPT,INPUT,EXTRA)
+define r30_stage
+rev3_0-$(1): $(R30_OUT)/$(1).odb
+
+$(R30_OUT)/$(1).inputs.sha256: $(3) FORCE
+	$$(call content_stamp,$$@,$(3) $(2) $(4) $(R30_SHARED) $(R21_SDC_FILES),$(LAYOUT_VERSION) $(R30_FLOW_SETTINGS) $(R30_SETTINGS))
+
+$(R30_OUT)/$(1).odb: $(R30_OUT)/$(1).inputs.sha256
+	$(R30_ENV) $$(call LAYOUT_RUN,$(2),$(R30_OUT)/$(1).log,$(R30_OUT)/$(1).run.json) > /dev/null || { tail -30 $(R30_OUT)/$(1).log; exit 1; }
+endef
+
+$(eval $(call r30_stage,floorplan,rev3_0/flow/floorplan.tcl,$(R21_NETLIST),rev3_0/spare_plan.py rev2_0/spares.csv))
+$(eval $(call r30_stage,grid,flow/grid.tcl,$(R30_OUT)/floorplan.odb))
+$(eval $(call r30_stage,place,rev3_0/flow/place.tcl,$(R30_OUT)/grid.odb,rev3_0/flow/link_registers.tcl))
+$(eval $(call r30_stage,cts,rev2_1/flow/cts.tcl,$(R30_OUT)/place.odb))
+$(eval $(call r30_stage,route,rev2_1/flow/route.tcl,$(R30_OUT)/cts.odb))
+$(eval $(call r30_stage,eco,rev2_1/flow/eco.tcl,$(R30_OUT)/route.odb))
+$(eval $(call r30_stage,final,flow/final.tcl,$(R30_OUT)/eco.odb))
+# Floorplan comparison at global route, from the placed database
+$(eval $(call r30_stage,trial_route,rev3_0/flow/trial_route.tcl,$(R30_OUT)/place.odb))
+
+.PHONY: rev3_0-layout rev3_0-gds rev3_0-image rev3_0-views
+
+rev3_0-layout: $(R30_OUT)/final.odb $(R30_OUT)/inserted_cells.tsv
+
+# Cells inserted by each repair step of the clock tree, routing and ECO stages, in one table
+$(R30_OUT)/inserted_cells.tsv: $(R30_OUT)/cts.odb $(R30_OUT)/route.odb $(R30_OUT)/eco.odb $(R30_OUT)/final.odb
+	{ printf 'step\tinstance\tmaster\n'; for stage in cts route eco; do tail -n +2 $(R30_OUT)/inserted_$$stage.tsv || exit 1; done; } > $@.new
+	mv $@.new $@
+
+rev3_0-gds: $(R30_OUT)/sfb.gds $(R30_OUT)/inserted_cells.tsv
+
+$(R30_OUT)/sfb.gds: $(R30_OUT)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(R30_OUT)/final.def --out $@
+
+# Hand-off views, a corner or a mode a session
+rev3_0-views: $(R30_OUT)/views/sfb_slow.lib $(R30_OUT)/views/sfb_fast.lib $(foreach mode,$(VIEW_MODES),$(R30_OUT)/views/sfb_$(mode).sdc)
+
+$(R30_OUT)/views/sfb_slow.lib $(R30_OUT)/views/sfb_fast.lib: $(R30_OUT)/views/sfb_%.lib: $(R30_OUT)/final.odb flow/views.tcl flow/settings.tcl flow/stages.tcl
+	$(R30_ENV) CORNER=$* $(call LAYOUT_VIEWS_RUN,flow/views.tcl,$(R30_OUT)/views_$*.log) > /dev/null || { tail -20 $(R30_OUT)/views_$*.log; exit 1; }
+
+$(foreach mode,$(VIEW_MODES),$(R30_OUT)/views/sfb_$(mode).sdc): $(R30_OUT)/views/sfb_%.sdc: $(R30_OUT)/final.odb flow/sdc_views.tcl $(R21_SRC)/patched.sha256
+	$(R30_ENV) MODE=$* $(call LAYOUT_VIEWS_RUN,flow/sdc_views.tcl,$(R30_OUT)/views_sdc_$*.log) > /dev/null || { tail -20 $(R30_OUT)/views_sdc_$*.log; exit 1; }
+
+# Pictures: the final layout, and any stage's DEF for the floorplan comparison (STAGE=place)
+STAGE ?= final
+rev3_0-image: $(R30_OUT)/$(STAGE).odb
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(R30_OUT)/$(STAGE).def --spares $(R30_OUT)/spares.csv --out $(R30_OUT)/$(STAGE)_units.png
+
+# Checks of the flow through global placement, for CI: the placed netlist against the RTL, and the early sign-off
+.PHONY: rev3_0-equivalence rev3_0-early rev3_0-lock rev3_0-ci
+$(R30_OUT)/place.v: $(R30_OUT)/place.odb
+	$(call NETLIST_RUN,$<,$@,$(R30_OUT)/place_netlist.log) > /dev/null
+
+rev3_0-equivalence: $(R30_OUT)/place.v $(R21_NETLIST)
+	$(call R21_EQUIV_RUN,$(R30_BUILD)/equivalence/place,$<)
+
+rev3_0-lock: rev1_3-sources rev2_1-sources
+	signoff run $(R30_SIGNOFF_CONFIG) -j $(THREADS) --only lock --out $(BUILD)/signoff/rev3_0_lock
+
+rev3_0-early: $(R30_OUT)/place.odb
+	signoff run $(R30_SIGNOFF_CONFIG) -j $(THREADS) --early $(R30_OUT)/place.def --out $(BUILD)/signoff/rev3_0_early
+
+rev3_0-ci: rev3_0-lock rev3_0-equivalence rev3_0-early
