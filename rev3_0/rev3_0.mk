@@ -17,7 +17,9 @@ rev3_0-plan: $(R21_OUT)/floorplan.odb rev3_0/plan_crossings.py
 R30_OUT ?= $(R30_BUILD)/layout
 R30_SHARED := rev3_0/flow/settings.tcl $(R21_SHARED)
 # Trial settings; the committed values are R30_FLOW_SETTINGS and the defaults of rev3_0/flow/settings.tcl.
-R30_FLOW_SETTINGS :=
+# Power recovery stays off: at the clock tree it rebuffered 189 cells (none there in revision 2.1), which count as cells of a
+# hold step, and power and cell area keep their margins without it (runs/22_revision_3_0.rst).
+R30_FLOW_SETTINGS := RECOVER_POWER=0
 R30_SETTINGS ?=
 R30_ENV = OUT_DIR=$(R30_OUT) NETLIST=$(R21_NETLIST) SDC=$(R21_SRC)/constraints/func.sdc \
   SDC_SHIFT=$(R21_SRC)/constraints/shift.sdc SDC_MBIST=$(R21_SRC)/constraints/mbist.sdc $(R30_FLOW_SETTINGS) $(R30_SETTINGS)
@@ -86,3 +88,17 @@ rev3_0-early: $(R30_OUT)/place.odb
 	signoff run $(R30_SIGNOFF_CONFIG) -j $(THREADS) --early $(R30_OUT)/place.def --out $(BUILD)/signoff/rev3_0_early
 
 rev3_0-ci: rev3_0-lock rev3_0-equivalence rev3_0-early
+
+# Floorplan comparison: each candidate through placement and global route, then the table of
+# runs/21_revision_3_0_floorplans.rst
+R30_CANDIDATES := A B
+.PHONY: rev3_0-compare
+rev3_0-compare:
+	for candidate in $(R30_CANDIDATES); do \
+	  $(MAKE) --no-print-directory rev3_0-trial_route rev3_0-image STAGE=place R30_OUT=$(R30_BUILD)/candidate_$$candidate \
+	    R30_SETTINGS=FLOORPLAN_CANDIDATE=$$candidate || exit 1; \
+	done
+	python3 rev3_0/compare_floorplans.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(foreach size,256x16 256x32 256x64,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+	  --out $(R30_BUILD)/compare.txt $(foreach candidate,$(R30_CANDIDATES),$(candidate)=$(R30_BUILD)/candidate_$(candidate))
