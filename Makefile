@@ -38,7 +38,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PYTHON_EXE LAYOUT_TOOL DESIGN THREADS NETLIST SYN_NETLIST SDC SDC_SHIFT SDC_MBIST OUT_DIR SYN_TOP SYN_PARAMETERS SYN_MACROS SYN_SDC SYN_DIR SYN_EFFORT
 export SYN_RTL = $(RTL)
 
-.PHONY: check-bad all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-2.0 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
+.PHONY: check-bad all syn floorplan grid place cts route eco final gds image image-congestion density spine-crossings views check-views handoff handoff-2.1 handoff-2.0 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 equivalence bench signoff-early check-floorplan ci signoff clean FORCE
 
 all: gds
 
@@ -101,7 +101,8 @@ $(foreach mode,$(VIEW_MODES),$(OUT_DIR)/views/sfb_$(mode).sdc): $(OUT_DIR)/views
 	MODE=$* $(call LAYOUT_VIEWS_RUN,flow/sdc_views.tcl,$(OUT_DIR)/views_sdc_$*.log) > /dev/null || { tail -20 $(OUT_DIR)/views_sdc_$*.log; exit 1; }
 
 # The set for the chip: GDS, LEF, Liberty, netlist, parasitics, constraints, and per-tap currents from sign-off.
-# handoff gives revision 2.1 and handoff-2.0 revision 2.0, each with its spare cell table and decap figures;
+# handoff gives revision 3.0, handoff-2.1 revision 2.1 and handoff-2.0 revision 2.0, each with its spare cell table
+# and decap figures;
 # handoff-1.3 gives revision 1.3 with the spare cell table, the used cells marked, and the changed masks; handoff-1.2,
 # handoff-1.1 and handoff-1.0 the earlier sets.
 # $(call handoff_set,LAYOUT,CHECKS,FOLDER)
@@ -117,11 +118,17 @@ define handoff_set
 	cp $(2)/grid_current/layers.csv $(3)/sfb_grid_density.csv
 endef
 
-handoff: rev2_1-gds rev2_1-views
-	$(call handoff_set,$(R21_OUT),$(BUILD)/checks/rev2_1,$(BUILD)/handoff)
+handoff: rev3_0-gds rev3_0-views
+	$(call handoff_set,$(R30_OUT),$(BUILD)/checks/rev3_0,$(BUILD)/handoff)
+	test -f $(BUILD)/checks/rev3_0/check_decap_fill.log || { echo "no decap figures in $(BUILD)/checks/rev3_0: run make signoff first" >&2; exit 1; }
+	grep -E "^(FIGURE decap_|PASS decap)" $(BUILD)/checks/rev3_0/check_decap_fill.log > $(BUILD)/handoff/sfb_decap.txt
+	python3 scripts/layout_tables.py --def $(R30_OUT)/final.def --spares $(BUILD)/handoff/sfb_spare_cells.csv
+
+handoff-2.1: rev2_1-gds rev2_1-views
+	$(call handoff_set,$(R21_OUT),$(BUILD)/checks/rev2_1,$(BUILD)/handoff_2_1)
 	test -f $(BUILD)/checks/rev2_1/check_decap_fill.log || { echo "no decap figures in $(BUILD)/checks/rev2_1: run make signoff first" >&2; exit 1; }
-	grep -E "^(FIGURE decap_|PASS decap)" $(BUILD)/checks/rev2_1/check_decap_fill.log > $(BUILD)/handoff/sfb_decap.txt
-	python3 scripts/layout_tables.py --def $(R21_OUT)/final.def --spares $(BUILD)/handoff/sfb_spare_cells.csv
+	grep -E "^(FIGURE decap_|PASS decap)" $(BUILD)/checks/rev2_1/check_decap_fill.log > $(BUILD)/handoff_2_1/sfb_decap.txt
+	python3 scripts/layout_tables.py --def $(R21_OUT)/final.def --spares $(BUILD)/handoff_2_1/sfb_spare_cells.csv
 
 handoff-2.0: rev2_0-gds rev2_0-views
 	$(call handoff_set,$(R20_OUT),$(BUILD)/checks/rev2_0,$(BUILD)/handoff_2_0)
@@ -190,7 +197,8 @@ check-floorplan: $(OUT_DIR)/place.odb
 check-bad:
 	scripts/signoff_checks --bad
 
-CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench spare-lock rev1_3-bench rev2_0-ci rev2_1-ci
+CI_STEPS := bench place equivalence signoff-early check-floorplan eco-bench spare-lock rev1_3-bench rev2_0-ci rev2_1-ci \
+  rev3_0-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -201,14 +209,16 @@ ci:
 	test $$failed -eq 0
 
 # Release 1.0, the ECO of revision 1.1 on it, that of revision 1.2 on revision 1.1, that of revision 1.3 on revision 1.2,
-# and revisions 2.0 and 2.1, each through the command and then the project's own checks, whatever the verdicts, and the
-# GDS of releases 1.0 to 2.0 against their released hashes (signoff/release_gds.sha256); any failure fails the target.
+# and revisions 2.0, 2.1 and 3.0, each through the command and then the project's own checks, whatever the verdicts, and
+# the GDS of releases 1.0 to 2.1 against their released hashes (signoff/release_gds.sha256); any failure fails the
+# target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS = release:$(SIGNOFF_CONFIG): eco:$(ECO_SIGNOFF_CONFIG):--eco spare:$(SPARE_SIGNOFF_CONFIG):--spare \
-  rev13:$(R13_SIGNOFF_CONFIG):--rev1_3 rev20:$(R20_SIGNOFF_CONFIG):--rev2_0 rev21:$(R21_SIGNOFF_CONFIG):--rev2_1
+  rev13:$(R13_SIGNOFF_CONFIG):--rev1_3 rev20:$(R20_SIGNOFF_CONFIG):--rev2_0 rev21:$(R21_SIGNOFF_CONFIG):--rev2_1 \
+  rev30:$(R30_SIGNOFF_CONFIG):--rev3_0
 signoff: gds views eco-gds eco-views spare-gds spare-views rev1_3-syn rev1_3-gds rev1_3-views rev2_0-syn rev2_0-gds rev2_0-views \
-  rev2_1-syn rev2_1-gds rev2_1-views
+  rev2_1-syn rev2_1-gds rev2_1-views rev3_0-gds rev3_0-views
 	@failed=0; summary=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  name=$${level%%:*}; rest=$${level#*:}; config=$${rest%%:*}; mode=$${rest#*:}; \
@@ -221,7 +231,8 @@ signoff: gds views eco-gds eco-views spare-gds spare-views rev1_3-syn rev1_3-gds
 	test $$failed -eq 0 -a $$gds -eq 0
 
 clean:
-	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/spare $(BUILD)/rev1_3 $(BUILD)/rev2_0 $(BUILD)/rev2_1
+	rm -rf $(SYN_DIR) $(OUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/spare $(BUILD)/rev1_3 $(BUILD)/rev2_0 $(BUILD)/rev2_1 \
+  $(BUILD)/rev3_0
 
 include eco/eco.mk
 include eco/decap_spare.mk
