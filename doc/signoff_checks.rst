@@ -732,3 +732,147 @@ layout of the recorded run (``runs/20_revision_2_1.rst``) it counts 33 hold cell
 hold repair at routing and 3 from power recovery there, all on the ``sb_*`` link registers. ``make check-bad`` adds
 eight bad inputs for these checks (41 hold-step cells, a 41st named ``rebuffer12``, a cell missing from the trace, a
 bad header, a bad row, a missing table, the trace given a bad header, and a shift clock with no source), 46 in all.
+
+Revision 3.0
+------------
+
+Revision 3.0 is the netlist of revision 2.1 in a tall die of 1140.48 x 1818.18 um (``doc/revision_3_0.rst``).
+``scripts/signoff_checks --rev3_0`` runs the common checks on ``build/rev3_0/layout`` with the sources of revision 2.1
+(``build/rev2_1/src``) and the sign-off run in ``build/signoff/sfb_3_0``. The variables ``REV3_0_LAYOUT``,
+``REV3_0_SIGNOFF`` and ``REV3_0_CHECKS`` point it at other folders. ``check_floorplan.py``, its grid stage and
+``check_taps.py`` are not run, because they hold the wide outline of the release and the taps of revision 2.0.
+``check_outline.py`` holds the layout to its own outline in their place. These checks differ from revision 2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+     - limit
+   * - ``check_outline.py``
+     - outline, starting utilization, pins, macros, halos, channels, taps, layers and scan chains of ``final.def``
+       against ``floorplan.def``, ``rev3_0/pins.csv``, ``rev3_0/macros.csv``, ``floorplan_channels.csv`` and
+       ``scan_chains.txt`` (table below)
+     - as in the table
+   * - ``check_spares.py`` without ``--cluster-near``
+     - reach, share and tie nets of the 52 clusters placed anew
+     - 150 um, 3%, 8 loads a tie net
+   * - ``check_views.py --pin-table rev3_0/pins.csv``
+     - the views as before, and the LEF's signal pins against the pin table; no earlier LEF, since the outline and pins
+       are new
+     - equal within 0.005 um
+   * - ``scan_shift_sim``, ``clock_report --clock-slew``, ``check_decap_fill.py``, ``check_hold_buffers.py --inserted``
+     - as for revision 2.1, the hold cells traced with ``make rev2_1-hold-fast`` on the layout and sign-off run of 3.0
+     - 104 ``spare_`` flops off the chains, 1.693 nF, at most 40 hold cells
+
+Outline check
+~~~~~~~~~~~~~
+
+``check_outline.py --def FINAL.def`` reads the DEFs with ``check_floorplan.py``'s reader and the kit's LEFs, and runs
+that script's layer and scan chain checks. The floorplan, channel table and chain list default to the files beside the
+DEF, the pin and macro tables to those of ``rev3_0/``. It fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - aspect, die width, core rows, x margins
+     - the die is not 1:1.6 within 0.5% with the long side north-south, its width is not a multiple of 17.28 um, the
+       core (the extent of the rows) is not a whole number of 3.78 um rows or a row lies off them, or an x margin is
+       under 10.08 um
+   * - utilization
+     - the standard cells and macros of the floorplan DEF (LEF sizes, fill and decap aside) over its core lie outside
+       52% to 54%, or the floorplan's die differs from the final's
+   * - pin edges, places and order
+     - an ``sb_*`` pin is not on the north edge, an ``out_*`` pin not on the south edge, another signal pin not on the
+       west edge; a pin's layer or rectangle differs from its row of the pin table (centre less and plus half the size)
+       or a pin is only in one of them; the pins along an edge stand in another order than the table's
+   * - clk
+     - ``clk`` lies more than 10% of the west edge's length from its middle
+   * - macro orientation and places
+     - an SRAM is in another orientation than N (R0) or FS (MX), or its master, place or orientation differs from its
+       row of the macro table, or it is only in one of them
+   * - halos
+     - any other component, filler and decap included, overlaps an SRAM's box grown by 10 um
+   * - channels, channel straps
+     - a channel of the table overlaps an SRAM over its planned width, or holds no TopMetal1 strap of ``VDD`` or of
+       ``VSS`` that lies wholly within its x range and runs over its whole height
+   * - taps
+     - the supply pins are not five on the north edge (``VDD VSS VDD VSS VDD`` west to east) and five on the south edge
+       (``VSS VDD VSS VDD VSS``), a tap is more than a strap width from k W/6, is not on TopMetal1 or on no TopMetal1
+       strap of its own net, or a supply pin stands on the east or west edge
+   * - signal layers, supply layers
+     - a wire of ``NETS`` or a signal pin is above Metal5, the grid uses a layer other than Metal1, Metal4, Metal5 and
+       TopMetal1, or anything in the DEF but its non-default rules names TopMetal2
+   * - scan flops, scan chains, scan enable trees, chain list
+     - as ``check_floorplan.py`` with ``--exclude-prefix spare_ --exclude-count 104``
+
+The figures are the die, aspect, width in 17.28 um steps, core, rows and margins, the floorplan's areas and
+utilization, the pins of each edge, the pins that differ from the table, the distance of ``clk`` from the middle of
+the west edge, the macros, the components in and outside the halos, each channel's width and whole straps, and the
+taps of each edge. Passed checks of ``check_floorplan.py`` are printed as ``note`` lines. The check does not compare
+the pin table with the order of ``rev3_0/flow/settings.tcl``, which the floorplan script placed the pins from, and it
+takes the channels' widths from the floorplan's table rather than from the plan.
+
+On the final layout in ``build/rev3_0/layout``, before its views and sign-off run existed, the check passed in 6 s:
+die 1140.48 x 1818.18 um (1:1.5942, 66 steps of 17.28 um), 475 rows, margins 19.20 um and 11.34 um, 52.65% at the
+floorplan, 27 pins north, 20 south, 109 west and none east as in the table, ``clk`` 0.21 um from the middle of the
+west edge, 15 macros, no component in a halo, 10 channels with 2 to 14 whole strap pairs (61.04 um the narrowest),
+taps five and five, chains of 460 and 461 flops on ``clk`` and 96 on ``reg_clk`` with the 104 spare flops off them.
+
+Pin table of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``check_views.py --pin-table TABLE.csv`` reads a table with the columns ``name``, ``direction``, ``layer``, ``x_um``,
+``y_um``, ``width_um`` and ``height_um`` (lines beginning with ``#`` aside), such as ``rev3_0/pins.csv``, which
+``scripts/layout_tables.py`` writes from the floorplan DEF. Every signal pin of the LEF must have a row, every row a
+pin, and each pin the row's direction and exactly one shape, of the row's layer and rectangle within 0.005 um. The
+figures are ``pin_table_rows``, ``pin_table_lef_signal_pins`` and ``pin_table_differences``. Without the option the
+script runs as before. The views of revision 2.1 pass with the table written from their floorplan DEF.
+
+Bad inputs
+~~~~~~~~~~
+
+``tests/cases/bad/outline_3_0/make_defs.py`` writes copies of the final DEF of revision 3.0 with one fault each into
+``build/checks/bad/outline_3_0/``, and ``scripts/signoff_checks --bad`` runs ``check_outline.py`` on each with the
+layout's floorplan, tables and chain list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - seen failing with
+   * - ``pin_east.def``, ``scan_en`` on the east edge
+     - ``pin edges: scan_en is on the east edge, not the west``
+   * - ``pin_shifted.def``, ``reg_ack`` 0.48 um north
+     - ``pin places: reg_ack is Metal3 (0.000 919.760 0.720 919.960), the table has Metal3 (0.000 919.280 0.720 919.480)``
+   * - ``pins_swapped.def``, ``reg_req`` and ``reg_write`` in each other's place
+     - ``pin order: west edge, pin 26 from the south is reg_write, the table has reg_req``
+   * - ``macro_fn.def``, ``u_hist_ram3.u_macro`` turned to FN
+     - ``macro orientation: u_hist_ram3.u_macro is FN (MY), only N (R0) or FS (MX)``
+   * - ``halo_cell.def``, the first ``sg13g2_fill_2`` moved into the halo west of ``u_tap_ram``, 4.8 um from the macro
+     - ``halos``: the filler ``is in the 10 um halo of u_tap_ram.u_macro``
+   * - ``tap_moved.def``, the first north ``VDD`` tap one strap pair (31.68 um) east, on the next ``VDD`` strap
+     - ``taps: north tap 1 (VDD) is 25.68 um from 1W/6 = 190.08 um, more than a strap width of 10.00 um``
+   * - ``taps_swapped.def``, the first north ``VDD`` and ``VSS`` taps in each other's place
+     - ``taps: north taps west to east are VSS VDD VDD VSS VDD, expected VDD VSS VDD VSS VDD``
+   * - ``signal_topmetal1.def``, the first Metal5 wire of ``NETS`` on TopMetal1
+     - ``signal layers: signal wires and pins above Metal5: TopMetal1``
+   * - ``topmetal2.def``, a TopMetal2 strap in the grid
+     - ``supply layers: ... and TopMetal2 is used``
+   * - ``die_wide.def``, the die 2% wider
+     - ``aspect: die 1163.29 x 1818.18 um is 1:1.5630, not 1:1.6 within 0.5%``
+   * - ``channel_straps.def``, without the TopMetal1 straps of the narrowest channel (both pairs east of R6)
+     - ``channel straps: R6 x 1060.24 to 1121.28 holds no whole TopMetal1 VDD strap``
+   * - the final DEF with ``channels_widened.csv``, the west channel of R6 15 um wider, into ``u_tap_ram``
+     - ``channels: R6 x 19.20 to 125.00 is not free over its planned 105.80 um``
+   * - the final DEF with ``floorplan_extra_macro.def``, the floorplan with a 16th SRAM
+     - ``utilization outside 52% to 54%: 57.36% of the core``
+   * - the final DEF with ``--exclude-count 103``
+     - ``scan chains: 104 scan flops named spare_* are off the chains, expected 103``
+
+The views of revision 3.0 come after its layout, so the bad input of ``--pin-table`` is the table that
+``layout_tables.py`` writes from the floorplan DEF of revision 2.1, with the row of ``clk`` 1 um east (``make_defs.py
+--pin-table``), against the views of revision 2.1. It fails with ``pin table: clk Metal2 (97.340 0.000 97.540 0.720)
+differs from the table's Metal2 (98.340 0.000 98.540 0.720)``. With these 15 inputs ``make check-bad`` runs 61 in all.

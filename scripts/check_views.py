@@ -13,6 +13,7 @@ clock pin, with no derate.
 """
 
 import argparse
+import csv
 import math
 import os
 import re
@@ -39,6 +40,7 @@ TIMING_SHARE = 0.02
 # Written constraints round delays to 0.1 ps, so their slacks may move by a few tenths of a picosecond.
 SLACK_NS = 0.0005
 TAP_COLUMNS = ["net", "edge", "x (um, pin centre)", "y range (um)", "layer", "width (um)"]
+PIN_TABLE_COLUMNS = ["name", "direction", "layer", "x_um", "y_um", "width_um", "height_um"]
 TAP_LAYER = "TopMetal1"
 # A tap pin sits on its net's strap of a pair, 10 um straps 2 um apart, so its centre is 6 um off k W/6.
 TAP_OFFSET_UM = 6.0
@@ -77,6 +79,8 @@ def parse_arguments():
     parser.add_argument("--views", default=os.path.join(ROOT, "build/layout/views"))
     parser.add_argument("--lef", help="abstract; default sfb.lef of the views")
     parser.add_argument("--reference-lef", help="abstract of an earlier layout whose size, pin names and pin shapes the LEF must keep")
+    parser.add_argument("--pin-table", help="pin table (name,direction,layer,x_um,y_um,width_um,height_um, as rev3_0/pins.csv) "
+                        "whose rows the LEF's signal pins must be, each one shape of that layer, centre and size")
     parser.add_argument("--def", dest="def_file", default=os.path.join(ROOT, "build/layout/final.def"))
     parser.add_argument("--gds", default=os.path.join(ROOT, "build/layout/sfb.gds"))
     parser.add_argument("--database", default=os.path.join(ROOT, "build/layout/final.odb"))
@@ -763,6 +767,49 @@ def compare_reference(results, lef, reference):
     results.fail_list("reference LEF", wrong)
 
 
+def read_pin_table(path):
+    """Rows of a pin table by name, each with its direction, layer and rectangle (centre less and plus half the size)."""
+    require(path, "pin table")
+    lines = [line for line in open(path, newline="").read().splitlines() if line.strip() and not line.startswith("#")]
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != PIN_TABLE_COLUMNS:
+        raise CheckError(f"{path}: the header is not {','.join(PIN_TABLE_COLUMNS)}")
+    table = {}
+    for number, cells in enumerate(rows[1:], 2):
+        try:
+            if len(cells) != len(PIN_TABLE_COLUMNS) or cells[0] in table:
+                raise ValueError
+            x, y, width, height = (float(value) for value in cells[3:])
+        except ValueError:
+            raise CheckError(f"{path}: row {number} not understood: {','.join(cells)}")
+        table[cells[0]] = {"direction": cells[1], "layer": cells[2],
+                           "rect": (x - width / 2, y - height / 2, x + width / 2, y + height / 2)}
+    if not table:
+        raise CheckError(f"{path} has no rows")
+    return table
+
+
+def compare_pin_table(results, lef, table):
+    pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = sorted(set(table) - set(pins))
+    extra = sorted(set(pins) - set(table))
+    results.fail_list("pin table: row not in the LEF", missing)
+    results.fail_list("pin table: LEF signal pin not in the table", extra)
+    wrong = []
+    for name in sorted(set(pins) & set(table)):
+        row = table[name]
+        if pins[name]["direction"] != row["direction"]:
+            wrong.append(f"{name} is {pins[name]['direction']} in the LEF, {row['direction']} in the table")
+        shapes = [shape for port in pins[name]["ports"] for shape in port]
+        if len(shapes) != 1 or shapes[0][0] != row["layer"] or not same_rect(shapes[0][1], row["rect"]):
+            found = ", ".join(f"{layer} {text_rect(rect)}" for layer, rect in shapes) or "no shape"
+            wrong.append(f"{name} {found} differs from the table's {row['layer']} {text_rect(row['rect'])}")
+    results.figure("pin_table_rows", len(table))
+    results.figure("pin_table_lef_signal_pins", len(pins))
+    results.figure("pin_table_differences", len(missing) + len(extra) + len(wrong))
+    results.fail_list("pin table", wrong)
+
+
 def compare_taps(results, lef, layout, table):
     width, height = lef["size"]
     die_width = layout["die"][2] - layout["die"][0]
@@ -948,6 +995,11 @@ def main():
     compare_gds_pins(results, lef, gds, layer_map)
     if args.reference_lef:
         compare_reference(results, lef, read_lef(args.reference_lef))
+    if args.pin_table:
+        try:
+            compare_pin_table(results, lef, read_pin_table(args.pin_table))
+        except CheckError as error:
+            results.fail(f"pin table: {error}")
     try:
         compare_taps(results, lef, layout, read_tap_table(args.integration))
     except CheckError as error:
@@ -985,7 +1037,8 @@ def main():
         return 1
     print("PASS views: LEF, DEF and GDS agree, the taps match the integration notes, the models are within "
           f"{100 * TIMING_SHARE:.0f}% of the block on clk and reg_clk at both corners, and each mode's constraints read back alike"
-          + (", and the LEF keeps the size and pins of the reference" if args.reference_lef else ""))
+          + (", and the LEF keeps the size and pins of the reference" if args.reference_lef else "")
+          + (f", and the LEF's signal pins are the rows of {args.pin_table}" if args.pin_table else ""))
     return 0
 
 
