@@ -16,6 +16,8 @@ import numpy as np
 SAMPLE_STEP = 9.6
 CANDIDATE_STEP = 19.2
 BIN = 2.0
+# Weight of a row sample in front of an SRAM's pins against one elsewhere
+PIN_WEIGHT = 10.0
 
 
 def read_pattern(path):
@@ -40,6 +42,10 @@ def main():
     parser.add_argument("--keep-clear", type=float, nargs="*", default=[], help="boxes x0 y0 x1 y1 ... kept free")
     parser.add_argument("--cell-width", type=float, default=2.4, help="widest single cell of the pattern's rows")
     parser.add_argument("--clusters", type=int, required=True, help="most clusters; what they leave is blocked")
+    parser.add_argument("--macros", type=float, nargs="*", default=[],
+                        help="SRAM boxes x0 y0 x1 y1 and pin side (1 north, 0 south), five numbers each")
+    parser.add_argument("--pin-reach", type=float, default=20.0,
+                        help="rows this close to an SRAM's pin edge must be covered, since the antenna diodes stand there")
     parser.add_argument("--spares", required=True)
     parser.add_argument("--gaps", required=True)
     args = parser.parse_args()
@@ -68,6 +74,17 @@ def main():
                 samples.append((x, y, index))
                 x += SAMPLE_STEP
     samples = np.array(samples)
+
+    # Rows in front of the SRAM pins weigh most: the routing's antenna diodes are placed at those pins, after the
+    # blockages of the gaps are gone.
+    weights = np.ones(len(samples))
+    near_pins = np.zeros(len(samples), dtype=bool)
+    for i in range(0, len(args.macros), 5):
+        x0, y0, x1, y1, north = args.macros[i:i + 5]
+        edge = y1 if north else y0
+        near_pins |= ((samples[:, 0] >= x0 - args.pin_reach) & (samples[:, 0] <= x1 + args.pin_reach)
+                      & (np.abs(samples[:, 1] - edge) <= args.pin_reach))
+    weights[near_pins] = PIN_WEIGHT
 
     # Candidate corners: even rows (the pattern starts in an unflipped row), whole pattern on rows, clear of keeps
     candidates = []
@@ -113,7 +130,7 @@ def main():
     chosen = []
     while uncovered.any() and len(chosen) < args.clusters:
         grid = np.zeros((nu + 1, nv + 1))
-        np.add.at(grid, (iu[uncovered] + 1, iv[uncovered] + 1), 1)
+        np.add.at(grid, (iu[uncovered] + 1, iv[uncovered] + 1), weights[uncovered])
         grid = grid.cumsum(0).cumsum(1)
         gain = (grid[hi_u + 1, hi_v + 1] - grid[lo_u, hi_v + 1] - grid[hi_u + 1, lo_v] + grid[lo_u, lo_v])
         gain[~usable] = -1
@@ -143,12 +160,12 @@ def main():
     for item in chosen:
         counts += reached(item)
     for _ in range(8):
-        before = (counts > 0).sum()
+        before = weights[counts > 0].sum()
         for position, item in enumerate(list(chosen)):
             counts -= reached(item)
             alone = counts == 0
             grid = np.zeros((nu + 1, nv + 1))
-            np.add.at(grid, (iu[alone] + 1, iv[alone] + 1), 1)
+            np.add.at(grid, (iu[alone] + 1, iv[alone] + 1), weights[alone])
             grid = grid.cumsum(0).cumsum(1)
             gain = (grid[hi_u + 1, hi_v + 1] - grid[lo_u, hi_v + 1] - grid[hi_u + 1, lo_v] + grid[lo_u, lo_v])
             others = chosen[:position] + chosen[position + 1:]
@@ -160,7 +177,7 @@ def main():
             if gain[best] > gain[item]:
                 chosen[position] = int(best)
             counts += reached(chosen[position])
-        if (counts > 0).sum() <= before:
+        if weights[counts > 0].sum() <= before:
             break
     uncovered = counts == 0
 
@@ -213,6 +230,10 @@ def main():
         out.write("x0_um,y0_um,x1_um,y1_um\n")
         for gap in gaps:
             out.write(",".join(f"{value:.3f}" for value in gap) + "\n")
+    if (uncovered & near_pins).any():
+        x, y, _ = samples[uncovered & near_pins][0]
+        sys.exit(f"spare_plan.py: {int((uncovered & near_pins).sum())} row samples in front of the SRAM pins are out of "
+                 f"reach, the first at ({x:.1f}, {y:.1f}) um")
     covered = 100.0 * (1 - uncovered.mean())
     print(f"Spares: {len(chosen)} clusters of {len(pattern)} cells, {covered:.2f}% of the row samples within "
           f"{args.reach:g} um, {len(gaps)} gaps")

@@ -166,7 +166,7 @@ foreach inst [$block getInsts] {
 puts "Floorplan: $retied inferred clock gates on scan_en"
 
 # Spare clusters: rows after the cuts go to the plan script, which puts clusters in the pattern of revision 2.0
-# so that every row lies within reach, clear of the link registers' corners
+# so that every row lies within reach, the rows in front of the SRAM pins first, clear of the link registers' corners
 set rows_file [open $out_dir/floorplan_rows.txt w]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -177,7 +177,11 @@ set link_depth [expr {10 * $row_height}]
 set keep_clear [list \
   [expr {$sb_x0 - 8}] [expr {$core_y1 - $link_depth}] [expr {$sb_x0 + $link_row_width + 8}] $core_y1 \
   [expr {$out_x0 - 8}] $core_y0 [expr {$out_x0 + $link_row_width + 8}] [expr {$core_y0 + $link_depth}]]
-exec python3 [file join $revision_3_0_flow .. spare_plan.py] --rows $out_dir/floorplan_rows.txt \
+set pin_edges {}
+foreach {row orient wrappers first_row x_offset} $macro_row_plan {
+  lappend pin_edges {*}[dict get $macro_boxes $row] [expr {$orient eq "MX" ? 1 : 0}]
+}
+exec python3 [file join $revision_3_0_flow .. spare_plan.py] --rows $out_dir/floorplan_rows.txt --macros {*}$pin_edges \
   --pattern $spare_pattern_table --reach $spare_reach --clusters $spare_clusters --site $site_width --row-height $row_height \
   --core $core_x0 $core_y0 --keep-clear {*}$keep_clear \
   --spares $out_dir/spares.csv --gaps $out_dir/spare_gaps.csv >@ stdout

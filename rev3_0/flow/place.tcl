@@ -45,7 +45,32 @@ if {$tree_fanout > 0} {
   }
   puts "Place: [llength $tree_nets] nets over $tree_fanout loads kept for trees and [llength $tie_nets] constant ones: [join [concat $tree_nets $tie_nets] { }]"
 }
+# Fences of the plan's units for global placement alone: the named registers of each unit are held to their box,
+# and their logic follows them. The fences go once the cells stand, so that repair and the tree see none.
+set fences {}
+foreach {name pattern box} $unit_fences {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "no cell matches $pattern for the fence $name"
+  }
+  lappend fences $group $region
+  puts "Place: fence $name holds $members cells in $box"
+}
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow $placer_buffering
+foreach {group region} $fences {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 foreach name [concat $tree_nets $tie_nets] {
   unset_dont_touch [get_nets $name]
 }

@@ -69,6 +69,13 @@ set west_pins [concat [pin_bits scan_in 8] [pin_bits scan_out 8] scan_en test_mo
   rst_n clk reg_rst_n reg_clk reg_req reg_write reg_ack reg_irq [pin_bits reg_addr 16] [pin_bits reg_wdata 32] \
   [pin_bits reg_rdata 32]]
 
+# Unit fences for global placement (J3): the scheduler beside the input link in the east of band 1, the BIST
+# controller in the west end of band 2 north of the register-port pins. Name, cell pattern, box (um).
+set unit_fences [expr {[info exists ::env(UNIT_FENCES)] && !$::env(UNIT_FENCES) ? {} : {
+  scheduler u_engine.u_scheduler.* {900.00 1560.00 1121.28 1675.88}
+  bist u_mbist.* {19.20 1095.00 160.00 1222.28}
+}}]
+
 # Link registers beside their pins: rows packed from the edge inwards, this wide
 set link_row_width 64.0
 
