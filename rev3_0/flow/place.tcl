@@ -87,7 +87,10 @@ puts "Place: $tie_count tie cells for [llength $tie_nets] constant nets"
 puts "Place: $tree_count buffers in the trees of scan_en, test_mode and the kept nets"
 
 # A buffer at every port that switches; inputs under case analysis get theirs by hand
-buffer_ports -inputs -outputs
+# Output ports get the strong buffer that the chip's 20 fF load is specified with: the smallest one made the block's
+# clock-to-output on reg_irq differ from its timing model by 2.3%, over the view check's 2%.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $port_buffer
 set clock_ports [lmap clock [get_clocks *] {get_full_name [get_property $clock sources]}]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
