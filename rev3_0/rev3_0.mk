@@ -38,7 +38,7 @@ endef
 $(eval $(call r30_stage,floorplan,rev3_0/flow/floorplan.tcl,$(R21_NETLIST),rev3_0/spare_plan.py rev2_0/spares.csv))
 $(eval $(call r30_stage,grid,flow/grid.tcl,$(R30_OUT)/floorplan.odb))
 $(eval $(call r30_stage,place,rev3_0/flow/place.tcl,$(R30_OUT)/grid.odb,rev3_0/flow/link_registers.tcl))
-$(eval $(call r30_stage,cts,rev2_1/flow/cts.tcl,$(R30_OUT)/place.odb))
+$(eval $(call r30_stage,cts,rev3_0/flow/cts.tcl,$(R30_OUT)/place.odb))
 $(eval $(call r30_stage,route,rev2_1/flow/route.tcl,$(R30_OUT)/cts.odb))
 $(eval $(call r30_stage,eco,rev2_1/flow/eco.tcl,$(R30_OUT)/route.odb))
 $(eval $(call r30_stage,final,flow/final.tcl,$(R30_OUT)/eco.odb))
@@ -102,3 +102,22 @@ rev3_0-compare:
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(foreach size,256x16 256x32 256x64,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
 	  --out $(R30_BUILD)/compare.txt $(foreach candidate,$(R30_CANDIDATES),$(candidate)=$(R30_BUILD)/candidate_$(candidate))
+
+# Path groups of the final layout on sign-off's parasitics (rev2_1/census.tcl), func at both corners, setup up to
+# 1 ns of slack: the worst path of every group, for the record and the review
+R30_CENSUS := $(R30_BUILD)/census
+.PHONY: rev3_0-census
+rev3_0-census: $(R30_CENSUS)/func_slow.tsv $(R30_CENSUS)/func_fast.tsv rev2_1/census.py
+	python3 rev2_1/census.py --bound 0.14 --out $(R30_CENSUS)/census.rst $(R30_CENSUS)/func_slow.tsv $(R30_CENSUS)/func_fast.tsv
+
+$(R30_CENSUS)/func_slow.tsv $(R30_CENSUS)/func_fast.tsv: $(R30_CENSUS)/func_%.tsv: $(R30_OUT)/final.odb rev2_1/census.tcl
+	mkdir -p $(R30_CENSUS)
+	test -f $(BUILD)/signoff/sfb_3_0/parasitics/$*_1p*.spef || { echo "no sign-off parasitics of revision 3.0: run make signoff" >&2; exit 1; }
+	SLACK_BOUND=1.0 DATABASE=$(R30_OUT)/final.odb CORNER=$* MODE=func SDC=$(R21_SRC)/constraints/func.sdc REPORT=$@ \
+	  SPEF=$$(ls $(BUILD)/signoff/sfb_3_0/parasitics/$*_1p*.spef) \
+	  $(call LAYOUT_VIEWS_RUN,rev2_1/census.tcl,$(R30_CENSUS)/func_$*.log) > /dev/null || { tail -20 $(R30_CENSUS)/func_$*.log; exit 1; }
+
+# The pin table of the integration notes, from the pin table of the floorplan
+.PHONY: rev3_0-pin-doc
+rev3_0-pin-doc:
+	python3 rev3_0/pin_table.py --pins rev3_0/pins.csv --die 1140.48 1818.18 --out doc/integration_pins_3_0.rst
