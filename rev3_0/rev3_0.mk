@@ -39,7 +39,7 @@ $(eval $(call r30_stage,floorplan,rev3_0/flow/floorplan.tcl,$(R21_NETLIST),rev3_
 $(eval $(call r30_stage,grid,flow/grid.tcl,$(R30_OUT)/floorplan.odb))
 $(eval $(call r30_stage,place,rev3_0/flow/place.tcl,$(R30_OUT)/grid.odb,rev3_0/flow/link_registers.tcl))
 $(eval $(call r30_stage,cts,rev3_0/flow/cts.tcl,$(R30_OUT)/place.odb))
-$(eval $(call r30_stage,route,rev2_1/flow/route.tcl,$(R30_OUT)/cts.odb))
+$(eval $(call r30_stage,route,rev3_0/flow/route.tcl,$(R30_OUT)/cts.odb))
 $(eval $(call r30_stage,eco,rev2_1/flow/eco.tcl,$(R30_OUT)/route.odb))
 $(eval $(call r30_stage,final,flow/final.tcl,$(R30_OUT)/eco.odb))
 # Floorplan comparison at global route, from the placed database

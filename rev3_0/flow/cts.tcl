@@ -127,6 +127,18 @@ if {$restitch_by_leaf} {
   file copy -force $out_dir/scan_chains_place.txt $out_dir/scan_chains.txt
 }
 
+# The output ports' buffers keep their size through the repairs, which would take them back to the smallest. They
+# are held only now, since the chains' restitching above reconnects their inputs.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $port_buffer} {
+    set_dont_touch [[$driver getInst] getName]
+  }
+}
+
 # Repair behind the trees, in every mode at both corners
 read_modes 1
 estimate_parasitics -placement

@@ -127,4 +127,42 @@ foreach {edge prefix x0_um} [list north sb_ $sb_x0 south out_ $out_x0] {
   }
   puts "Place: [llength $flops] $edge link registers beside the $prefix* pins"
 }
+# Register-port outputs on the west edge: each flop in the row of its pin, packed from the core's edge
+set west_outputs 0
+foreach name $west_pins {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match reg_* $name]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set row_index [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_step}]
+  set y [expr {[$core yMin] + $row_index * $row_step}]
+  foreach inst [link_flops $bterm] {
+    if {[$inst getName] in $placed_links} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [$core xMin]
+    set taken [taken_spans $y]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $taken {
+        if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+          set x [lindex $span 1]
+          set moved 1
+        }
+      }
+    }
+    if {![row_covers $x [expr {$x + $width}] $y]} {
+      error "no room for the register of $name in its pin's row"
+    }
+    $inst setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend placed_links [$inst getName]
+    incr west_outputs
+  }
+}
+puts "Place: $west_outputs register-port output registers beside the west pins"
 puts "Place: [llength $placed_links] link registers beside their pins"
