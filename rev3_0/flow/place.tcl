@@ -103,6 +103,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# scan_en has a port buffer of its own, held through repair: in shift mode the repairs behind the tree otherwise
+# hung a flop straight on the port
+set scan_port_buffer [insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_port -net_name scan_en_port]
+set_dont_touch [get_full_name $scan_port_buffer]
+
 # The buffers of the asynchronous inputs stay through later repairs
 foreach port {mbist_mode rst_n reg_rst_n} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
