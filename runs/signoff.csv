@@ -137,3 +137,26 @@ sfb_2_1,setup_slack_ns,0.449978
 sfb_2_1,synth_cells,24317
 sfb_2_1,timed_endpoints,28779
 sfb_2_1,wire_length_um,1.78542e+06
+sfb_3_0,bench_cycles,62247
+sfb_3_0,bench_latency_cycles,74
+sfb_3_0,bench_mbist_cycles,2529
+sfb_3_0,bench_output_rate,8
+sfb_3_0,bench_peak_end_ns,365014
+sfb_3_0,bench_peak_start_ns,310406
+sfb_3_0,bench_sb_ready_low_per_frame_permuted,282.2
+sfb_3_0,bench_sb_ready_low_per_frame_sequential,256
+sfb_3_0,bench_sb_stalls_per_frame_permuted,26.2
+sfb_3_0,bench_sb_stalls_per_frame_sequential,0
+sfb_3_0,cell_area_um2,469806
+sfb_3_0,core_area_um2,1.97878e+06
+sfb_3_0,die_area_um2,2.0736e+06
+sfb_3_0,excepted_endpoints,2085
+sfb_3_0,exceptions,16
+sfb_3_0,hold_slack_ns,0.038664
+sfb_3_0,max_delays_ns,9.6
+sfb_3_0,period_ns,6.666
+sfb_3_0,power_mw,27.0362
+sfb_3_0,setup_slack_ns,0.446756
+sfb_3_0,synth_cells,24317
+sfb_3_0,timed_endpoints,28779
+sfb_3_0,wire_length_um,1.89582e+06
