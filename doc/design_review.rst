@@ -373,3 +373,46 @@ the plan was written. The plan is ``doc/revision_2_1.rst``, the re-timing census
      - minor
      - The goal is +0.14 ns.
      - the goal in ``signoff/sfb_2_1.toml``
+
+Revision 3.0
+------------
+
+Revision 3.0 (revision 2.1 laid out afresh in a tall outline, with new pin edges and taps) was reviewed from its
+brief before the plan was written. The plan is ``doc/revision_3_0.rst``, the floorplan comparison
+``runs/21_revision_3_0_floorplans.rst``, and the layout runs and the result ``runs/22_revision_3_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The die that 53% gives (1135 um wide) is off the site and strap grids, and the first die-area goal of
+       2,070,000 um2 cannot take the rounding to 1140.48 um.
+     - serious
+     - The plan sizes the die from the grids first and names both legal dies. The locked goal is 2,075,000 um2.
+       The 1140.48 x 1818.18 um die (2,073,598 um2, 52.65%) was taken for its wider channels.
+     - sign-off's ``die_area_um2`` goal, and ``scripts/check_outline.py`` on the final layout (aspect 1:1.5942,
+       width 66 steps of 17.28 um, 475 rows, 52.65%)
+   * - J2
+     - A row of four history banks leaves under 150 um of openings for about 240 crossing nets, 1.6 nets per um.
+     - serious
+     - Three banks in R5 and in R6, the taps in R6 with banks 4 and 5, banks 3, 6 and 7 in R7. Channels are sized
+       from the counted crossing nets at 0.43 to 0.68 nets per um, each with whole TopMetal1 strap pairs.
+     - the plan's crossing table against overflow by channel at global route (no marker in a channel in either
+       candidate), and the final route's single track over the kept adjustment at the west mouth of R4, which
+       detailed routing took without a violation
+   * - J3
+     - The units planned at the middle of the west edge have about 12,800 um2 of rows there against 45,000 um2.
+     - minor
+     - The register port and resets stand in the west end of band 2 beside their pins, with ``clk`` at the middle
+       of the west edge (y = 908.88 um). Left alone, the placer took the scheduler to band 2 and the BIST controller
+       to band 3, so fences for global placement hold their registers in the east of band 1 beside the input link
+       and in the west end of band 2, and go again once the cells stand.
+     - the placement pictures of the comparison and of revision 3.0 (``runs/sfb_3_0_layout.png``), and the worst paths
+       of the final layout at the slow corner: scheduler +0.807 ns, BIST compare +0.978 ns, register port over +1 ns
+       (``make rev3_0-census``)

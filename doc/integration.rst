@@ -663,3 +663,99 @@ revision 2.0 into ``build/handoff_2_0/``.
    * - wire length
      - 1,791,156 um
      - 1,785,419 um
+
+Revision 3.0
+------------
+
+Revision 3.0 is revision 2.1 laid out afresh for a column between the beam switch (north) and the converter
+interface (south) (``doc/revision_3_0.rst``, ``runs/22_revision_3_0.rst``). The RTL, synthesized netlist, ports,
+registers, ID (0x5FB0_0003), clocks, modes, constraints, throughput and latency are those of revision 2.1; only the
+outline, the pins, the taps and every mask are new.
+
+For the chip
+~~~~~~~~~~~~
+
+- The die is 1140.48 x 1818.18 um (2,073,598 um2), the long side north-south, with the core at 19.20 um from the
+  east and west edges and 11.34 um from the north and south edges. The LEF (``sfb.lef``) has the new footprint and
+  pins.
+- The ``sb_*`` pins stand on the north edge in the north-east corner, the ``out_*`` pins on the south edge in the
+  south-east corner, and the register port, clocks, resets and test pins on the west edge, with ``clk`` at
+  y = 908.88 um, the middle of the edge. No pin stands on the east edge. The pin order is frozen for later
+  revisions of this outline. Every pin's edge and offset is in the tables below.
+- The ten TopMetal1 taps stand on the north and south edges at x = kW/6 (the VDD and VSS straps of each pair 6 um to
+  either side): north VDD, VSS, VDD, VSS, VDD and south VSS, VDD, VSS, VDD, VSS, west to east (table below). The grid
+  is the release's: TopMetal1 pairs of 10 um straps every 31.68 um, now about 1,800 um long, Metal5 straps of 2.27 um
+  every 12 rows across the bands and of 3 um every 30 um over the SRAMs.
+- The timing models, netlist, parasitics and the three SDC files are new. The port budgets and clocks are those of
+  revision 2.1, so the chip's constraints stay as they are.
+- Scan has eight chains stitched by clock leaf (``scan_chains.txt`` of the layout). The ATPG setup must take the new
+  chain list.
+- The 52 spare clusters are placed anew over this outline (``sfb_spare_cells.csv``).
+
+``make handoff`` writes the set of revision 3.0 into ``build/handoff/``, and ``make handoff-2.1`` writes that of
+revision 2.1 into ``build/handoff_2_1/``.
+
+.. include:: integration_pins_3_0.rst
+
+.. include:: integration_taps_3_0.rst
+
+.. list-table:: Revision 3.0 against revision 2.1 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - revision 2.1
+     - revision 3.0
+   * - die
+     - 1814.40 x 1134.00 um, long side east-west
+     - 1140.48 x 1818.18 um, long side north-south
+   * - pins
+     - ``sb_*`` west, ``out_*`` east, the rest south
+     - ``sb_*`` north, ``out_*`` south, the rest west, none east
+   * - taps
+     - north and south edges (the long ones), 302 um apart
+     - north and south edges (the short ones), 190 um apart
+   * - power at the peak workload
+     - 26.76 mW
+     - 27.04 mW
+   * - cell area (standard and spare cells)
+     - 461,583 um2
+     - 469,806 um2
+   * - placed cells
+     - 29,104
+     - 29,389
+   * - setup slack, slow corner
+     - +0.450 ns
+     - +0.447 ns
+   * - hold slack
+     - +0.027 ns
+     - +0.039 ns
+   * - hold cells
+     - 33, all on the ``sb_*`` link registers
+     - 18, all on the ``sb_*`` link registers
+   * - static drop at 1.25 times the peak power, VDD and VSS
+     - 0.23% and 0.30%
+     - 0.19% and 0.18%
+   * - largest tap current at 1.25 times the peak power
+     - 7.32 mA
+     - 6.89 mA
+   * - worst grid segment against the DC limit
+     - 19.7%
+     - 22.4%
+   * - SRAM clock lead, slow and fast
+     - 1.325 and 0.544 ns
+     - 1.173 and 0.475 ns
+   * - port registers against the mean clock arrival, slow
+     - 0.025 ns
+     - 0.043 ns
+   * - ``clk`` insertion, slow corner
+     - 2.253 ns
+     - 1.873 ns
+   * - decap
+     - 2.202 nF
+     - 2.192 nF
+   * - spare clusters, farthest cell
+     - 149.0 um, 2.86% of the cells
+     - 145.9 um, 2.83% of the cells
+   * - wire length
+     - 1,785,419 um
+     - 1,895,823 um

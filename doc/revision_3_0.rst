@@ -133,6 +133,13 @@ Bands, between the macro rows (heights between the macros, halos of 10 um inside
 Band 2 holds the DCT lanes between the two modulation memories and the register port, BIST controller and
 resets at its west end beside their pins (J3). The middle of the west edge (y = 909 um) lies in band 2.
 
+Left to itself, the placer took the scheduler to band 2 beside the DCT and the BIST controller to the west of band 3
+beside the history banks (``runs/21_revision_3_0_floorplans.rst``). The scheduler's largest partner is still the
+input link (93 nets against 31 to the DCT, on the revision 2.1 netlist), so global placement holds the named
+registers of each unit in a fence, which goes again once the cells stand: the scheduler in the east of band 1
+(x 900.00 to 1121.28 um, y 1560.00 to 1675.88 um) and the BIST controller in the west end of band 2, north of the
+register-port pins (x 19.20 to 160.00 um, y 1095.00 to 1222.28 um). Their logic follows the registers.
+
 Macro rows and channels (J2)
 ----------------------------
 
@@ -265,7 +272,9 @@ VDD, VSS, VDD, VSS. The taps stand 190 um apart in place of 302 um. A two-layer 
 same static drop as revision 2.1 (0.23% and 0.30% measured there), against 1.6% at 1.25 times the peak power, with
 the worst Metal5 segment at 18% to 26% of the DC limit; each tap feeds a tenth of the die, about 7.3 mA. These
 are estimates: the widths stay the release's unless the first IR run of this outline, per rail and per tap, shows
-a drop over 1% or a segment over 50% of its limit.
+a drop over 1% or a segment over 50% of its limit. The first IR run (the first routed layout, sign-off's static
+analysis, ``scripts/grid_current.py`` at 1.25 times its power) gave 0.211% on VDD and 0.179% on VSS, 6.66 mA at the
+largest tap and 19.3% of the DC limit at the worst segment, so the widths stay.
 
 Clock
 -----
@@ -284,7 +293,21 @@ Spares
 The 52 clusters of revision 2.0's pattern (16 cells each) are placed anew by ``rev3_0/spare_plan.py`` over the
 rows of this floorplan, where each reaches the most row length within 143 um (Manhattan, from its centre): 832
 cells, about 2.9% of the placed cells. What no cluster reaches is blocked, so that no cell stands beyond 150 um of a
-cluster.
+cluster. The routing stage removes those blockages before decap and fill, and its antenna diodes stand beside the
+SRAM pins, so the rows within 20 um of an SRAM's pin edge weigh ten times the others and must all be reached. In the
+second routed layout a diode stood 154.7 um from every cluster before this rule.
+
+Repair
+------
+
+Repair follows revision 2.1, with these changes. Power recovery stays off: at the clock tree of the first routed
+layout it rebuffered 189 cells, which count as cells of a hold step, while power and cell area keep wide margins
+without it. Output ports get ``sg13g2_buf_4``, the driver of the chip's specified 20 fF load, held through repair,
+and the register-port output registers stand in the rows of their pins at the west edge, as the link registers do at
+theirs. With the smallest buffer 70 to 80 um from its register, the block's clock-to-output on the register port
+differed from its timing model by 2.2% (0.020 ns). The ``reg_clk`` tree starts in one buffer at its pin, as ``clk``
+does. The routing stage is revision 2.1's, which stops when the first global route has no overflow and so writes no
+congestion report; revision 3.0's own copy takes that case.
 
 Comparison at placement and global route
 ----------------------------------------

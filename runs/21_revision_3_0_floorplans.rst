@@ -108,7 +108,9 @@ Pictures
 ``runs/sfb_3_0_candidate_a.png`` and ``runs/sfb_3_0_candidate_b.png`` show both placements (cells coloured by unit).
 In both the scheduler stands in band 2 beside the DCT and the BIST controller in the west of band 3 beside the
 history banks, and not where the plan put them (band 1, and the west end of band 2). The placer takes them to their
-largest partners. The register port stands in the west end of band 2 beside its pins as planned.
+largest partners. The register port stands in the west end of band 2 beside its pins as planned. The layout of
+revision 3.0 holds the scheduler and the BIST controller in their planned places with fences for global placement
+(``runs/22_revision_3_0.rst``, run 3).
 
 What was not run
 ----------------
