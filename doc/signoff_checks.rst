@@ -757,9 +757,9 @@ Revision 3.0 is the netlist of revision 2.1 in a tall die of 1140.48 x 1818.18 u
    * - ``check_spares.py`` without ``--cluster-near``
      - reach, share and tie nets of the 52 clusters placed anew
      - 150 um, 3%, 8 loads a tie net
-   * - ``check_views.py --pin-table rev3_0/pins.csv``
+   * - ``check_views.py --pin-table rev3_0/pins.csv --integration doc/integration_taps_3_0.rst``
      - the views as before, and the LEF's signal pins against the pin table; no earlier LEF, since the outline and pins
-       are new
+       are new; the taps against the tap table of the tall outline, which the integration notes include
      - equal within 0.005 um
    * - ``scan_shift_sim``, ``clock_report --clock-slew``, ``check_decap_fill.py``, ``check_hold_buffers.py --inserted``
      - as for revision 2.1, the hold cells traced with ``make rev2_1-hold-fast`` on the layout and sign-off run of 3.0
