@@ -3,6 +3,53 @@ Release history
 
 One section a release, the newest first: what each revision changed, the commit and the runs it was signed off from, the verdicts and the hashes. The two sections after the releases, metal density and the full list of what is closed and open, are the wording that ``README.rst`` gave at release 1.2; the README now names each open item briefly and points here. Paths are from the repository's top folder.
 
+Release 3.0
+-----------
+
+Revision 3.0 is revision 2.1 laid out afresh in a tall outline, 1140.48 x 1818.18 um with the long side
+north-south, for a column between the beam switch and the converter interface (``doc/revision_3_0.rst``). The RTL,
+synthesized netlist, ports, registers, ID, clocks, modes and constraints are those of revision 2.1. The ``sb_*``
+pins moved to the north edge, the ``out_*`` pins to the south edge and the rest to the west edge with ``clk`` at its
+middle; the ten taps stand on the short north and south edges at kW/6. The plan sized the die from the site and
+strap grids, put the SRAMs in seven rows with channels sized from the nets that cross each row, and compared two
+floorplans at placement and global route (``runs/21_revision_3_0_floorplans.rst``). Revision 3.0 has its own
+floorplan, placement, clock-tree and routing stages (``rev3_0/flow``); the grid is the release's and the ECO stage
+revision 2.1's (``runs/22_revision_3_0.rst``). The release scripts and those of revisions 2.0 and 2.1 are unchanged,
+and releases 1.0 to 2.1 rebuild with their release GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision 3.0
+     - figure
+   * - timing
+     - setup +0.447 ns at 6.666 ns (goal +0.14 ns), hold +0.039 ns, 18 hold cells by step
+   * - power
+     - 27.04 mW at 150 MHz (goal 31.3 mW): sequential 9.40, clock 5.92, combinational 3.45, macros 8.28 mW
+   * - cell area
+     - 469,806 um2 (goal 488,841 um2), starting utilization 52.65%
+   * - die area
+     - 2,073,598 um2 (goal 2,075,000 um2)
+   * - hand-off
+     - ``make handoff`` (``doc/integration.rst``, Revision 3.0); ``make handoff-2.1`` writes the set of revision 2.1
+
+The recorded sign-off run on the working build of commit 89f185b gave ``SIGNOFF PASS sfb_3_0: 30 passed`` and wrote
+the ``sfb_3_0`` rows of ``runs/signoff.csv``, which commit 8743b13 holds. The own checks passed 11 of 11 and
+``make check-bad`` failed all 61 bad inputs for their expected reasons.
+
+Release 3.0 is commit 8743b13. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make
+signoff handoff THREADS=10`` in 140 min. It gave ``SIGNOFF PASS sfb: 30 passed``, ``SIGNOFF PASS sfb_1_1: 31
+passed``, ``SIGNOFF PASS sfb_1_2: 31 passed``, ``SIGNOFF PASS sfb_1_3: 31 passed``, ``SIGNOFF PASS sfb_2_0: 31
+passed``, ``SIGNOFF PASS sfb_2_1: 31 passed`` and ``SIGNOFF PASS sfb_3_0: 31 passed``, each with the record check,
+the own checks 7 of 7, 8 of 8, 10 of 10, 11 of 11, 13 of 13, 13 of 13 and 11 of 11, the release GDS check passed for
+releases 1.0 to 2.1 (edcb45a8d6b4, 81d61d2dca39, 120887533baf, 7ba99c726ab6, 5b12a95ad4b9 and 5b59a41d85e3), and the
+hand-off set of revision 3.0. The GDS of revision 3.0 has the sha256 a2a37ec4156a, and it and the final DEF equal
+those of the recorded run's working build. ``signoff run signoff/sfb_3_0.toml --release`` on the same clone, at four
+threads beside the rebuild, gave ``SIGNOFF PASS sfb_3_0: 31 passed`` in 29 min, with the record check and every
+goal. It left out the kit's extra DRC rules, as it does above 10,000 cells; the ``make signoff`` run of the same
+build ran them and passed. CI in a fresh clone of 8743b13 with an empty home folder passed 11 of 11 steps in 13 min
+52 s, beside the rebuild. The commits after 8743b13 change only documents and ``runs/``.
+
 Release 2.1
 -----------
 
@@ -76,6 +123,98 @@ On the working build of commit 1623c49 the whole sign-off run passed every check
 Release 2.0 is commit f43175d. A fresh clone of it, with an empty home folder and an empty build folder, ran ``make signoff handoff THREADS=10 SIGNOFF_FLAGS=--record`` in 103 min. It gave ``SIGNOFF PASS sfb: 29 passed``, ``SIGNOFF PASS sfb_1_1: 30 passed``, ``SIGNOFF PASS sfb_1_2: 30 passed``, ``SIGNOFF PASS sfb_1_3: 30 passed`` and ``SIGNOFF PASS sfb_2_0: 30 passed``, the own checks 7 of 7, 8 of 8, 10 of 10, 11 of 11 and 13 of 13, the release GDS check passed (edcb45a8d6b4, 81d61d2dca39, 120887533baf and 7ba99c726ab6 again), and the hand-off set of revision 2.0. The ``--record`` flag renewed the ``sfb_2_0`` rows of ``runs/signoff.csv`` (commit f5fa235), and no other row moved. The GDS of revision 2.0 has the sha256 5b12a95ad4b9, and its final DEF equals that of the working build on which the run record's figures were taken (``runs/18_revision_2_0_area.rst``).
 
 ``signoff run signoff/sfb_2_0.toml --release`` on the same clone then gave ``SIGNOFF PASS sfb_2_0: 31 passed`` in 19 min, with the record check and every goal, leaving out the kit's extra DRC rules as it does above 10,000 cells; the ``make signoff`` run of the same build ran them and passed. CI in a fresh clone of commit 06a71b8, which adds only the run record's mutant results to f43175d, passed 9 of 9 steps in 701 s. ``make check-bad`` failed all 38 bad inputs for the expected reason. The commits after f43175d change only documents and ``runs/``.
+
+Targets and results at release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the table that ``README.rst`` gave at release 2.1, word for word.
+
+Revision 2.1 figures come from the sign-off command's whole run of ``signoff/sfb_2_1.toml`` with ``--record`` on the working build of commit 69be1c0, and the own checks after it (``runs/20_revision_2_1.rst``). Revision 2.0 figures are those of release 2.0, commit f43175d (``runs/18_revision_2_0_area.rst``). Release 2.1 is commit e2eb2d0: a fresh clone of it rebuilt all six levels with ``make signoff handoff`` (``SIGNOFF PASS`` on all six, releases 1.0 to 2.0 with their release GDS, every own check passed), found the same final DEF and figures, and ``signoff run signoff/sfb_2_1.toml --release`` gave ``SIGNOFF PASS sfb_2_1: 31 passed`` (``doc/releases.rst``). Rows that name one of the project's own scripts ran on the same layout. Earlier releases are in ``doc/releases.rst`` and ``doc/integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or goal
+     - revision 2.0 at 137.5 MHz
+     - revision 2.1 at 150 MHz
+   * - core clock, setup at the slow corner
+     - 7.272 ns and +0.15 ns (2.0); 6.666 ns and +0.14 ns (2.1)
+     - +0.349 ns
+     - +0.450 ns
+   * - hold at every corner
+     - slack 0 or more; at most 40 hold cells, each traced
+     - +0.022 ns, no hold cell
+     - +0.027 ns, 33 hold cells by step, all on the ``sb_*`` link registers (``scripts/check_hold_buffers.py``)
+   * - power at the peak workload, typical corner
+     - 28.2 mW (2.0); 31.3 mW (2.1)
+     - 25.22 mW
+     - 26.76 mW
+   * - cell area, standard and spare cells
+     - 464,000 um2 (2.0); 488,841 um2 (2.1)
+     - 449,726 um2
+     - 461,583 um2
+   * - drop-in
+     - ports, pins, pin order, outline, taps and grid as the revision before
+     - as revision 1.3
+     - as revision 2.0 (frozen check, ``scripts/check_taps.py``, ``scripts/check_views.py``)
+   * - link registers against the mean clock arrival
+     - 0.1 ns
+     - 0.084 ns slow, 0.029 ns fast
+     - 0.025 ns slow, 0.022 ns fast (``scripts/clock_report``)
+   * - SRAM clock lead over the register sinks
+     - 0.4 ns or more fast (governs), about 0.8 ns slow
+     - 0.564 ns fast, 1.436 ns slow
+     - 0.544 ns fast, 1.325 ns slow
+   * - static IR drop per rail at 1.25 times the peak power
+     - 2%
+     - 0.23% VDD, 0.22% VSS; largest tap 7.06 mA
+     - 0.23% VDD, 0.30% VSS; largest tap 7.32 mA, worst segment 19.7% of the DC limit (``scripts/grid_current.py``)
+   * - starting utilization
+     - 52% to 54%
+     - 52.28%
+     - 52.79% (``scripts/check_floorplan.py``)
+   * - decap and spares
+     - 1.693 nF or more, no clear run of four filler-only sites; every cell within 150 um of a cluster, 3% of cells or less
+     - 2.241 nF; 149.2 um, 2.96%
+     - 2.202 nF, longest clear run 3 sites; 149.0 um, 2.86%
+   * - scan
+     - eight chains, every flop
+     - 3,251 flops
+     - 3,321 flops, chains of 461 (0 to 4), 460 (5 and 6) and 96; each shifts its pattern through (``scripts/scan_shift_sim``)
+   * - throughput and latency at the peak workload
+     - 8 output samples per 32 cycles, 160 cycles
+     - 8.0, 74 cycles
+     - 8.0, 74 cycles
+   * - DRC, LVS, antennas, layers
+     - no marker, no waiver, nothing on TopMetal2
+     - passed
+     - drc, lvs 12 of 12 and antenna passed, TopMetal2 empty and TM2.bR clean
+   * - coverage and mutants
+     - 90% of lines and branches, 85% of 30 and 70% of 20 mutants
+     - 98.78% and 97.49%, 29 of 30 and 19 of 20
+     - 98.79% and 97.76%, 29 of 30 and 19 of 20; every hand-made mutant of revisions 1.1, 1.3 and 2.0 fails a run with all three patches (``make rev2_1-mutants``)
+   * - earlier releases
+     - each rebuilt with its release GDS
+     - 1.0 to 1.3
+     - ``make signoff`` compares the GDS of releases 1.0 to 2.0 with ``signoff/release_gds.sha256``
+
+Closed and open at release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is what ``README.rst`` listed at release 2.1, word for word.
+
+Closed for revision 2.1: setup, hold, power and cell area at 150 MHz, ``SIGNOFF PASS`` of ``sfb_2_1`` on the recorded run, on the clean rebuild of the release commit (31 checks) and with ``--release``, the own checks (13 of 13) and their bad inputs (46 of 46), and the locked bench at 6.666 ns (16 of 16). Open:
+
+* The SRAM lead at the slow corner is 1.325 ns, over the 0.8 ns of the slow target; the fast target of 0.4 ns governs and is met.
+* The ECO stage's antenna margin for nets into the SRAMs (60% of the limit by the router's count) rests on one net where sign-off read 275 and the router 144.
+* 33 hold cells stand against the bound of 40, all on the ``sb_*`` link inputs, whose hold margin is thin in every revision (+0.022 ns in revision 2.0, which needed no cell there).
+* Synthesis's estimate reads the ``sb_ready`` output 0.23 ns short at 6.666 ns, because its skew figure also shortens port budgets that sign-off counts from the mean clock arrival; the layout keeps more than +0.7 ns there.
+* The DCT lanes' start-flag copies are listed under ``[[retimed]]``: the rtl check cannot pair them, and they rest on eqcheck's proof from reset and the check's random runs.
+* The savings of the 2.0 power and area patches were measured in total, not group by group; the gain of each 2.1 change is an estimate, and only the result was measured.
+* The power patch's history write-back queue: after a reset in a loading cycle only the idle write data differs from revision 1.3 (``rev2_0/power_changes.rst``); the bench passes.
+* Carried from revision 1.3: the one-cycle gap of the interrupt level, which the bench does not check; the earliest-rise check of the new term from the interface's description; no four-state run of the revision 1.3 runs; three equivalent mutants; the kit's density rules not run, since fill is the chip's; timing inside the SRAMs from the kit's views.
+* Revisions 1.0 to 2.0 keep their open items (``doc/releases.rst``).
 
 Targets and results at release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
