@@ -3158,6 +3158,43 @@ module sfb_tb;
     frame_count = 0;
     check_counters("counters written");
 
+    // A memory read whose request has been sampled when mbist_mode rises completes first, so it
+    // returns the standby word. The rise is swept over the transfer, and three clk periods after
+    // the reg_clk edge that samples the request are allowed for the asynchronous mode. A read
+    // refused before that sets ERR.bist_refused like any access during the BIST. Releases up to
+    // revision 3.0 refuse such reads, so only the entries that name +bist_entry_reads run this.
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 24 && $test$plusargs("bist_entry_reads"); step++) begin
+      realtime rise_time;
+      realtime sampled_time;
+      logic [31:0] word;
+      logic [31:0] data;
+      longint took;
+      word = (random32() & 32'h003F_FFFF) | 32'h1;
+      write_standby(5, word);
+      fork
+        reg_read_word(MAP_BASE + 5, data);
+        begin
+          #(2.9 + 11.3 * step);
+          set_mbist_mode(1'b1);
+          rise_time = $realtime;
+        end
+      join
+      sampled_time = transfer_request_time + reg_period_ns / 2.0;
+      if (data !== word) begin
+        if (rise_time > sampled_time + 3.0 * clk_period_ns || data !== 32'h0)
+          fail($sformatf("standby read while mbist_mode rises %0.1f ns after its request was sampled: %08h, expected %08h",
+                         rise_time - sampled_time, data, word));
+        err_model[ERR_BIST_REFUSED] = 1'b1;
+      end
+      wait_stopped("BIST entry during a memory read");
+      wait_mbist_done(40000, took);
+      leave_mbist();
+      forget_memories();
+      check_err("after a memory read during the BIST entry");
+      clear_err();
+    end
+
     // mbist_mode rises during a transfer, which completes first
     fork
       reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "read while mbist_mode rises");
