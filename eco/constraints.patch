@@ -7,7 +7,7 @@ diff -ruN a/constraints/crossings.sdc b/constraints/crossings.sdc
  set_false_path -hold -to $sync_inputs
 +# The interrupt level leaves its register one clk cycle before the acknowledge of the access that changed it, and
 +# reg_irq must have followed by the reg_clk edge where reg_ack rises. Both levels cross through two-flop
-+# synchronizers on the same reg_clk edges, so the order holds while the interrupt's wire is shorter than the
++# synchronizers on the same reg_clk edges, so the order holds while the interrupt's wire is longer than the
 +# acknowledge's by less than one clk period: a bound of half the crossing limit keeps it so for any acknowledge delay.
 +set irq_crossing [crossing_objects pins {*u_irq_sync*stage1_q*/D}]
 +set_max_delay [expr {0.5 * $crossing_limit}] -ignore_clock_latency -from [crossing_objects cells {*irq_level*}] -to $irq_crossing
