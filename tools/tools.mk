@@ -10,6 +10,8 @@ R20_SYN_RUN = gatesyn --run-record $(R20_SYN_DIR)/synth.run.json $(R20_SYN_SCRIP
 # Revision 2.1: the same, with the layout's losses in the estimate
 R21_SYN_SCRIPT := tools/synth_2_1.tcl
 R21_SYN_RUN = gatesyn --run-record $(R21_SYN_DIR)/synth.run.json $(R21_SYN_SCRIPT)
+# Revision 3.0: the script of revision 2.1 on its own sources
+R30_SYN_RUN = gatesyn --run-record $(R30_SYN_DIR)/synth.run.json $(R21_SYN_SCRIPT)
 
 # Place and route: $(call LAYOUT_RUN,SCRIPT,LOG,RECORD)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
@@ -30,6 +32,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(SYN_DIR)/stages $(RTL)
 R20_EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(R20_SYN_DIR)/stages $(R20_RTL)
 R21_EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(R21_SYN_DIR)/stages $(R21_RTL)
+R30_EQUIV_RUN = tools/equivalence.sh $(1) $(2) $(R30_SYN_DIR)/stages $(R30_RTL)
 
 # Simulation
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
