@@ -1,28 +1,29 @@
-# Revision 3.0: revision 2.1 (its sources, synthesized netlist, modes and bench) laid out afresh in a tall outline,
-# 1140.48 x 1818.18 um, with the sb_* pins on the north edge, out_* on the south and the rest on the west
+# Revision 3.0: revision 2.1 laid out afresh in a tall outline, 1140.48 x 1818.18 um, with the sb_* pins on the north
+# edge, out_* on the south and the rest on the west. Its sources are those of revision 2.1 with a BIST entry that lets
+# the register transfer in flight finish, and with the crossings timed for hold in shift.
 include = "signoff/sfb_3_0.limits.toml"
 name = "sfb_3_0"
-design = "build/rev2_1/src/design.json"
+design = "build/rev3_0/src/design.json"
 
 [vars]
 layout = "build/rev3_0/layout"
 
 [files]
-synth = "build/rev2_1/syn/sfb_synth.v"
+synth = "build/rev3_0/syn/sfb_synth.v"
 def = "$layout/final.def"
 gds = "$layout/sfb.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/rev2_1/src/constraints/func.sdc"]
+sdc = ["build/rev3_0/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/rev2_1/src/constraints/shift.sdc"]
+sdc = ["build/rev3_0/src/constraints/shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["build/rev2_1/src/constraints/mbist.sdc"]
+sdc = ["build/rev3_0/src/constraints/mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
@@ -52,8 +53,8 @@ reason = "each reset is asserted asynchronously and released through sfb_reset_s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport_reg.request", "u_regport_core.core_ack", "u_regport_core.core_busy"]
-reason = "four-phase request and acknowledge of the register port, and the core's busy level, each through sfb_sync2"
+from = ["u_regport_reg.request", "u_regport_reg.waiting", "u_regport_core.core_ack", "u_regport_core.core_busy"]
+reason = "four-phase request and acknowledge of the register port, the reg_clk side's level of a sampled request not yet passed on, and the core's busy level, each through sfb_sync2"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,7 +87,7 @@ reason = "read data holding register with no reset, copied by the reg_clk side w
 
 # Each DCT lane has its own copy of the start flag, and the copies are equal from reset on. Synthesis keeps every copy
 # but lets a lane's restart select read another lane's copy, which a register-by-register comparison from free start
-# states cannot pair. eqcheck proves the netlist equal to the RTL from reset (make rev2_1-equivalence).
+# states cannot pair. eqcheck proves the netlist equal to the RTL from reset (make rev3_0-equivalence).
 [[retimed]]
 registers = ["u_engine.u_dct.lane_first_sum_q*"]
 reason = "synthesis shares the loads of the eight equal start-flag copies among the DCT lanes; proved equal to the RTL from reset by eqcheck"
@@ -103,8 +104,8 @@ plusargs = [
   "+verilator+seed+11 +seed=11 +test=stop",
   "+verilator+seed+12 +seed=12 +test=stop",
   "+verilator+seed+13 +seed=13 +test=stop",
-  "+verilator+seed+11 +seed=11 +test=registers",
-  "+verilator+seed+12 +seed=12 +test=registers",
+  "+verilator+seed+11 +seed=11 +test=registers +bist_entry_reads",
+  "+verilator+seed+12 +seed=12 +test=registers +bist_entry_reads",
   "+verilator+seed+11 +seed=11 +test=mbist",
   "+verilator+seed+11 +seed=11 +test=full_load",
   "+verilator+seed+11 +seed=11 +test=resets +cold_start"
