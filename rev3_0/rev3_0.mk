@@ -87,9 +87,9 @@ $(eval $(call r30_stage,trial_route,rev3_0/flow/trial_route.tcl,$(R30_OUT)/place
 
 rev3_0-layout: $(R30_OUT)/final.odb $(R30_OUT)/inserted_cells.tsv
 
-# Cells inserted by each repair step of the clock tree, routing and ECO stages, in one table
-$(R30_OUT)/inserted_cells.tsv: $(R30_OUT)/cts.odb $(R30_OUT)/route.odb $(R30_OUT)/eco.odb $(R30_OUT)/final.odb
-	{ printf 'step\tinstance\tmaster\n'; for stage in cts route eco; do tail -n +2 $(R30_OUT)/inserted_$$stage.tsv || exit 1; done; } > $@.new
+# Cells inserted by each repair step of the placement, clock tree, routing and ECO stages, in one table
+$(R30_OUT)/inserted_cells.tsv: $(R30_OUT)/place.odb $(R30_OUT)/cts.odb $(R30_OUT)/route.odb $(R30_OUT)/eco.odb $(R30_OUT)/final.odb
+	{ printf 'step\tinstance\tmaster\n'; for stage in place cts route eco; do tail -n +2 $(R30_OUT)/inserted_$$stage.tsv || exit 1; done; } > $@.new
 	mv $@.new $@
 
 rev3_0-gds: $(R30_OUT)/sfb.gds $(R30_OUT)/inserted_cells.tsv

@@ -1,4 +1,5 @@
-# Clock trees of revision 3.0: those of revision 2.1, with a root buffer at the reg_clk pin
+# Clock trees of revision 3.0: those of revision 2.1, with a root buffer at the reg_clk pin and its registers aligned
+# with those of the core's side of the register port
 
 source [file join [file dirname [info script]] settings.tcl]
 set revision_2_0_flow [file join [file dirname [info script]] .. .. rev2_0 flow]
@@ -107,8 +108,55 @@ while {($lead < $sram_lead - $sram_lead_tolerance || $fast_lead < $sram_fast_lea
   puts [format "Clock tree: SRAM lead %.3f ns and %.3f ns after %d buffer(s)" $lead $fast_lead $lead_buffers]
 }
 
+# reg_clk aligned with clk at the register port
+# A capture cycle in shift may pulse both clocks, so the port's crossing paths are timed for hold there, and the SRAM
+# lead puts the clk registers about 1 ns behind those of reg_clk. The reg_clk tree starts later, a buffer at a time,
+# until its port registers are within the tolerance of the core side's at the fast corner, where hold binds.
+proc crossing_gap {scene} {
+  set means {}
+  foreach {clock unit} {clk u_regport_core reg_clk u_regport_reg} {
+    set sum 0.0
+    set count 0
+    foreach pin [register_clock_pins $clock] {
+      if {[string match "${unit}?*" [get_full_name [get_cells -of_objects $pin]]]} {
+        set sum [expr {$sum + [clock_arrival $pin $scene]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no $clock registers in $unit"
+    }
+    lappend means [expr {$sum / $count}]
+  }
+  return [expr {[lindex $means 0] - [lindex $means 1]}]
+}
+
+set crossing_tolerance 0.05
+set reg_clk_lead_buffers 0
+set reg_clk_loads [lmap iterm [[$block findNet reg_clk_root] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]
+set gap [crossing_gap func_slow]
+set fast_gap [crossing_gap func_fast]
+puts [format "Clock tree: clk behind reg_clk at the register port by %.3f ns at the slow corner, %.3f ns at the fast corner" \
+  $gap $fast_gap]
+while {$fast_gap > $crossing_tolerance && $reg_clk_lead_buffers < 12} {
+  set delay [insert_buffer -buffer_cell $lead_buffer -load_pins $reg_clk_loads \
+    -location [list [expr {$core_west + $site_width}] [expr {[microns [$reg_clk_box yMin]] + 2 * $row_height}]] \
+    -buffer_name reg_clk_lead -net_name reg_clk_lead]
+  set reg_clk_loads [list "[get_full_name $delay]/A"]
+  incr reg_clk_lead_buffers
+  detailed_placement
+  estimate_parasitics -placement
+  set gap [crossing_gap func_slow]
+  set fast_gap [crossing_gap func_fast]
+  puts [format "Clock tree: clk behind reg_clk by %.3f ns and %.3f ns after %d buffer(s)" $gap $fast_gap $reg_clk_lead_buffers]
+}
+
 # Tree figures before repair
-set tree_figures [list sram_lead_slow_ns $lead sram_lead_fast_ns $fast_lead lead_buffers $lead_buffers]
+set tree_figures [list sram_lead_slow_ns $lead sram_lead_fast_ns $fast_lead lead_buffers $lead_buffers \
+  crossing_gap_slow_ns $gap crossing_gap_fast_ns $fast_gap reg_clk_lead_buffers $reg_clk_lead_buffers]
 foreach clock {clk reg_clk} {
   foreach corner $corners {
     lassign [port_offset $clock func_$corner] mean offset skew

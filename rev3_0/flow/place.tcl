@@ -119,7 +119,11 @@ foreach port {mbist_mode rst_n reg_rst_n} {
 
 global_connect
 estimate_parasitics -placement
-repair_design
+start_inserted_table place
+record_inserted place_design {
+  repair_design
+}
+close_inserted_table
 detailed_placement
 check_placement -verbose
 global_connect
