@@ -162,7 +162,7 @@ Output
 Register port
 -------------
 
-The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until it sees ``reg_ack`` high. It then drops ``reg_req``, and ``reg_ack`` falls one or more ``reg_clk`` cycles later. The master may raise ``reg_req`` again once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high, and is zero during the acknowledge of a write. A transfer takes about 6 ``reg_clk`` cycles. Addresses select one 32-bit register or memory word. Unused bits read as zero. A write to a read-only or unmapped address is acknowledged and ignored. Any access to an unmapped address sets ``ERR.unmapped``, and a read of one returns zero.
+The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until it sees ``reg_ack`` high. It then drops ``reg_req``, and ``reg_ack`` falls one or more ``reg_clk`` cycles later. The master may raise ``reg_req`` again once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high, and is zero during the acknowledge of a write. A transfer takes about 6 ``reg_clk`` cycles. Addresses select one 32-bit register or memory word. Unused register bits read as zero, and a memory word reads back all 32 bits as written (bits 31:22 of a merge map word included). A write to a read-only or unmapped address is acknowledged and ignored. Any access to an unmapped address sets ``ERR.unmapped``, and a read of one returns zero.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -186,7 +186,7 @@ The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg
    * - 0x0003
      - ``BEAM_ENABLE``
      - RW
-     - [7:0] enable of each beam. [15:8] active beams of the current frame (read only)
+     - [7:0] enable of each beam. [15:8] active beams of the current frame, kept while stopped and cleared when clearing begins (read only)
    * - 0x0004
      - ``ERR``
      - R, W1C
@@ -206,15 +206,15 @@ The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg
    * - 0x0008
      - ``FRAMES``
      - R, W clears
-     - [15:0] frame-start events since start, wrapping
+     - [15:0] frame-start events since the engine last started (cleared when clearing begins), wrapping
    * - 0x0009
      - ``MBIST_FAIL``
      - R
-     - [14:0] sticky fail bit of each macro, in the order below
+     - [14:0] sticky fail bit of each macro, in the order below. The bits are cleared by ``rst_n`` and when a march starts
    * - 0x000A
      - ``MBIST_INJECT``
      - RW
-     - [3:0] macro index, [4] enable
+     - [3:0] macro index (15 selects no macro), [4] enable
 
 .. list-table:: Memory windows
    :header-rows: 1
@@ -287,13 +287,13 @@ Where requests meet
    * - transfer completed by the core just before ``rst_n`` is asserted
      - may still be acknowledged during the first two ``reg_clk`` cycles of the reset, because the acknowledge is in the synchronizer. A write acknowledged so is lost to the reset like any earlier write
    * - register access while ``reg_rst_n`` is asserted
-     - ignored, ``reg_ack`` low
+     - ignored, ``reg_ack`` low. A request still high when the reset ends is taken as a new transfer, performed once and acknowledged, so a master that holds its request until it sees ``reg_ack`` is not left waiting
    * - transfer cut by ``reg_rst_n`` after its request reached the core
      - completed by the core and not acknowledged
    * - ``mbist_mode`` raised during a register transfer
      - the transfer completes first
    * - ``mbist_mode`` raised or dropped while the BIST sequence runs
-     - the sequence runs to its next step and follows the new level from there
+     - the sequence runs to its next step and follows the new level from there. A march once started runs to its end (2,560 cycles), and memory accesses are refused until then. If the mode has fallen by that time, ``mbist_done`` stays low
    * - sample offered while ``rst_n`` is asserted or the engine is not running
      - not taken, ``sb_ready`` low
 

@@ -31,7 +31,7 @@ Samples, gains, coefficients and taps are 16-bit two's complement. Every product
      - ``acc = sum over p = 0..7 of T[p][j] * v(m-p)[r(p, j)]``, ``y[j] = sat16(rnd(acc, 14))``
      - taps in Q2.14 with signs folded in
 
-The shift of 17 makes the DCT-IV orthonormal (the factor sqrt(2/32) is exactly 1/4). The synthesis filter of subband k is ``f_k[l] = sqrt(2/32) * h[l] * cos(pi/32 * (k + 0.5) * (l + 16.5))`` for l = 0..255. Its cosine has period 64 in l with a sign flip every 64 samples and odd symmetry about l = 47.5, so every product it needs comes from one of the 32 DCT-IV outputs of a block. For output sample j (0..31) of block m and block age p (0..7, the block m-p of the same beam):
+The shift of 17 makes the DCT-IV orthonormal (the factor sqrt(2/32) is exactly 1/4). A coefficient of -32768 is not allowed, because a row of -32768 against 32 samples of -32768 sums to 2^35, which the 36-bit accumulator cannot hold. The formula above never gives it. The synthesis filter of subband k is ``f_k[l] = sqrt(2/32) * h[l] * cos(pi/32 * (k + 0.5) * (l + 16.5))`` for l = 0..255. Its cosine has period 64 in l with a sign flip every 64 samples and odd symmetry about l = 47.5, so every product it needs comes from one of the 32 DCT-IV outputs of a block. For output sample j (0..31) of block m and block age p (0..7, the block m-p of the same beam):
 
 * q = p and o = j + 16 when j < 16, otherwise q = p + 1 and o = j - 16
 * row ``r(p, j) = o`` when q is even, ``31 - o`` when q is odd
@@ -170,7 +170,7 @@ A block takes 128 cycles in four passes of 32 cycles. In pass P lane L computes 
 
 A MAC lane is a 16x16 multiplier split into two pipeline stages, as the multiply alone takes about 6 ns at the slow corner. The first stage registers two partial-product rows (the products of the sample with the low and high byte of the coefficient). The second adds them into the 36-bit accumulator, which is a one-cycle loop. At the end of a pass each lane's accumulator is rounded to 16 bits and the eight results go to the history write-back queue.
 
-``DCT_LANES`` is a parameter of ``sfb``. The built design uses 8. With 4, a block takes eight passes (rows 16, 20, 24, 28, 0, 4, 8, 12 plus the lane) and 256 cycles, so the throughput halves. Only 8 is verified.
+``DCT_LANES`` is a parameter of ``sfb``. The built design uses 8. With 4, a block takes eight passes (rows 16, 20, 24, 28, 0, 4, 8, 12 plus the lane) and 256 cycles, so the throughput halves. Such a build reads modulation memory 0 alone, at word {pass, k} for the eight passes (words 0 to 255), with lane L at bits 16L+15 to 16L. Memory 1 is not read. Only 8 is verified.
 
 History and polyphase
 ---------------------
@@ -212,7 +212,7 @@ After ``rst_n`` the engine is stopped and ``sb_ready`` is low, because every mem
 
 ``CTRL.run`` set again while stopping takes effect once stopped is reached, which then starts clearing. Coefficient memory access, the immediate map swap and the start all depend on ``STATUS.stopped``, not on the run bit.
 
-The transitions take a fixed number of ``clk`` cycles, counting a signal in the cycle in which a flop samples it high. When started blocks drain, stopped is reached in the fourth cycle after the one in which ``out_valid`` of their last output sample is high. With the run bit set, clearing starts in the next cycle and lasts 258 cycles (the 256-row sweep and one cycle at each end), and ``sb_ready`` rises in the cycle after running begins. So when ``CTRL.run`` is set again while started blocks drain, ``sb_ready`` is high again exactly 264 cycles after the last output sample.
+The transitions take a fixed number of ``clk`` cycles, counting a signal in the cycle in which a flop samples it high. When started blocks drain with eight lanes, stopped is reached in the fourth cycle after the one in which ``out_valid`` of their last output sample is high. With four lanes the DCT-IV of the last block outlasts its outputs, and stopped is reached in the 44th cycle after the last output sample. With the run bit set, clearing starts in the next cycle and lasts 258 cycles (the 256-row sweep and one cycle at each end), and ``sb_ready`` rises in the cycle after running begins. So when ``CTRL.run`` is set again while started blocks drain, ``sb_ready`` is high again 264 cycles after the last output sample with eight lanes, and 304 cycles after it with four.
 
 Map swap
 ~~~~~~~~
@@ -245,7 +245,7 @@ Clocks, resets and modes
      - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_mode`` = 0
      - 7.272 ns and 40 ns
    * - shift
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` timed as an input (1 to shift, 0 for the capture cycle)
      - both 40 ns
    * - mbist
      - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_mode`` = 1
