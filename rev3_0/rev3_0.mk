@@ -29,6 +29,12 @@ $(R30_SRC)/patched.sha256: $(R30_SRC)/inputs.sha256
 rev3_0-bench: rev1_3-sources rev3_0-sources
 	signoff run $(R30_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/rev3_0_bench
 
+# The hand-made mutants of revisions 1.1, 1.3 and 2.0, each in a copy of the project with the patches of 2.1 and 3.0,
+# through the bench
+.PHONY: rev3_0-mutants
+rev3_0-mutants:
+	scripts/hand_mutants --revision 3.0 -j $(THREADS) --out $(BUILD)/hand_mutants_rev3_0 $(R20_HAND_MUTANTS)
+
 # Synthesis of the revision 3.0 sources with the settings of revision 2.1
 rev3_0-syn: $(R30_NETLIST)
 
@@ -111,8 +117,9 @@ STAGE ?= final
 rev3_0-image: $(R30_OUT)/$(STAGE).odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(R30_OUT)/$(STAGE).def --spares $(R30_OUT)/spares.csv --out $(R30_OUT)/$(STAGE)_units.png
 
-# Checks of the flow through global placement, for CI: the placed netlist against the RTL, and the early sign-off
-.PHONY: rev3_0-equivalence rev3_0-early rev3_0-lock rev3_0-ci
+# Checks of the flow through placement, for CI: the placed netlist against the RTL, the early sign-off, and the
+# placement and settings against the outline, pin and macro tables, channels, layers and scan chains
+.PHONY: rev3_0-equivalence rev3_0-early rev3_0-lock rev3_0-outline rev3_0-ci
 $(R30_OUT)/place.v: $(R30_OUT)/place.odb
 	$(call NETLIST_RUN,$<,$@,$(R30_OUT)/place_netlist.log) > /dev/null
 
@@ -125,7 +132,12 @@ rev3_0-lock: rev1_3-sources rev3_0-sources
 rev3_0-early: $(R30_OUT)/place.odb
 	signoff run $(R30_SIGNOFF_CONFIG) -j $(THREADS) --early $(R30_OUT)/place.def --out $(BUILD)/signoff/rev3_0_early
 
-rev3_0-ci: rev3_0-lock rev3_0-equivalence rev3_0-early
+rev3_0-outline: $(R30_OUT)/place.odb
+	python3 scripts/check_outline.py --def $(R30_OUT)/place.def --floorplan $(R30_OUT)/floorplan.def --pins rev3_0/pins.csv \
+	  --macros rev3_0/macros.csv --channels $(R30_OUT)/floorplan_channels.csv --chains $(R30_OUT)/scan_chains_place.txt \
+	  --exclude-prefix spare_ --exclude-count $$(grep -c ',sg13g2_sdfrbpq_1,' rev2_0/spares.csv)
+
+rev3_0-ci: rev3_0-bench rev3_0-equivalence rev3_0-early rev3_0-outline
 
 # Floorplan comparison: each candidate through placement and global route, then the table of
 # runs/21_revision_3_0_floorplans.rst

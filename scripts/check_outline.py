@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Holds a final DEF of revision 3.0 to its tall outline (doc/revision_3_0.rst): die and core on their grids, starting
-utilization, pins against the pin table, macros against the macro table, halos, channels, supply taps, layers and
-scan chains.
+"""Holds a placed or final DEF of revision 3.0 to its tall outline (doc/revision_3_0.rst): die and core on their
+grids, starting utilization, pins against the pin table, macros against the macro table, halos, channels, supply
+taps, layers and scan chains.
 
 Usage: check_outline.py --def FINAL.def [--floorplan FLOORPLAN.def] [--pins PINS.csv] [--macros MACROS.csv]
                         [--channels CHANNELS.csv] [--chains CHAINS.txt] [--exclude-prefix PREFIX --exclude-count N]
@@ -470,7 +470,7 @@ def check(args, results):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0],
                                      epilog="The floorplan, channel table and chain list default to the files beside the DEF.")
-    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
     parser.add_argument("--floorplan", help="floorplan DEF, for the starting utilization")
     parser.add_argument("--pins", default=os.path.join(ROOT, "rev3_0", "pins.csv"), help="pin table")
     parser.add_argument("--macros", default=os.path.join(ROOT, "rev3_0", "macros.csv"), help="macro table")

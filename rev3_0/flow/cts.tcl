@@ -133,10 +133,11 @@ proc crossing_gap {scene} {
 
 set crossing_tolerance 0.05
 set reg_clk_lead_buffers 0
-set reg_clk_loads [lmap iterm [[$block findNet reg_clk_root] getITerms] {
-  if {[$iterm isOutputSignal]} continue
+set reg_clk_loads [lmap iterm [[$reg_clk_port getNet] getITerms] {
   string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }]
+set reg_clk_box [[lindex [$reg_clk_port getBPins] 0] getBBox]
+set core_west [microns [[$block getCoreArea] xMin]]
 set gap [crossing_gap func_slow]
 set fast_gap [crossing_gap func_fast]
 puts [format "Clock tree: clk behind reg_clk at the register port by %.3f ns at the slow corner, %.3f ns at the fast corner" \
