@@ -195,7 +195,7 @@ Test
 
 Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 on ``clk`` (486 flops in chains 0 to 4, 485 in chains 5 and 6) and chain 7 on ``reg_clk`` (94 flops), 3,494 flops in all, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high (``scripts/scan_shift_sim`` in the whole run on commit 2f75505). Revision 1.1 appends its flops at the chains' ends: 487 flops in each of chains 0 to 6 and 96 in chain 7, 3,505 in all (the same check in the run on commit af0bca1). ``test_mode`` keeps every SRAM disabled. The chain order is ``scan_chains.txt`` of the layout folder.
 
-The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 15 macros at once. The sequence is: raise ``mbist_mode`` and hold it; the block stops the engine, waits for the register port to be idle and runs the march; ``mbist_done`` then rises and ``mbist_fail`` is valid, and ``MBIST_FAIL`` gives the failing macros; drop ``mbist_mode`` to leave, after which the engine stays stopped and must be loaded and started again. With the engine stopped, ``mbist_done`` rises 2,572 ``clk`` cycles after the rise of ``mbist_mode``, about 18.7 us at 7.272 ns.
+The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 15 macros at once. The sequence is: raise ``mbist_mode`` and hold it; the block stops the engine, lets a register transfer in flight finish and runs the march; ``mbist_done`` then rises and ``mbist_fail`` is valid, and ``MBIST_FAIL`` gives the failing macros; drop ``mbist_mode`` to leave, after which the engine stays stopped and must be loaded and started again. With the engine stopped, ``mbist_done`` rises 2,572 ``clk`` cycles after the rise of ``mbist_mode``, about 18.7 us at 7.272 ns.
 
 Changes in revision 1.1
 -----------------------

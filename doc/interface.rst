@@ -260,7 +260,7 @@ Where requests meet
      - returns the standby map word
    * - modulation or tap access while not stopped
      - refused, a read returns 0, ``ERR.coefficient_refused`` set
-   * - any memory access while the BIST is active
+   * - any memory access while the BIST is active, other than the transfer in flight when ``mbist_mode`` rose
      - refused, a read returns 0, ``ERR.bist_refused`` set
    * - ``CTRL.swap`` while stopped
      - the active map changes at once
@@ -291,7 +291,7 @@ Where requests meet
    * - transfer cut by ``reg_rst_n`` after its request reached the core
      - completed by the core and not acknowledged
    * - ``mbist_mode`` raised during a register transfer
-     - the transfer completes first
+     - the transfer completes first, when ``reg_clk`` sampled its request more than three ``clk`` periods before the rise. One sampled later may be refused like an access made during the BIST
    * - ``mbist_mode`` raised or dropped while the BIST sequence runs
      - the sequence runs to its next step and follows the new level from there. A march once started runs to its end (2,560 cycles), and memory accesses are refused until then. If the mode has fallen by that time, ``mbist_done`` stays low
    * - sample offered while ``rst_n`` is asserted or the engine is not running

@@ -274,7 +274,7 @@ The holding registers of the crossing (address, write data, write flag, read dat
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
-The crossing is a four-phase request and acknowledge through two-flop synchronizers. The ``reg_clk`` side loads the holding registers only while no transfer is in progress and raises its request. The core copies address, data and write flag when its synchronized request rises, performs the access, loads the read-data holding register and raises its acknowledge. A memory read takes the wrapper's registered word two cycles after the access. The word of the merge maps and modulation memories, which sit in the upper band, is chosen and registered in the core one cycle before the holding register is loaded, so that one 32-bit word crosses the macro spine to the port instead of the six it is chosen from. The ``reg_clk`` side then raises ``reg_ack``. After the master drops ``reg_req`` the request and acknowledge fall in turn. The core edge detector starts high after ``rst_n``, so a request still high from before a core reset is never taken as new. The ``reg_clk`` side sees the core's reset as a synchronized level, drops a request that the reset cut and raises it again when the core is out of reset.
+The crossing is a four-phase request and acknowledge through two-flop synchronizers. The ``reg_clk`` side loads the holding registers only while no transfer is in progress and raises its request. The core copies address, data and write flag when its synchronized request rises, performs the access, loads the read-data holding register and raises its acknowledge. A memory read takes the wrapper's registered word two cycles after the access. The word of the merge maps and modulation memories, which sit in the upper band, is chosen and registered in the core one cycle before the holding register is loaded, so that one 32-bit word crosses the macro spine to the port instead of the six it is chosen from. The ``reg_clk`` side then raises ``reg_ack``. After the master drops ``reg_req`` the request and acknowledge fall in turn. The core edge detector starts high after ``rst_n``, so a request still high from before a core reset is never taken as new. The ``reg_clk`` side sees the core's reset as a synchronized level, drops a request that the reset cut and raises it again when the core is out of reset. A request that the ``reg_clk`` side has sampled but not yet raised, because the previous transfer is still ending or the core is in reset, shows as a waiting level, which stays high for one ``reg_clk`` cycle after the request rises. The core takes it through a synchronizer of its own, so that it can tell at any cycle whether a transfer is on its way.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +286,7 @@ Memory BIST
 
 The BIST controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 15 macros at once through their BIST ports at core speed. Each wrapper's collar compares the registered read data with the expected word and keeps a sticky fail bit.
 
-The SRAM datasheet allows no access in the cycle before or after ``A_BIST_EN`` changes, so the mode is entered and left in sequence. When the synchronized ``mbist_mode`` rises, the controller clears ``CTRL.run`` and waits for stopped (``sb_ready`` is already low), waits for the register port to be idle, forces every ``A_MEN`` low, sets ``A_BIST_EN`` one cycle later and starts the march one cycle after that. When the march ends ``mbist_done`` is set and ``mbist_fail`` gives the OR of the fail bits. When ``mbist_mode`` falls, ``A_BIST_EN`` is cleared with the BIST enables already low, and the functional enables are released one cycle later. The engine stays stopped. ``A_BIST_CLK`` is on the same net as ``A_CLK``. Each wrapper carries an assertion of the datasheet rule.
+The SRAM datasheet allows no access in the cycle before or after ``A_BIST_EN`` changes, so the mode is entered and left in sequence. When the synchronized ``mbist_mode`` rises, the controller clears ``CTRL.run`` and waits for stopped (``sb_ready`` is already low), waits for the register transfer in flight to finish, forces every ``A_MEN`` low, sets ``A_BIST_EN`` one cycle later and starts the march one cycle after that. The transfer in flight is the one that the core is performing at the rise, or the one that is waiting for its decode then (its synchronized request or waiting level is high). It is performed as in functional mode, and only memory accesses decoded after it are refused. A request sampled by ``reg_clk`` more than three ``clk`` periods before the rise is always in flight by then. When the march ends ``mbist_done`` is set and ``mbist_fail`` gives the OR of the fail bits. When ``mbist_mode`` falls, ``A_BIST_EN`` is cleared with the BIST enables already low, and the functional enables are released one cycle later. The engine stays stopped. ``A_BIST_CLK`` is on the same net as ``A_CLK``. Each wrapper carries an assertion of the datasheet rule.
 
 ``MBIST_INJECT`` makes the collar of one chosen macro expect the wrong value of bit 0, so that the fail path of each collar can be shown without a faulty memory.
 

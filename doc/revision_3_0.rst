@@ -2,8 +2,12 @@ Revision 3.0 plan
 =================
 
 Revision 3.0 is revision 2.1 laid out afresh for a column between the beam switch (north) and the converter
-interface (south): the same RTL, synthesized netlist, ports, registers, ID (0x5FB0_0003), clock (``clk`` 6.666 ns),
-modes and constraints, in a die 1.6 times as high as it is wide. The ``sb_*`` pins move to the north edge, the
+interface (south): the same ports, registers, ID (0x5FB0_0003), clock (``clk`` 6.666 ns) and modes, in a die 1.6
+times as high as it is wide. Its RTL and constraints are those of revision 2.1 with two repairs
+(``rev3_0/bist_entry.patch``, ``rev3_0/constraints.patch``). The memory BIST lets the register transfer in flight at
+its entry finish, as ``doc/interface.rst`` asks, and the crossings of the register port keep their hold checks in
+shift, where a capture cycle may pulse ``clk`` and ``reg_clk`` together. The netlist is synthesized from these
+sources with the settings of revision 2.1. The ``sb_*`` pins move to the north edge, the
 ``out_*`` pins to the south edge, the register port, clocks, resets and test pins to the west edge with ``clk`` near
 its middle, and no pin stands on the east edge. This plan derives the floorplan from the revision 2.1 netlist and
 spares (``make rev3_0-plan``, ``rev3_0/plan_crossings.py``) and from a comparison of two candidates at placement and
@@ -287,6 +291,15 @@ the south-east corner) are about 1.05 mm and 1.05 mm from the entry; both sets m
 mean clock arrival at both corners. Hold on the ``sb_*`` inputs (minimum input delay 0) is repaired at the link
 registers, with at most 40 hold cells by the steps that insert them.
 
+The SRAM lead puts the ``clk`` registers about 1.4 ns (slow) and 0.66 ns (fast) behind those of ``reg_clk``. In
+shift both clocks come from one tester waveform, and the register port's crossing paths (holding registers, request
+and level synchronizers, read data) are timed for hold there, so a gap of that size would need hold buffers on
+each of the 52 bits from ``reg_clk`` to ``clk``. The ``reg_clk`` tree therefore starts later by a chain of ``sg13g2_buf_4``
+after its pin, a buffer at a time, until the mean arrival at the ``u_regport_reg`` registers is within 0.05 ns of
+that at the ``u_regport_core`` registers at the fast corner, where hold binds. Each buffer takes about 0.05 ns off
+the fast gap and 0.12 ns off the slow one, so the slow gap ends a little below zero. ``reg_clk``'s port budgets
+follow its tree, so the later arrival costs the register port nothing.
+
 Spares
 ------
 
@@ -306,7 +319,7 @@ without it. Output ports get ``sg13g2_buf_4``, the driver of the chip's specifie
 and the register-port output registers stand in the rows of their pins at the west edge, as the link registers do at
 theirs. With the smallest buffer 70 to 80 um from its register, the block's clock-to-output on the register port
 differed from its timing model by 2.2% (0.020 ns). The ``reg_clk`` tree starts in one buffer at its pin, as ``clk``
-does. The routing stage is revision 2.1's, which stops when the first global route has no overflow and so writes no
+does: the clock-tree stage adds one where the tree builder leaves the port driving several loads. The routing stage is revision 2.1's, which stops when the first global route has no overflow and so writes no
 congestion report; revision 3.0's own copy takes that case.
 
 Comparison at placement and global route
