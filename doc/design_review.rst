@@ -416,3 +416,44 @@ brief before the plan was written. The plan is ``doc/revision_3_0.rst``, the flo
      - the placement pictures of the comparison and of revision 3.0 (``runs/sfb_3_0_layout.png``), and the worst paths
        of the final layout at the slow corner: scheduler +0.807 ns, BIST compare +0.978 ns, register port over +1 ns
        (``make rev3_0-census``)
+
+Three findings against revision 3.0 go into its layout, which was signed off again. The repair and its runs are in
+``runs/23_revision_3_0_bist_entry.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A memory read whose request the ``reg_clk`` side has sampled, but holds while the previous transfer ends, is
+       refused when ``mbist_mode`` rises 25 to 78 ns later (``reg_rdata`` 0, ``ERR.bist_refused`` set), although a
+       transfer in flight at the rise must complete. ``bist_blocked`` followed ``mbist_active`` from the STOP state,
+       and ``port_idle`` saw only the core's own state.
+     - serious
+     - The ``reg_clk`` side shows a sampled request not yet passed on as a waiting level, held one edge past the
+       request's rise. At the entry the core admits the transfer due for its decode, refuses only later memory
+       accesses, and keeps ``port_idle`` low until that transfer is decoded (``rev3_0/bist_entry.patch``).
+     - the locked bench's ``+bist_entry_reads`` sweep in the registers entries of ``design.json`` and of the
+       ``[[extra_bench]]`` (seeds 1, 11 and 12), which the revision 2.1 RTL fails and the repair passes, and the mbist
+       runs, which still refuse accesses made after ``STATUS.mbist_active`` reads 1
+   * - K2
+     - The crossing paths of the register port were false for hold in every mode, shift included, where a capture
+       cycle may pulse ``clk`` and ``reg_clk`` together with the ``clk`` tree about 1 ns later.
+     - serious
+     - The three hold false paths move to ``crossings_hold.sdc``, which func and mbist read and shift does not. The
+       clock-tree stage starts the ``reg_clk`` tree later by a chain of buffers until its port registers are within
+       0.05 ns of the core side's at the fast corner, and hold repair takes the rest.
+     - sign-off's hold in shift at every corner, and the hold trace of the own checks, which traces each of the ten
+       crossing hold cells to its path
+   * - K3
+     - CI held only release 1.0's placement to the floorplan and scan targets. A moved pin, clock entry or macro row
+       of revision 3.0 passed every CI step.
+     - minor
+     - ``make rev3_0-outline`` runs ``scripts/check_outline.py`` on the placement that CI builds, and ``rev3_0-ci``
+       runs it with the revision 3.0 bench, equivalence and early sign-off.
+     - a copy of the settings with ``clk_y`` moved, on which the target failed (``runs/23_revision_3_0_bist_entry.rst``)

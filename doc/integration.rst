@@ -668,9 +668,16 @@ Revision 3.0
 ------------
 
 Revision 3.0 is revision 2.1 laid out afresh for a column between the beam switch (north) and the converter
-interface (south) (``doc/revision_3_0.rst``, ``runs/22_revision_3_0.rst``). The RTL, synthesized netlist, ports,
-registers, ID (0x5FB0_0003), clocks, modes, constraints, throughput and latency are those of revision 2.1; only the
-outline, the pins, the taps and every mask are new.
+interface (south) (``doc/revision_3_0.rst``, ``runs/22_revision_3_0.rst``, ``runs/23_revision_3_0_bist_entry.rst``).
+Ports, registers, ID (0x5FB0_0003), clocks, modes, port budgets, throughput and latency are those of revision 2.1.
+The outline, the pins, the taps and every mask are new, and the RTL and constraints differ from revision 2.1's in two
+places, which the chip may notice:
+
+- A register transfer whose request ``reg_clk`` sampled more than three ``clk`` periods before ``mbist_mode`` rises
+  completes as in functional mode. Revision 2.1 refused such a memory access with ``ERR.bist_refused``.
+- The crossing paths of the register port are timed for hold in shift, so a capture cycle may pulse ``clk`` and
+  ``reg_clk`` together. The ``reg_clk`` tree reaches its registers 1.970 ns (slow) and 0.836 ns (fast) after the
+  pin, about as late as ``clk`` (1.867 and 0.846 ns). The ``reg_clk`` port budgets follow its tree.
 
 For the chip
 ~~~~~~~~~~~~
@@ -716,46 +723,46 @@ revision 2.1 into ``build/handoff_2_1/``.
      - north and south edges (the short ones), 190 um apart
    * - power at the peak workload
      - 26.76 mW
-     - 27.04 mW
+     - 27.58 mW
    * - cell area (standard and spare cells)
      - 461,583 um2
-     - 469,806 um2
+     - 480,676 um2
    * - placed cells
      - 29,104
-     - 29,389
+     - 29,672
    * - setup slack, slow corner
      - +0.450 ns
-     - +0.447 ns
+     - +0.199 ns
    * - hold slack
      - +0.027 ns
-     - +0.039 ns
+     - +0.044 ns
    * - hold cells
      - 33, all on the ``sb_*`` link registers
-     - 18, all on the ``sb_*`` link registers
+     - 27: 14 on the ``sb_*`` link registers, 10 on the register port's crossings in shift, 3 on scan data inputs
    * - static drop at 1.25 times the peak power, VDD and VSS
      - 0.23% and 0.30%
-     - 0.19% and 0.18%
+     - 0.17% and 0.19%
    * - largest tap current at 1.25 times the peak power
      - 7.32 mA
-     - 6.89 mA
+     - 7.00 mA
    * - worst grid segment against the DC limit
      - 19.7%
      - 22.4%
    * - SRAM clock lead, slow and fast
      - 1.325 and 0.544 ns
-     - 1.173 and 0.475 ns
+     - 1.272 and 0.501 ns
    * - port registers against the mean clock arrival, slow
      - 0.025 ns
-     - 0.043 ns
+     - 0.032 ns
    * - ``clk`` insertion, slow corner
      - 2.253 ns
-     - 1.873 ns
+     - 1.867 ns
    * - decap
      - 2.202 nF
-     - 2.192 nF
+     - 2.161 nF
    * - spare clusters, farthest cell
      - 149.0 um, 2.86% of the cells
-     - 145.9 um, 2.83% of the cells
+     - 147.1 um, 2.80% of the cells
    * - wire length
      - 1,785,419 um
-     - 1,895,823 um
+     - 2,040,360 um

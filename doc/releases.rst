@@ -3,8 +3,44 @@ Release history
 
 One section a release, the newest first: what each revision changed, the commit and the runs it was signed off from, the verdicts and the hashes. The two sections after the releases, metal density and the full list of what is closed and open, are the wording that ``README.rst`` gave at release 1.2; the README now names each open item briefly and points here. Paths are from the repository's top folder.
 
-Release 3.0
------------
+Revision 3.0, BIST entry and crossing hold
+-------------------------------------------
+
+The second layout of revision 3.0 carries two repairs on the revision 2.1 sources and is synthesized from them with
+the settings of revision 2.1 (``runs/23_revision_3_0_bist_entry.rst``). The memory BIST lets the register transfer
+in flight at its entry finish and refuses only the memory accesses decoded after it (``rev3_0/bist_entry.patch``).
+The register port's crossings keep their hold checks in shift, where a capture cycle may pulse ``clk`` and
+``reg_clk`` together (``rev3_0/constraints.patch``), and the clock-tree stage delays the ``reg_clk`` tree by a chain
+of buffers until its port registers stand within 0.05 ns of the core side's at the fast corner. CI holds the
+placement to the outline (``make rev3_0-outline``), and the placement stage records the cells of its repair. The
+outline, pins, taps, floorplan and flow are otherwise those of the first layout, below, which commit 8743b13
+rebuilds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision 3.0
+     - figure
+   * - timing
+     - setup +0.199 ns at 6.666 ns (goal +0.14 ns), hold +0.044 ns in every mode, 27 hold cells by step
+   * - power
+     - 27.58 mW at 150 MHz (goal 31.3 mW): sequential 9.43, clock 6.22, combinational 3.65, macros 8.28 mW
+   * - cell area
+     - 480,676 um2 (goal 488,841 um2), starting utilization 52.74%
+   * - die area
+     - 2,073,598 um2 (goal 2,075,000 um2)
+   * - coverage and mutants
+     - lines 98.80%, branches 97.79%; 28 of 30 and 19 of 20 mutants caught
+   * - hand-off
+     - ``make handoff`` (``doc/integration.rst``, Revision 3.0)
+
+The recorded sign-off run on the working build of commit 42deed6 gave ``SIGNOFF PASS sfb_3_0: 30 passed`` and wrote
+the ``sfb_3_0`` rows of ``runs/signoff.csv``. The own checks passed 11 of 11. One of the two surviving mutants of the
+whole draw lies in the new admission logic (survivor 21: ``port_state[0]`` stuck at 0 where ``transfer_due`` compares
+the port state with idle); the locked bench cannot reach the single cycle in which it differs.
+
+Release 3.0, first layout
+-------------------------
 
 Revision 3.0 is revision 2.1 laid out afresh in a tall outline, 1140.48 x 1818.18 um with the long side
 north-south, for a column between the beam switch and the converter interface (``doc/revision_3_0.rst``). The RTL,
@@ -210,7 +246,7 @@ Closed for revision 2.1: setup, hold, power and cell area at 150 MHz, ``SIGNOFF 
 * The ECO stage's antenna margin for nets into the SRAMs (60% of the limit by the router's count) rests on one net where sign-off read 275 and the router 144.
 * 33 hold cells stand against the bound of 40, all on the ``sb_*`` link inputs, whose hold margin is thin in every revision (+0.022 ns in revision 2.0, which needed no cell there).
 * Synthesis's estimate reads the ``sb_ready`` output 0.23 ns short at 6.666 ns, because its skew figure also shortens port budgets that sign-off counts from the mean clock arrival; the layout keeps more than +0.7 ns there.
-* The DCT lanes' start-flag copies are listed under ``[[retimed]]``: the rtl check cannot pair them, and they rest on eqcheck's proof from reset and the check's random runs.
+* The DCT lanes' start-flag copies are listed under ``[[retimed]]``: the rtl check cannot pair them, and they rest on the equivalence check's proof from reset and the check's random runs.
 * The savings of the 2.0 power and area patches were measured in total, not group by group; the gain of each 2.1 change is an estimate, and only the result was measured.
 * The power patch's history write-back queue: after a reset in a loading cycle only the idle write data differs from revision 1.3 (``rev2_0/power_changes.rst``); the bench passes.
 * Carried from revision 1.3: the one-cycle gap of the interrupt level, which the bench does not check; the earliest-rise check of the new term from the interface's description; no four-state run of the revision 1.3 runs; three equivalent mutants; the kit's density rules not run, since fill is the chip's; timing inside the SRAMs from the kit's views.

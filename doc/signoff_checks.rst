@@ -737,8 +737,8 @@ Revision 3.0
 ------------
 
 Revision 3.0 is the netlist of revision 2.1 in a tall die of 1140.48 x 1818.18 um (``doc/revision_3_0.rst``).
-``scripts/signoff_checks --rev3_0`` runs the common checks on ``build/rev3_0/layout`` with the sources of revision 2.1
-(``build/rev2_1/src``) and the sign-off run in ``build/signoff/sfb_3_0``. The variables ``REV3_0_LAYOUT``,
+``scripts/signoff_checks --rev3_0`` runs the common checks on ``build/rev3_0/layout`` with the sources of revision 3.0
+(``build/rev3_0/src``) and the sign-off run in ``build/signoff/sfb_3_0``. The variables ``REV3_0_LAYOUT``,
 ``REV3_0_SIGNOFF`` and ``REV3_0_CHECKS`` point it at other folders. ``check_floorplan.py``, its grid stage and
 ``check_taps.py`` are not run, because they hold the wide outline of the release and the taps of revision 2.0.
 ``check_outline.py`` holds the layout to its own outline in their place. These checks differ from revision 2.1's:
@@ -770,7 +770,10 @@ Outline check
 
 ``check_outline.py --def FINAL.def`` reads the DEFs with ``check_floorplan.py``'s reader and the kit's LEFs, and runs
 that script's layer and scan chain checks. The floorplan, channel table and chain list default to the files beside the
-DEF, the pin and macro tables to those of ``rev3_0/``. It fails on any of these:
+DEF, the pin and macro tables to those of ``rev3_0/``. CI runs it on the placed DEF as well (``make rev3_0-outline``),
+with the chain list of the placement (``scan_chains_place.txt``), so that a change to the settings that moves a pin, a
+macro or a channel fails there before any routing. With ``clk_y`` moved 39.9 um north in a copy of the settings, that
+target failed on 109 pin places. It fails on any of these:
 
 .. list-table::
    :header-rows: 1
@@ -868,7 +871,7 @@ layout's floorplan, tables and chain list:
    * - the final DEF with ``channels_widened.csv``, the west channel of R6 15 um wider, into ``u_tap_ram``
      - ``channels: R6 x 19.20 to 125.00 is not free over its planned 105.80 um``
    * - the final DEF with ``floorplan_extra_macro.def``, the floorplan with a 16th SRAM
-     - ``utilization outside 52% to 54%: 57.36% of the core``
+     - ``utilization outside 52% to 54%: 57.45% of the core`` (the figure follows the layout, and the check matches 57. alone)
    * - the final DEF with ``--exclude-count 103``
      - ``scan chains: 104 scan flops named spare_* are off the chains, expected 103``
 

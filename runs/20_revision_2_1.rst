@@ -87,7 +87,7 @@ The second run passed every goal and every check but two:
 The 288 registers are the accumulators of the eight DCT lanes. Each lane has its own copy of the start flag, and the
 copies are equal from reset on, so synthesis keeps all eight but lets a lane's restart select read another lane's
 copy (the copies drive 3 to 9 loads each in the netlist). A comparison from free start states cannot pair them.
-``make rev2_1-equivalence`` (eqcheck, placed netlist against the RTL from reset, registers free) gave
+``make rev2_1-equivalence`` (the equivalence check, placed netlist against the RTL from reset, registers free) gave
 ``Verdict: EQUIVALENT (exit 0)``. The copies are now listed under ``[[retimed]]`` in ``signoff/sfb_2_1.toml``, and
 ``signoff run --only rtl`` passed 7 of 7, with 317 of 11,967 compare points resting on 20,000 random cycles (the
 multipliers' product registers, as in revision 2.0).
@@ -173,5 +173,5 @@ Not run or open
 ---------------
 
 * The antenna margin of 60% rests on one net's two counts. Sign-off judges every net, and passed.
-* The start-flag copies rest on eqcheck and on the rtl check's random runs, not on its register pairing.
+* The start-flag copies rest on the equivalence check and on the rtl check's random runs, not on its register pairing.
 * The SRAM lead at the slow corner is 1.325 ns against the 0.8 ns of the slow target; the fast target governs.

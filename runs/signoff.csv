@@ -147,16 +147,16 @@ sfb_3_0,bench_sb_ready_low_per_frame_permuted,282.2
 sfb_3_0,bench_sb_ready_low_per_frame_sequential,256
 sfb_3_0,bench_sb_stalls_per_frame_permuted,26.2
 sfb_3_0,bench_sb_stalls_per_frame_sequential,0
-sfb_3_0,cell_area_um2,469806
+sfb_3_0,cell_area_um2,480676
 sfb_3_0,core_area_um2,1.97878e+06
 sfb_3_0,die_area_um2,2.0736e+06
-sfb_3_0,excepted_endpoints,2085
+sfb_3_0,excepted_endpoints,2010
 sfb_3_0,exceptions,16
-sfb_3_0,hold_slack_ns,0.038664
+sfb_3_0,hold_slack_ns,0.043521
 sfb_3_0,max_delays_ns,9.6
 sfb_3_0,period_ns,6.666
-sfb_3_0,power_mw,27.0362
-sfb_3_0,setup_slack_ns,0.446756
-sfb_3_0,synth_cells,24317
-sfb_3_0,timed_endpoints,28779
-sfb_3_0,wire_length_um,1.89582e+06
+sfb_3_0,power_mw,27.5798
+sfb_3_0,setup_slack_ns,0.199026
+sfb_3_0,synth_cells,24511
+sfb_3_0,timed_endpoints,28819
+sfb_3_0,wire_length_um,2.04036e+06

@@ -87,10 +87,10 @@ reason = "read data holding register with no reset, copied by the reg_clk side w
 
 # Each DCT lane has its own copy of the start flag, and the copies are equal from reset on. Synthesis keeps every copy
 # but lets a lane's restart select read another lane's copy, which a register-by-register comparison from free start
-# states cannot pair. eqcheck proves the netlist equal to the RTL from reset (make rev3_0-equivalence).
+# states cannot pair. The equivalence check proves the netlist equal to the RTL from reset (make rev3_0-equivalence).
 [[retimed]]
 registers = ["u_engine.u_dct.lane_first_sum_q*"]
-reason = "synthesis shares the loads of the eight equal start-flag copies among the DCT lanes; proved equal to the RTL from reset by eqcheck"
+reason = "synthesis shares the loads of the eight equal start-flag copies among the DCT lanes; proved equal to the RTL from reset by the equivalence check"
 
 # The bench again with the latency model of sfb_sync2 (tb/README.rst after the patch of revision 1.3), run by the coverage
 # check, as for revisions 1.3, 2.0 and 2.1: the revision 3.0 bench is the revision 1.3 bench as revision 1.3 builds it. The
