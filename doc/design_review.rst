@@ -439,8 +439,9 @@ Three findings against revision 3.0 go into its layout, which was signed off aga
        request's rise. At the entry the core admits the transfer due for its decode, refuses only later memory
        accesses, and keeps ``port_idle`` low until that transfer is decoded (``rev3_0/bist_entry.patch``).
      - the locked bench's ``+bist_entry_reads`` sweep in the registers entries of ``design.json`` and of the
-       ``[[extra_bench]]`` (seeds 1, 11 and 12), which the revision 2.1 RTL fails and the repair passes, and the mbist
-       runs, which still refuse accesses made after ``STATUS.mbist_active`` reads 1
+       ``[[extra_bench]]`` (seeds 1, 11 and 12), which the revision 2.1 RTL fails and the repair passes, the mbist
+       runs, which still refuse accesses made after ``STATUS.mbist_active`` reads 1, and the unit bench of the entry
+       (``make rev3_0-unit``), which sweeps the entry over whole transfers cycle by cycle
    * - K2
      - The crossing paths of the register port were false for hold in every mode, shift included, where a capture
        cycle may pulse ``clk`` and ``reg_clk`` together with the ``clk`` tree about 1 ns later.

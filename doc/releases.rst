@@ -37,7 +37,9 @@ rebuilds.
 The recorded sign-off run on the working build of commit 42deed6 gave ``SIGNOFF PASS sfb_3_0: 30 passed`` and wrote
 the ``sfb_3_0`` rows of ``runs/signoff.csv``. The own checks passed 11 of 11. One of the two surviving mutants of the
 whole draw lies in the new admission logic (survivor 21: ``port_state[0]`` stuck at 0 where ``transfer_due`` compares
-the port state with idle); the locked bench cannot reach the single cycle in which it differs.
+the port state with idle); the locked bench cannot reach the single cycle in which it differs. The unit bench of the
+entry (``make rev3_0-unit``, ``tests/cases/bist_entry``), which CI runs, sweeps the entry over whole transfers cycle by
+cycle and fails on that mutant and on two more faults of the admission.
 
 Release 3.0, first layout
 -------------------------

@@ -878,4 +878,30 @@ layout's floorplan, tables and chain list:
 The views of revision 3.0 come after its layout, so the bad input of ``--pin-table`` is the table that
 ``layout_tables.py`` writes from the floorplan DEF of revision 2.1, with the row of ``clk`` 1 um east (``make_defs.py
 --pin-table``), against the views of revision 2.1. It fails with ``pin table: clk Metal2 (97.340 0.000 97.540 0.720)
-differs from the table's Metal2 (98.340 0.000 98.540 0.720)``. With these 15 inputs ``make check-bad`` runs 61 in all.
+differs from the table's Metal2 (98.340 0.000 98.540 0.720)``.
+
+BIST entry unit bench
+~~~~~~~~~~~~~~~~~~~~~
+
+``make rev3_0-unit`` runs ``tests/cases/bist_entry/sfb_bist_entry_tb.sv`` in the four-state simulator on the core side
+of the register port of revision 3.0 (``sfb_regport_core`` with its synchronizers and clock gate). It drives the
+``reg_clk`` side's levels cycle by cycle and moves the BIST entry over whole transfers, 53 runs in 8 cases, and checks
+on every cycle that ``port_idle`` is high exactly when the port is idle or acknowledging with no admitted transfer
+pending, that an admitted tap read is performed and returns its word, and that every later read is refused. It ends
+with ``BIST ENTRY PASS: 8 cases, 53 runs`` and CI runs it. It catches the one mutant of sign-off's draw that the locked
+bench leaves, which counts the decode cycle as idle. ``scripts/signoff_checks --bad`` runs it on copies of the RTL
+with one fault each from ``tests/cases/bad/bist_entry/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - seen failing with
+   * - ``decode_admitted.patch``, the decode cycle counted as idle for the admission
+     - ``BIST ENTRY FAIL [entry swept over a read, offset 6, ...] port_idle 0, expected 1``
+   * - ``waiting_ignored.patch``, the waiting level left out of the admission
+     - ``BIST ENTRY FAIL [entry with waiting high, ...] port_idle 1, expected 0``
+   * - ``admit_never_cleared.patch``, the admission kept past its decode
+     - ``BIST ENTRY FAIL [entry with waiting high, ...] port_idle 0, expected 1``
+
+With the 15 inputs of the outline and these 3, ``make check-bad`` runs 64 in all.

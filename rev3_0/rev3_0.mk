@@ -29,6 +29,14 @@ $(R30_SRC)/patched.sha256: $(R30_SRC)/inputs.sha256
 rev3_0-bench: rev1_3-sources rev3_0-sources
 	signoff run $(R30_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/rev3_0_bench
 
+# Unit bench of the BIST entry on the core side of the register port, in the four-state simulator
+.PHONY: rev3_0-unit
+rev3_0-unit: rev3_0-sources
+	mkdir -p $(R30_BUILD)/unit
+	SIM_THREADS=2 tools/sim_four_state.sh $(R30_BUILD)/unit/bist_entry.log sfb_bist_entry_tb -f tests/cases/bist_entry/files.f \
+	  || { tail -20 $(R30_BUILD)/unit/bist_entry.log; exit 1; }
+	grep -E "^BIST ENTRY PASS" $(R30_BUILD)/unit/bist_entry.log
+
 # The hand-made mutants of revisions 1.1, 1.3 and 2.0, each in a copy of the project with the patches of 2.1 and 3.0,
 # through the bench
 .PHONY: rev3_0-mutants
@@ -137,7 +145,7 @@ rev3_0-outline: $(R30_OUT)/place.odb
 	  --macros rev3_0/macros.csv --channels $(R30_OUT)/floorplan_channels.csv --chains $(R30_OUT)/scan_chains_place.txt \
 	  --exclude-prefix spare_ --exclude-count $$(grep -c ',sg13g2_sdfrbpq_1,' rev2_0/spares.csv)
 
-rev3_0-ci: rev3_0-bench rev3_0-equivalence rev3_0-early rev3_0-outline
+rev3_0-ci: rev3_0-bench rev3_0-unit rev3_0-equivalence rev3_0-early rev3_0-outline
 
 # Floorplan comparison: each candidate through placement and global route, then the table of
 # runs/21_revision_3_0_floorplans.rst

@@ -145,7 +145,10 @@ group fell from +0.988 to +0.382 ns as the SRAM lead grew, and every other group
 Sign-off's own mutant check caught 28 of 30 (all) and 19 of 20 (control). Survivor 21 of the whole draw is new: it
 holds ``port_state[0]`` at 0 where ``transfer_due`` compares the port state with idle, so an entry in the very cycle
 of a decode also admits that transfer again and the BIST waits in PORT until the transfer has ended, not just reached
-its acknowledge. The locked bench cannot place the rise in that one cycle. The hand-made mutants of revisions 1.1,
+its acknowledge. The locked bench cannot place the rise in that one cycle, so a unit bench of the core side
+(``make rev3_0-unit``) sweeps the entry over whole transfers cycle by cycle: 53 runs in 8 cases pass on the RTL, and
+it fails on this mutant (``BIST ENTRY FAIL [entry swept over a read, offset 6, cycle 752, entry in cycle 747]
+port_idle 0, expected 1``) and on two more faults of the admission, in the four-state simulator and in Verilator. The hand-made mutants of revisions 1.1,
 1.3 and 2.0 each fail at least one run on the revision 3.0 sources (``make rev3_0-mutants``: 3 to 20 of 20 runs
 fail, the unchanged sources pass 20 of 20).
 
