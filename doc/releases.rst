@@ -41,6 +41,19 @@ the port state with idle); the locked bench cannot reach the single cycle in whi
 entry (``make rev3_0-unit``, ``tests/cases/bist_entry``), which CI runs, sweeps the entry over whole transfers cycle by
 cycle and fails on that mutant and on two more faults of the admission.
 
+Revision 3.0 with these repairs is commit e26b5bc. A fresh clone of it, with an empty home folder and an empty build
+folder, ran ``make signoff handoff THREADS=10`` in 179 min. It gave ``SIGNOFF PASS sfb: 30 passed``, ``SIGNOFF PASS
+sfb_1_1: 31 passed``, ``SIGNOFF PASS sfb_1_2: 31 passed``, ``SIGNOFF PASS sfb_1_3: 31 passed``, ``SIGNOFF PASS
+sfb_2_0: 31 passed``, ``SIGNOFF PASS sfb_2_1: 31 passed`` and ``SIGNOFF PASS sfb_3_0: 31 passed``, each with the
+record check, the own checks 7 of 7, 8 of 8, 10 of 10, 11 of 11, 13 of 13, 13 of 13 and 11 of 11, the release GDS
+check passed for releases 1.0 to 2.1, and the hand-off set of revision 3.0. The GDS of revision 3.0 has the sha256
+304e19742b9d, and it and the final DEF equal those of the recorded run's working build. ``signoff run
+signoff/sfb_3_0.toml --release`` on the same clone, at four threads beside the rebuild, gave ``SIGNOFF PASS sfb_3_0:
+31 passed`` in 39 min, with the record check and every goal. It left out the kit's extra DRC rules, as it does above
+10,000 cells; the ``make signoff`` run of the same build ran them and passed. ``make check-bad`` on that build failed all 61 bad inputs for their expected reasons, and all 64 once the clone was brought to 61ee5d3. CI in a fresh clone of 61ee5d3,
+which adds the unit bench of the BIST entry, passed 11 of 11 steps in 23 min 38 s with an empty home folder, beside
+the rebuild. The commits after e26b5bc add that unit bench with its bad inputs and CI step, and documents.
+
 Release 3.0, first layout
 -------------------------
 

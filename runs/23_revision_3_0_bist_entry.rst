@@ -152,6 +152,10 @@ port_idle 0, expected 1``) and on two more faults of the admission, in the four-
 1.3 and 2.0 each fail at least one run on the revision 3.0 sources (``make rev3_0-mutants``: 3 to 20 of 20 runs
 fail, the unchanged sources pass 20 of 20).
 
+A fresh clone of e26b5bc rebuilt all seven levels with ``make signoff handoff THREADS=10`` in 179 min, with
+``SIGNOFF PASS`` on each and every own check passed. Its revision 3.0 GDS (304e19742b9d) and final DEF equal the
+working build's, and ``--release`` on the clone gave ``SIGNOFF PASS sfb_3_0: 31 passed``.
+
 Not run or open: the bench sweep was run by hand only with the latency model (the seed 1 entry of ``design.json``
 runs without it in sign-off, where it passed). The reg_clk chain reached the tolerance with its twelfth and last
 allowed buffer, so a netlist whose gap is larger would stop 0.05 ns short and leave more to hold repair.
