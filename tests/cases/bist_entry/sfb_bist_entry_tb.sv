@@ -1,4 +1,5 @@
-// Unit bench of sfb_regport_core: the register transfer in flight when the memory BIST begins
+// Unit bench of sfb_regport_core: the register transfer in flight when the memory BIST begins,
+// a tap read or a CTRL write of the swap bit
 
 `timescale 1ns / 1ps
 
@@ -8,6 +9,7 @@ module sfb_bist_entry_tb;
   localparam int ACK_TIMEOUT = 64;
   localparam int DROP_SLACK  = 3;
   localparam int SELECT_TAP  = 2;
+  localparam logic [15:0] CTRL_ADDR = 16'h0001;
 
   // Ports
   logic clk = 1'b0;
@@ -170,6 +172,7 @@ module sfb_bist_entry_tb;
     int          ack_cycle;
     int          end_cycle;
     int          pulses;
+    int          swaps;
     logic [31:0] rdata;
   } transfer_t;
 
@@ -231,15 +234,31 @@ module sfb_bist_entry_tb;
       end
 
       // decode
-      if ($isunknown({core_busy, core_ack, coef_en})) begin
-        fail("core_busy, core_ack or coef_en unknown");
+      if ($isunknown({core_busy, core_ack, coef_en, swap_request, stopped})) begin
+        fail("core_busy, core_ack, coef_en, swap_request or stopped unknown");
+      end
+      // The engine stays stopped in every run: no run bit reaches it while the BIST holds run at 0.
+      if (stopped !== 1'b1) begin
+        fail("engine left stopped");
       end
       if (core_busy && !busy_last) begin
         if (request_rise_cycle != cycle - 1) begin
           fail($sformatf("transfer decoded in cycle %0d, but the synchronized request rose in cycle %0d",
                          cycle, request_rise_cycle));
         end
-        current = '{addr: hold_addr, decode_cycle: cycle, ack_cycle: -1, end_cycle: -1, pulses: 0, rdata: 'x};
+        current = '{addr: hold_addr, decode_cycle: cycle, ack_cycle: -1, end_cycle: -1, pulses: 0, swaps: 0,
+                    rdata: 'x};
+      end
+
+      // swap request, one per CTRL write of the swap bit that is performed
+      if (swap_request === 1'b1) begin
+        if (!core_busy || core_ack) begin
+          fail("swap_request outside a transfer");
+        end else if (current.addr !== CTRL_ADDR) begin
+          fail($sformatf("swap_request in the transfer of %h", current.addr));
+        end else begin
+          current.swaps++;
+        end
       end
 
       // memory access
@@ -326,12 +345,13 @@ module sfb_bist_entry_tb;
     end
   endtask
 
-  // Tap read as the reg_clk side makes it
-  task automatic tap_read(input logic [7:0] index, input int lead, input bit show_waiting = 1'b1);
+  // Transfer as the reg_clk side makes it
+  task automatic port_transfer(input logic [15:0] address, input bit write, input logic [31:0] wdata,
+                               input int lead, input bit show_waiting);
     int timeout;
-    hold_addr  = {8'h30, index};
-    hold_write = 1'b0;
-    hold_wdata = '0;
+    hold_addr  = address;
+    hold_write = write;
+    hold_wdata = wdata;
     waiting    = show_waiting;
     repeat (lead) @(negedge clk);
     request = 1'b1;
@@ -341,7 +361,7 @@ module sfb_bist_entry_tb;
     timeout = 0;
     while (core_ack !== 1'b1) begin
       if (++timeout > ACK_TIMEOUT) begin
-        fail($sformatf("no core_ack for the tap read of %h", hold_addr));
+        fail($sformatf("no core_ack for the transfer of %h", hold_addr));
         request = 1'b0;
         return;
       end
@@ -353,11 +373,23 @@ module sfb_bist_entry_tb;
     timeout = 0;
     while (core_ack !== 1'b0) begin
       if (++timeout > ACK_TIMEOUT) begin
-        fail($sformatf("core_ack stuck high after the tap read of %h", hold_addr));
+        fail($sformatf("core_ack stuck high after the transfer of %h", hold_addr));
         return;
       end
       @(negedge clk);
     end
+  endtask
+
+  task automatic tap_read(input logic [7:0] index, input int lead, input bit show_waiting = 1'b1);
+    port_transfer({8'h30, index}, 1'b0, '0, lead, show_waiting);
+  endtask
+
+  task automatic ctrl_write(input logic [31:0] wdata, input int lead, input bit show_waiting = 1'b1);
+    port_transfer(CTRL_ADDR, 1'b1, wdata, lead, show_waiting);
+  endtask
+
+  task automatic ctrl_read(input int lead);
+    port_transfer(CTRL_ADDR, 1'b0, '0, lead, 1'b1);
   endtask
 
   task automatic enter_bist(input int at);
@@ -399,6 +431,21 @@ module sfb_bist_entry_tb;
         fail($sformatf("%s (%h) should be refused: core_rdata %h at the acknowledge, expected 0",
                        label, transfer.addr, transfer.rdata));
       end
+    end
+  endfunction
+
+  // A CTRL write of the swap bit: performed, it requests the swap once; ignored, never.
+  // Neither touches a memory, and the write acknowledges with zero data.
+  function automatic void expect_swap(input int index, input bit performed, input string label);
+    transfer_t transfer;
+    transfer = transfers[index];
+    if (transfer.swaps != (performed ? 1 : 0)) begin
+      fail($sformatf("%s should %0s the swap: %0d swap_request pulses, expected %0d",
+                     label, performed ? "request" : "ignore", transfer.swaps, performed ? 1 : 0));
+    end
+    if (transfer.pulses != 0 || transfer.rdata !== 32'd0) begin
+      fail($sformatf("%s: %0d coef_en pulses and core_rdata %h at the acknowledge, expected none and 0",
+                     label, transfer.pulses, transfer.rdata));
     end
   endfunction
 
@@ -472,6 +519,64 @@ module sfb_bist_entry_tb;
     if (refused == 0 || admitted_runs == 0 || decoded == 0 || at_decode != 1) begin
       fail($sformatf("%s: the offsets do not span the read (%0d refused, %0d admitted, %0d decoded, %0d at the decode)",
                      name, refused, admitted_runs, decoded, at_decode));
+    end
+  endtask
+
+  // Entry swept over a CTRL write of the swap bit (run 0), offsets as for the read. A write
+  // decoded before or at the entry, or admitted at it, requests the swap as in functional mode;
+  // one that the core sees only after the entry, and the CTRL write after the entry, do not.
+  task automatic sweep_swap(input string name, input int lead, input bit show_waiting, input int first,
+                            input int last);
+    int base;
+    int ignored = 0;
+    int admitted_runs = 0;
+    int decoded = 0;
+    int at_decode = 0;
+    transfer_t first_write;
+
+    for (int k = first; k <= last; k++) begin
+      start_run(name, k);
+      sweeping = 1'b1;
+      base = cycle + 8;
+      fork
+        begin
+          wait_until(base);
+          ctrl_write(32'h0000_0002, lead, show_waiting);
+        end
+        enter_bist(base + k);
+      join
+      repeat (3) @(negedge clk);
+      ctrl_write(32'h0000_0002, 3);
+      repeat (2) @(negedge clk);
+
+      if (expect_count(2)) begin
+        first_write = transfers[0];
+        if (first_write.decode_cycle <= entry_cycle) begin
+          decoded++;
+          if (first_write.decode_cycle == entry_cycle) begin
+            at_decode++;
+          end
+          expect_swap(0, 1'b1, "CTRL.swap write decoded before or at the entry");
+        end else if (due_trace[entry_cycle]) begin
+          admitted_runs++;
+          expect_swap(0, 1'b1, "CTRL.swap write in flight at the entry");
+          expect_idle(entry_cycle + 1, first_write.ack_cycle - 1, 1'b0,
+                      "before the admitted write is acknowledged");
+        end else begin
+          ignored++;
+          expect_swap(0, 1'b0, "CTRL.swap write not yet visible to the core at the entry");
+        end
+        expect_swap(1, 1'b0, "CTRL.swap write after the entry");
+      end
+    end
+    sweeping = 1'b0;
+    cases++;
+
+    $display("%s: offsets %0d to %0d, %0d ignored, %0d admitted, %0d decoded first (%0d at the decode)",
+             name, first, last, ignored, admitted_runs, decoded, at_decode);
+    if (ignored == 0 || admitted_runs == 0 || decoded == 0 || at_decode != 1) begin
+      fail($sformatf("%s: the offsets do not span the write (%0d ignored, %0d admitted, %0d decoded, %0d at the decode)",
+                     name, ignored, admitted_runs, decoded, at_decode));
     end
   endtask
 
@@ -564,6 +669,32 @@ module sfb_bist_entry_tb;
     // sweeps
     sweep("entry swept over a read", 3, 1'b1, -5, 20);
     sweep("entry swept over a read without waiting", 0, 1'b0, -4, 16);
+
+    sweep_swap("entry swept over a CTRL.swap write", 3, 1'b1, -5, 20);
+    sweep_swap("entry swept over a CTRL.swap write without waiting", 0, 1'b0, -4, 16);
+
+    // CTRL write of run and swap admitted at the entry: the swap is requested, and run stays
+    // held at 0 by the BIST, as the CTRL read after it shows
+    start_run("CTRL run and swap write waiting at the entry", 3);
+    start = cycle;
+    fork
+      ctrl_write(32'h0000_0003, 6);
+      enter_bist(start + 3);
+    join
+    repeat (3) @(negedge clk);
+    ctrl_read(3);
+    repeat (2) @(negedge clk);
+    if (expect_count(2)) begin
+      if (transfers[0].decode_cycle - 1 <= entry_cycle) begin
+        fail($sformatf("the synchronized request rose in cycle %0d, before the entry", transfers[0].decode_cycle - 1));
+      end
+      expect_swap(0, 1'b1, "CTRL run and swap write waiting at the entry");
+      if (transfers[1].rdata !== 32'd0 || transfers[1].swaps != 0) begin
+        fail($sformatf("CTRL read after the entry: core_rdata %h and %0d swap_request pulses, expected 0 and none",
+                       transfers[1].rdata, transfers[1].swaps));
+      end
+    end
+    cases++;
 
     // waiting dropped by a reg_clk reset
     start_run("waiting dropped without a request", 3);
