@@ -275,7 +275,7 @@ Where requests meet
    * - ``CTRL.run`` set while stopping
      - the engine starts again once stopped is reached
    * - ``CTRL`` write while the BIST is active
-     - run is held at 0, swap is ignored
+     - run is held at 0, swap is ignored. Run is held at 0 also for a ``CTRL`` write that is the transfer in flight when ``mbist_mode`` rose, whose swap takes effect as in functional mode
    * - counter write in the same cycle as an increment
      - the counter is cleared, the increment is lost
    * - ``ERR`` bit set in the same cycle as a W1C of it

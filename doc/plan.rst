@@ -286,7 +286,7 @@ Memory BIST
 
 The BIST controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 15 macros at once through their BIST ports at core speed. Each wrapper's collar compares the registered read data with the expected word and keeps a sticky fail bit.
 
-The SRAM datasheet allows no access in the cycle before or after ``A_BIST_EN`` changes, so the mode is entered and left in sequence. When the synchronized ``mbist_mode`` rises, the controller clears ``CTRL.run`` and waits for stopped (``sb_ready`` is already low), waits for the register transfer in flight to finish, forces every ``A_MEN`` low, sets ``A_BIST_EN`` one cycle later and starts the march one cycle after that. The transfer in flight is the one that the core is performing at the rise, or the one that is waiting for its decode then (its synchronized request or waiting level is high). It is performed as in functional mode, and only memory accesses decoded after it are refused. At the specified clocks (``reg_clk`` at 40 ns, several ``clk`` periods), a request sampled by ``reg_clk`` more than three ``clk`` periods before the rise is always in flight by then. When the march ends ``mbist_done`` is set and ``mbist_fail`` gives the OR of the fail bits. When ``mbist_mode`` falls, ``A_BIST_EN`` is cleared with the BIST enables already low, and the functional enables are released one cycle later. The engine stays stopped. ``A_BIST_CLK`` is on the same net as ``A_CLK``. Each wrapper carries an assertion of the datasheet rule.
+The SRAM datasheet allows no access in the cycle before or after ``A_BIST_EN`` changes, so the mode is entered and left in sequence. When the synchronized ``mbist_mode`` rises, the controller clears ``CTRL.run`` and waits for stopped (``sb_ready`` is already low), waits for the register transfer in flight to finish, forces every ``A_MEN`` low, sets ``A_BIST_EN`` one cycle later and starts the march one cycle after that. The transfer in flight is the one that the core is performing at the rise, or the one that is waiting for its decode then (its synchronized request or waiting level is high). It is performed as in functional mode, except that a ``CTRL`` write leaves run at 0, since the controller has just cleared it. Its swap takes effect, and only memory accesses and swaps decoded after it are refused. At the specified clocks (``reg_clk`` at 40 ns, several ``clk`` periods), a request sampled by ``reg_clk`` more than three ``clk`` periods before the rise is always in flight by then. When the march ends ``mbist_done`` is set and ``mbist_fail`` gives the OR of the fail bits. When ``mbist_mode`` falls, ``A_BIST_EN`` is cleared with the BIST enables already low, and the functional enables are released one cycle later. The engine stays stopped. ``A_BIST_CLK`` is on the same net as ``A_CLK``. Each wrapper carries an assertion of the datasheet rule.
 
 ``MBIST_INJECT`` makes the collar of one chosen macro expect the wrong value of bit 0, so that the fail path of each collar can be shown without a faulty memory.
 
