@@ -458,3 +458,30 @@ Three findings against revision 3.0 go into its layout, which was signed off aga
      - ``make rev3_0-outline`` runs ``scripts/check_outline.py`` on the placement that CI builds, and ``rev3_0-ci``
        runs it with the revision 3.0 bench, equivalence and early sign-off.
      - a copy of the settings with ``clk_y`` moved, on which the target failed (``runs/23_revision_3_0_bist_entry.rst``)
+
+One finding against that layout goes into a third layout of revision 3.0, signed off again
+(``runs/24_revision_3_0_swap_entry.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K4
+     - A ``CTRL`` write of the swap bit that the ``reg_clk`` side has sampled when ``mbist_mode`` rises 3 to 7 ``clk``
+       periods later is acknowledged with ``ERR`` at 0, but after the BIST ``STATUS.active_map`` and
+       ``EVENT.swap_done`` are unchanged. The admitted transfer, and one decoded in the entry cycle, execute after
+       ``mbist_active`` has risen, and the swap request was gated by ``mbist_active``.
+     - serious
+     - The core keeps the refusal decided at each transfer's decode and gates the swap with it, as memory accesses
+       are gated (``rev3_0/bist_entry.patch``). Run stays held at 0 for every ``CTRL`` write while the BIST is
+       active, the admitted one included, since the BIST has just cleared it. ``interface.rst`` and ``plan.rst`` say
+       so.
+     - the unit bench of the entry (``make rev3_0-unit``), which sweeps the entry over a ``CTRL.swap`` write cycle
+       by cycle and failed 8 checks on the RTL before the repair, the locked bench's mbist runs, where a ``CTRL``
+       write after ``STATUS.mbist_active`` reads 1 still has no effect, and the bad input ``swap_at_active`` of
+       ``make check-bad``

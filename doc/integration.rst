@@ -668,16 +668,18 @@ Revision 3.0
 ------------
 
 Revision 3.0 is revision 2.1 laid out afresh for a column between the beam switch (north) and the converter
-interface (south) (``doc/revision_3_0.rst``, ``runs/22_revision_3_0.rst``, ``runs/23_revision_3_0_bist_entry.rst``).
+interface (south) (``doc/revision_3_0.rst``, ``runs/22_revision_3_0.rst``, ``runs/23_revision_3_0_bist_entry.rst``,
+``runs/24_revision_3_0_swap_entry.rst``).
 Ports, registers, ID (0x5FB0_0003), clocks, modes, port budgets, throughput and latency are those of revision 2.1.
 The outline, the pins, the taps and every mask are new, and the RTL and constraints differ from revision 2.1's in two
 places, which the chip may notice:
 
 - A register transfer whose request ``reg_clk`` sampled more than three ``clk`` periods before ``mbist_mode`` rises
-  completes as in functional mode. Revision 2.1 refused such a memory access with ``ERR.bist_refused``.
+  completes as in functional mode, except that a ``CTRL`` write leaves run at 0. Revision 2.1 refused such a memory
+  access with ``ERR.bist_refused`` and dropped the swap of such a ``CTRL`` write.
 - The crossing paths of the register port are timed for hold in shift, so a capture cycle may pulse ``clk`` and
-  ``reg_clk`` together. The ``reg_clk`` tree reaches its registers 1.970 ns (slow) and 0.836 ns (fast) after the
-  pin, about as late as ``clk`` (1.867 and 0.846 ns). The ``reg_clk`` port budgets follow its tree.
+  ``reg_clk`` together. The ``reg_clk`` tree reaches its registers 1.911 ns (slow) and 0.815 ns (fast) after the
+  pin, about as late as ``clk`` (1.796 and 0.830 ns). The ``reg_clk`` port budgets follow its tree.
 
 For the chip
 ~~~~~~~~~~~~
@@ -723,46 +725,46 @@ revision 2.1 into ``build/handoff_2_1/``.
      - north and south edges (the short ones), 190 um apart
    * - power at the peak workload
      - 26.76 mW
-     - 27.58 mW
+     - 27.48 mW
    * - cell area (standard and spare cells)
      - 461,583 um2
-     - 480,676 um2
+     - 469,371 um2
    * - placed cells
      - 29,104
-     - 29,672
+     - 29,185
    * - setup slack, slow corner
      - +0.450 ns
-     - +0.199 ns
+     - +0.764 ns
    * - hold slack
      - +0.027 ns
      - +0.044 ns
    * - hold cells
      - 33, all on the ``sb_*`` link registers
-     - 27: 14 on the ``sb_*`` link registers, 10 on the register port's crossings in shift, 3 on scan data inputs
+     - 8, all on the ``sb_*`` link registers
    * - static drop at 1.25 times the peak power, VDD and VSS
      - 0.23% and 0.30%
-     - 0.17% and 0.19%
+     - 0.18% and 0.19%
    * - largest tap current at 1.25 times the peak power
      - 7.32 mA
-     - 7.00 mA
+     - 7.01 mA
    * - worst grid segment against the DC limit
      - 19.7%
-     - 22.4%
+     - 22.2%
    * - SRAM clock lead, slow and fast
      - 1.325 and 0.544 ns
-     - 1.272 and 0.501 ns
+     - 1.200 and 0.488 ns
    * - port registers against the mean clock arrival, slow
      - 0.025 ns
-     - 0.032 ns
+     - 0.025 ns
    * - ``clk`` insertion, slow corner
      - 2.253 ns
-     - 1.867 ns
+     - 1.796 ns
    * - decap
      - 2.202 nF
-     - 2.161 nF
+     - 2.195 nF
    * - spare clusters, farthest cell
      - 149.0 um, 2.86% of the cells
-     - 147.1 um, 2.80% of the cells
+     - 145.9 um, 2.85% of the cells
    * - wire length
      - 1,785,419 um
-     - 2,040,360 um
+     - 1,899,540 um

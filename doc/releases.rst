@@ -3,6 +3,40 @@ Release history
 
 One section a release, the newest first: what each revision changed, the commit and the runs it was signed off from, the verdicts and the hashes. The two sections after the releases, metal density and the full list of what is closed and open, are the wording that ``README.rst`` gave at release 1.2; the README now names each open item briefly and points here. Paths are from the repository's top folder.
 
+Revision 3.0, swap at the BIST entry
+-------------------------------------
+
+The third layout of revision 3.0 mends one more fault of the BIST entry (``runs/24_revision_3_0_swap_entry.rst``). A
+``CTRL`` write of the swap bit in flight at the entry was acknowledged and its swap dropped, because the swap was
+gated by the BIST being active at the write's execute. It now follows the refusal decided at the write's decode, as
+memory accesses do, and run stays held at 0 (``rev3_0/bist_entry.patch``). The unit bench of the entry sweeps the
+entry over such a write. Constraints, outline, pins, taps, floorplan and flow are those of the second layout, below,
+which commit e26b5bc rebuilds; no ECO script or metal patch fell out of use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision 3.0
+     - figure
+   * - timing
+     - setup +0.764 ns at 6.666 ns (goal +0.14 ns), hold +0.044 ns in every mode, 8 hold cells by step
+   * - power
+     - 27.48 mW at 150 MHz (goal 31.3 mW): sequential 9.42, clock 6.24, combinational 3.54, macros 8.28 mW
+   * - cell area
+     - 469,371 um2 (goal 488,841 um2), starting utilization 52.66%
+   * - die area
+     - 2,073,598 um2 (goal 2,075,000 um2)
+   * - coverage and mutants
+     - lines 98.81%, branches 97.79%; 28 of 30 and 19 of 20 mutants caught
+   * - hand-off
+     - ``make handoff`` (``doc/integration.rst``, Revision 3.0)
+
+The recorded sign-off run on the working build of commit b5ad803 gave ``SIGNOFF PASS sfb_3_0: 30 passed`` and wrote
+the ``sfb_3_0`` rows of ``runs/signoff.csv``. The own checks passed 11 of 11. The surviving mutants are those of the
+second layout; none of sign-off's draws falls in the new register.
+
+A clean rebuild of this layout from a fresh clone is not yet recorded.
+
 Revision 3.0, BIST entry and crossing hold
 -------------------------------------------
 

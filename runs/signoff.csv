@@ -147,16 +147,16 @@ sfb_3_0,bench_sb_ready_low_per_frame_permuted,282.2
 sfb_3_0,bench_sb_ready_low_per_frame_sequential,256
 sfb_3_0,bench_sb_stalls_per_frame_permuted,26.2
 sfb_3_0,bench_sb_stalls_per_frame_sequential,0
-sfb_3_0,cell_area_um2,480676
+sfb_3_0,cell_area_um2,469371
 sfb_3_0,core_area_um2,1.97878e+06
 sfb_3_0,die_area_um2,2.0736e+06
-sfb_3_0,excepted_endpoints,2010
+sfb_3_0,excepted_endpoints,2012
 sfb_3_0,exceptions,16
-sfb_3_0,hold_slack_ns,0.043521
+sfb_3_0,hold_slack_ns,0.044259
 sfb_3_0,max_delays_ns,9.6
 sfb_3_0,period_ns,6.666
-sfb_3_0,power_mw,27.5798
-sfb_3_0,setup_slack_ns,0.199026
-sfb_3_0,synth_cells,24511
-sfb_3_0,timed_endpoints,28819
-sfb_3_0,wire_length_um,2.04036e+06
+sfb_3_0,power_mw,27.4775
+sfb_3_0,setup_slack_ns,0.76367
+sfb_3_0,synth_cells,24273
+sfb_3_0,timed_endpoints,28829
+sfb_3_0,wire_length_um,1.89954e+06
