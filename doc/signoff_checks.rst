@@ -885,10 +885,12 @@ BIST entry unit bench
 
 ``make rev3_0-unit`` runs ``tests/cases/bist_entry/sfb_bist_entry_tb.sv`` in the four-state simulator on the core side
 of the register port of revision 3.0 (``sfb_regport_core`` with its synchronizers and clock gate). It drives the
-``reg_clk`` side's levels cycle by cycle and moves the BIST entry over whole transfers, 53 runs in 8 cases, and checks
-on every cycle that ``port_idle`` is high exactly when the port is idle or acknowledging with no admitted transfer
-pending, that an admitted tap read is performed and returns its word, and that every later read is refused. It ends
-with ``BIST ENTRY PASS: 8 cases, 53 runs`` and CI runs it. It catches the one mutant of sign-off's draw that the locked
+``reg_clk`` side's levels cycle by cycle and moves the BIST entry over whole transfers, 101 runs in 11 cases, and
+checks on every cycle that ``port_idle`` is high exactly when the port is idle or acknowledging with no admitted
+transfer pending, that an admitted tap read is performed and returns its word, and that every later read is refused.
+Over a ``CTRL`` write of the swap bit it checks one ``swap_request`` for a write decoded before or at the entry or
+admitted at it, none for a later one, and the engine stopped throughout, since run stays held at 0. It ends with
+``BIST ENTRY PASS: 11 cases, 101 runs`` and CI runs it. It catches the one mutant of sign-off's draw that the locked
 bench leaves, which counts the decode cycle as idle. ``scripts/signoff_checks --bad`` runs it on copies of the RTL
 with one fault each from ``tests/cases/bad/bist_entry/``:
 
@@ -903,5 +905,8 @@ with one fault each from ``tests/cases/bad/bist_entry/``:
      - ``BIST ENTRY FAIL [entry with waiting high, ...] port_idle 1, expected 0``
    * - ``admit_never_cleared.patch``, the admission kept past its decode
      - ``BIST ENTRY FAIL [entry with waiting high, ...] port_idle 0, expected 1``
+   * - ``swap_at_active.patch``, the swap gated by the BIST being active at the execute
+     - ``BIST ENTRY FAIL [entry swept over a CTRL.swap write, offset 2, ...] CTRL.swap write in flight at the entry
+       should request the swap``
 
-With the 15 inputs of the outline and these 3, ``make check-bad`` runs 64 in all.
+With the 15 inputs of the outline and these 4, ``make check-bad`` runs 65 in all.
