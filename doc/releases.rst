@@ -35,7 +35,18 @@ The recorded sign-off run on the working build of commit b5ad803 gave ``SIGNOFF 
 the ``sfb_3_0`` rows of ``runs/signoff.csv``. The own checks passed 11 of 11. The surviving mutants are those of the
 second layout; none of sign-off's draws falls in the new register.
 
-A clean rebuild of this layout from a fresh clone is not yet recorded.
+Revision 3.0 with this mend is commit 7830392. A fresh clone of b5ad803, with an empty home folder and an empty build
+folder, ran ``make signoff handoff THREADS=8`` in 210 min. While its earlier levels were signed off, the clone was
+brought to 7830392, whose commits after b5ad803 change documents and the recorded rows of ``runs/signoff.csv`` only.
+It gave ``SIGNOFF PASS sfb: 30 passed`` and ``SIGNOFF PASS`` with 31 checks on ``sfb_1_1``, ``sfb_1_2``, ``sfb_1_3``,
+``sfb_2_0``, ``sfb_2_1`` and ``sfb_3_0``, each with the record check, the own checks 7 of 7, 8 of 8, 10 of 10, 11 of
+11, 13 of 13, 13 of 13 and 11 of 11, the release GDS check passed for releases 1.0 to 2.1, and the hand-off set of
+revision 3.0. The GDS of revision 3.0 has the sha256 38907280e59c, and it and the final DEF equal those of the
+recorded run's working build. ``signoff run signoff/sfb_3_0.toml --release`` on the same clone, at four threads
+beside the rebuild, gave ``SIGNOFF PASS sfb_3_0: 31 passed`` in 37 min, with the record check (25 of 25) and every
+goal. It left out the kit's extra DRC rules, as it does above 10,000 cells; the ``make signoff`` run of the same build
+ran them and passed. ``make check-bad`` on that build failed all 65 bad inputs for their expected reasons. CI in a
+fresh clone of 7830392 passed 11 of 11 steps in 21 min 50 s with an empty home folder, beside the rebuild.
 
 Revision 3.0, BIST entry and crossing hold
 -------------------------------------------

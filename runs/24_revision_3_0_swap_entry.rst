@@ -113,6 +113,9 @@ spread from +0.199 to +0.802 ns on one path group comes from synthesis and place
 draw none in the new register; the unit bench covers it. ``make rev3_0-mutants`` failed each of the 9 hand-made
 mutants in 3 to 20 of 20 runs, and the unchanged sources passed 20 of 20.
 
+A fresh clone rebuilt all seven levels (``doc/releases.rst``, Revision 3.0, swap at the BIST entry) with ``SIGNOFF
+PASS`` on each, the same final DEF and GDS as the working build, and ``--release`` PASS with 31 checks.
+
 Unchecked or open
 -----------------
 

@@ -421,6 +421,15 @@ One row for each run that decided something. WNS and hold are the worst over mod
      - 0
      - 0
      - 469,371
+   * - ``24_revision_3_0_swap_entry`` (revision 3.0, clean rebuild)
+     - 7830392
+     - clean rebuild of all seven; PASS on all seven; own checks 7, 8, 10, 11, 13, 13 and 11; ``--release`` PASS (31)
+     - +0.764
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 469,371
 
 ``signoff.csv`` holds the figures of release 1.0 (``sfb``) from the whole ``10_readback`` run with the congestion ECO (commit 2f75505), which the ``11_revision_1_1`` run found again, and those of revision 1.1 (``sfb_1_1``) from that run, written by the sign-off command's ``--record``. The rows of revision 1.2 (``sfb_1_2``) come from the ``13_revision_1_2`` run on commit 72733c6, which found the other two again, and those of revision 1.3 (``sfb_1_3``) from the ``14_revision_1_3`` run on commit 04c03b9, which found the other three again. The rows of revision 2.0 (``sfb_2_0``) come from the recorded rebuild of the release commit f43175d (``18_revision_2_0_area``); those of the first candidate, 605ba05 (``17_revision_2_0``), are in the file's history. The rows of revision 2.1 (``sfb_2_1``) come from the recorded sign-off run on the working build of commit 69be1c0 (``20_revision_2_1``). The rows of revision 3.0 (``sfb_3_0``) come from the recorded sign-off run on the working build of commit b5ad803 (``24_revision_3_0_swap_entry``); those of its first and second layouts, from commits 89f185b (``22_revision_3_0``) and 42deed6 (``23_revision_3_0_bist_entry``), are in the file's history.
 
